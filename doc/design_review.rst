@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed twice before design work by readers who had no part in it, each
+working concrete cases through it. This table keeps every finding, its fix and the test or
+run that covers it. Status gives what has been run so far; the README gives the commit.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - critical
+     - A compare-and-swap level with its payload takes about 300 ps at SS and a stage holds
+       about 600 ps, so a merge network of 11 to 14 levels cannot fit the 12-cycle loop.
+     - Rank selector (pairwise compares, rank counts, one-hot select that is also the
+       parent crossbar), 12-bit saturated metrics, transport stages to and from it.
+     - Slow-corner timing of every loop stage at the first placement (runs/); bench
+       decisions bit-exact against the model, whose selection keeps exactly the best M
+       with ties to the lower index.
+   * - R2
+     - critical
+     - About 115 mW in 30,000 um2 is near 4 W/mm2, and a grid scaled from the ones measured
+       on this machine reads 3.1 to 6.4% against 2.4%.
+     - Grid designed for the density from the first floorplan: M7, M8 and M9 straps up to
+       2 um, sources over each bump's pad, drop analysed on the first placed design.
+     - Drop analysis on the placed design (runs/); sign-off ``ir`` at the first full pass.
+   * - R3
+     - major
+     - A falling-edge TDO leaves 0 ns inside the block against a 10 ns output delay.
+     - ``tdo`` and ``tdo_en`` launch on the rising edge; the chip's TDO pin retimes on the
+       falling edge (:doc:`integration`).
+     - Sign-off slack on ``tdo`` in every mode at the first full pass; the bench's TAP run
+       checks that TDO changes only after rising edges.
+   * - R4
+     - major
+     - Unit estimates plus hold buffers and speed mapping pass 110,000 cells and 25% SLVT.
+     - ``NUM_SURVIVORS`` set from the first synthesis, HB cells for hold, reserve stages
+       before SLVT.
+     - Cells by unit at the first synthesis (runs/); SLVT share on every layout.
+   * - R5
+     - major
+     - Each input buffer's pin channel must hold about 102 um2 of logic, too much at 6 um.
+     - Channels of about 9 um; the sequencer sits in the logic band under slot 0.
+     - Utilization by region and the congestion map at the first placement (runs/).
+   * - R6
+     - major
+     - A tail of 32 or a body of 400 leaves decisions undone and ``smp_ready`` low for
+       ever, and sizes that change only with no window in flight never change.
+     - Legal sizes listed, sizes from the first apply with the run bit, illegal applies
+       refused with an error bit.
+     - Bench run ``geometry``: a non-default legal geometry and an illegal apply.
+   * - R7
+     - major
+     - A reset of one side alone after an odd number of toggle transfers replays the last
+       transfer (a second MBIST run in traffic).
+     - Four-phase level handshakes; the receiver acts on a rising edge of the synchronized
+       request and follows the request while in reset.
+     - Bench run ``resets``: each reset alone after completed transfers and in each cycle of
+       a handshake.
+   * - R8
+     - major
+     - A TAP on synchronous reset is not reset by ``trst_n`` with tck stopped, and
+       ``smp_ready`` stays high for a cycle after ``rst_n`` falls.
+     - TAP flops reset asynchronously by ``trst_n``; ports gated by the synchronized reset.
+     - Bench run ``resets``: ``trst_n`` with tck stopped; ``rst_n`` in each cycle of a
+       transfer.
+   * - R9
+     - major
+     - An MBIST start in traffic drops about 480 beats and sends up to 4,608 wrong
+       decisions.
+     - The clk datapath is held in reset while MBIST runs and starts again at the end.
+     - Bench run ``mbist``: a run started in mid-traffic.
+   * - R10
+     - minor
+     - A merge network at 9 survivors needs six stages.
+     - Removed by R1: the rank selector has three stages from 5 to 9 survivors.
+     - Synthesis of the selector at 5 and 9 survivors (runs/).
+   * - R11
+     - minor
+     - A set switched between two issues gives about 11 steps a mix of old and new values.
+     - The set index travels down the loop with each step.
+     - Bench run ``apply``: an apply in mid-traffic against the model's set-change rule.
+   * - R12
+     - major
+     - Slot s hands its final phase to window k + 12, 4,097 symbols later, so neighbouring
+       windows can lock in different quadrants.
+     - Each window starts from its predecessor's state (see C1 for the form now used).
+     - Model runs of the seams at the lowest Es/N0 and largest frequency offset
+       (model/README.rst); the bench compares every seam with the model.
+   * - R13
+     - minor
+     - A bubble that still wrote path memory or advanced pointers would corrupt a traceback.
+     - A bubble writes nothing and advances no count.
+     - Bench run ``stalls``: random ``smp_valid`` gaps.
+   * - R14
+     - major
+     - BIST first-fail logic is about 1.0 ns and BIST writes to far macros about 650 ps.
+     - A channel of registers beside each macro; pipelined first-fail priority.
+     - Placed timing in mbist mode at the first full pass.
+   * - R15
+     - major
+     - Over the input-buffer row only M6 runs east-west, with about 450 free tracks, too few
+       for the pass-through and the buffer buses.
+     - Pass-through over the path-memory row; the sample read mux is a chain along the row.
+     - Congestion map at global route (runs/); the floorplan check holds the bus's layers.
+   * - R16
+     - minor
+     - The first L undecided symbols, the decision order and the stored phase were not
+       stated.
+     - Stated in :doc:`interface` and :doc:`specification`.
+     - Bench run ``resets``: the first decided symbol after each reset is stream sample L.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - major
+     - At full rate window 1 starts when window 0 has done only 42 steps, so its start phase
+       is projected about 342 symbols with a young frequency estimate and can land in
+       another quadrant; input bursts change the step count, so the same samples can give
+       different decisions.
+     - The hand-over is taken at window step 32, and a window waits for it, so decisions
+       depend on the samples alone. The decision output aligns each seam to the nearest
+       quadrant of the previous window's last phase.
+     - Bench runs ``workload`` and ``stalls`` (same decisions with and without stalls, every
+       seam against the model); model seam report.
+   * - C2
+     - major
+     - The asynchronous assertion of ``rst_n`` reaches ``dec_valid``, ``smp_ready``,
+       ``ring_out_valid`` and thousands of synchronous-reset D pins in mid-cycle.
+     - Two plain flops after each reset synchronizer; only their output resets logic and
+       gates ports, so ports change only after a clock edge.
+     - Bench run ``resets`` (ports idle from the third edge); sign-off ``crossings`` with
+       the reset scheme.
+   * - C3
+     - major
+     - A clk-domain reset acknowledges an apply or MBIST start and discards it, and an MBIST
+       run cut by ``rst_n`` never reports done.
+     - The clk domain's reset state is synchronized to the ring and TAP sides; new requests
+       wait for its end, and one in flight ends with an aborted bit.
+     - Bench run ``resets``: ``rst_n`` in each cycle of the apply and MBIST handshakes.
+   * - C4
+     - major
+     - Two offset 50 um bump grids give each rail twice the bumps that a 50 um array allows.
+     - VDD and VSS bumps alternate on one 50 um grid, and sign-off feeds each rail there.
+     - Drop analysis on the placed design (runs/); sign-off ``ir``.
+   * - C5
+     - major
+     - A release synchronizer on ``trst_n`` makes the TAP miss the first two TMS values
+       after release and puts the chain out of step.
+     - TAP flops take ``trst_n`` directly; ``tms`` is high while ``trst_n`` rises.
+     - Bench run ``tap``: a TMS sequence that starts on the first edge after release.
