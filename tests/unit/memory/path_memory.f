@@ -1,0 +1,6 @@
+rtl/psp_pkg.sv
+rtl/mbist_channel.sv
+rtl/path_ram.sv
+rtl/traceback_engine.sv
+rtl/path_memory.sv
+tests/unit/memory/path_memory_tb.sv
