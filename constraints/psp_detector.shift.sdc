@@ -1,0 +1,48 @@
+set constraints [file dirname [info script]]
+
+# CLOCKS
+# The tester drives clk and ring_clk with one 200 MHz waveform, so the two are timed together here.
+create_clock -name clk -period 5000 -waveform {0 2500} [get_ports clk]
+create_clock -name ring_clk -period 5000 -waveform {0 2500} [get_ports ring_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# TEST CONTROLS
+# Test mode on, so the reset ports bypass their synchronizers and the clock gates follow the scan enable.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable high, so every scan flop takes the chain and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source $constraints/environment.sdc
+
+# SCAN PORTS
+set tester [at_mean_arrival clk]
+set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# OTHER CLK PORTS
+set_input_delay {*}$tester -max 2000 [get_ports {smp_valid smp_data* dec_ready pt_in*}]
+set_input_delay {*}$tester -min 0 [get_ports {smp_valid smp_data* dec_ready pt_in*}]
+set_output_delay {*}$tester -max 2000 [get_ports {smp_ready dec_valid dec_data* pt_out*}]
+set_output_delay {*}$tester -min 0 [get_ports {smp_ready dec_valid dec_data* pt_out*}]
+
+# RING PORTS
+set ring_tester [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_tester -max 2000 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$ring_tester -min 0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring_tester -max 2000 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_tester -min 0 [get_ports {ring_out_valid ring_out_data*}]
+
+# RESETS
+# Test mode bypasses the reset synchronizers, and the tester drives rst_n and ring_rst_n like any other input.
+set_input_delay {*}$tester -max 2000 [get_ports rst_n]
+set_input_delay {*}$tester -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_tester -max 2000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_tester -min 0 [get_ports ring_rst_n]
+
+# TAP
+source $constraints/tap_ports.sdc
+
+# CROSSINGS
+source $constraints/crossings.sdc
