@@ -1,0 +1,167 @@
+DESIGN := psp_detector
+NUM_SURVIVORS ?= 8
+THREADS := 8
+BUILD_DIR := build/$(DESIGN)
+export BUILD_DIR THREADS
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+# SOURCES
+RTL := rtl/psp_pkg.sv $(sort $(filter-out rtl/psp_pkg.sv,$(wildcard rtl/*.sv)))
+MODES := func shift capture mbist
+SDC := $(foreach mode,$(MODES),constraints/$(DESIGN).$(mode).sdc)
+SDC_PARTS := $(filter-out $(SDC),$(wildcard constraints/*.sdc))
+FLOW_STAGES := floorplan pdn scan_swap place
+FLOW_SHARED := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLOW_SEQ_LIBS := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+LAYOUT_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SLOW_LOGIC_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# CONTENT STAMPS
+# A stage's .sha holds the hash of its command and its inputs' content. It is rewritten only when that hash
+# changes, so a stage reruns when an input's content changes, not when its date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+RESETS := rst_n ring_rst_n trst_n
+SYNTH_DESIGN = $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/reports/synth,$(RESETS))
+
+$(BUILD_DIR)/1_synth.sha: FORCE
+	$(call stamp,$(SYNTH_DESIGN) $(SYNTH_VERSION),$(RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk)
+
+# The flat copies of the mode SDCs have their constraint parts inlined, for tools that read one file.
+$(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/1_synth.sha
+	rm -rf $(BUILD_DIR)/synth_stages
+	$(SYNTH_DESIGN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -30 $(BUILD_DIR)/1_synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(BUILD_DIR)/1_synth.log || true
+	for mode in $(MODES); do \
+	  awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
+	         while ((getline line < file) > 0) print line; close(file); next } { print }' \
+	    constraints/$(DESIGN).$$mode.sdc > $(BUILD_DIR)/1_synth.$$mode.sdc; \
+	done
+	cp $(BUILD_DIR)/1_synth.func.sdc $(BUILD_DIR)/1_synth.sdc
+
+synth: $(BUILD_DIR)/1_synth.v
+.PHONY: synth
+
+# LAYOUT STAGES
+# Each flow script reads the previous stage's database from BUILD_DIR and writes its own .odb and .def.
+PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc
+
+define flow_stage
+$(BUILD_DIR)/$(2).sha: $(3) FORCE
+	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing: the $(1) stage has no script yet"; exit 1; }
+	$$(call stamp,$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log) $(PNR_VERSION),flow/$(1).tcl $(FLOW_SHARED) $(SDC) $(SDC_PARTS) $(3))
+
+$(BUILD_DIR)/$(2).odb $(BUILD_DIR)/$(2).def &: $(BUILD_DIR)/$(2).sha
+	$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log)
+	test -s $(BUILD_DIR)/$(2).odb -a -s $(BUILD_DIR)/$(2).def
+endef
+
+$(eval $(call flow_stage,floorplan,2_floorplan,$(BUILD_DIR)/1_synth.v))
+$(eval $(call flow_stage,pdn,3_pdn,$(BUILD_DIR)/2_floorplan.odb))
+$(eval $(call flow_stage,scan_swap,4_scan,$(BUILD_DIR)/3_pdn.odb))
+$(eval $(call flow_stage,place,5_place,$(BUILD_DIR)/4_scan.odb))
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_place.odb
+.PHONY: floorplan pdn scan place
+
+# EQUIVALENCE
+# The latest netlist of the flow (the last stage's database, else the synthesized netlist) is proved against
+# the RTL with scan held off.
+LAST_STAGE = $(lastword $(BUILD_DIR)/1_synth.v $(wildcard $(BUILD_DIR)/[2-9]_*.odb))
+
+eqcheck:
+	@test -f $(BUILD_DIR)/1_synth.v || { echo "no netlist yet: run make synth first"; exit 1; }
+	$(call eqcheck_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),$(LAST_STAGE),$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/synth_stages)
+.PHONY: eqcheck
+
+# EARLY SIGN-OFF
+# Constraints and taps of the placed design, with the sign-off's own output folder.
+early: $(BUILD_DIR)/5_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early
+.PHONY: early
+
+# BENCH
+# The testbench is built by Verilator and run once for each plusargs entry of design.json.
+BENCH_DIR := $(BUILD_DIR)/bench
+BENCH_TOP := $(DESIGN)_tb
+
+bench:
+	@test -f tb/$(BENCH_TOP).sv || { echo "tb/$(BENCH_TOP).sv is missing: no bench to run"; exit 1; }
+	@test -f design.json || { echo "design.json is missing: it lists the bench's sources and runs"; exit 1; }
+	mkdir -p $(BENCH_DIR)
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join(d["bench"]["plusargs"]))' > $(BENCH_DIR)/plusargs.txt
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(BENCH_TOP) \
+	  -Mdir $(BENCH_DIR)/obj $(wildcard models/*.sv models/*.v) -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+	failed=0; \
+	period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  $(BENCH_DIR)/obj/V$(BENCH_TOP) $$args +period_ns=$$period > "$(BENCH_DIR)/$$name.log" 2>&1 || true; \
+	  if [ "$$(tail -1 "$(BENCH_DIR)/$$name.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
+	    echo "PASS $$name"; else echo "FAIL $$name"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_DIR)/plusargs.txt; \
+	test $$failed -eq 0
+.PHONY: bench
+
+# TRIAL SYNTHESIS
+# A unit synthesized alone, with registered ports on one clk: make unit UNIT=extension_selector NUM_SURVIVORS=5
+UNIT ?= extension_selector
+UNIT_DIR = $(BUILD_DIR)/units/$(UNIT)_m$(NUM_SURVIVORS)
+
+unit:
+	mkdir -p $(UNIT_DIR)
+	$(call synth_command,$(UNIT),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/unit.sdc,$(UNIT_DIR)/netlist.v,$(UNIT_DIR)/stages,$(UNIT_DIR),) \
+	  > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(UNIT_DIR)/synth.log
+.PHONY: unit
+
+# The whole design with its modules kept, for cells by unit.
+HIER_DIR = $(BUILD_DIR)/units/hierarchy_m$(NUM_SURVIVORS)
+
+hierarchy:
+	mkdir -p $(HIER_DIR)
+	SYNTH_KEEP_HIERARCHY=1 $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(HIER_DIR)/netlist.v,$(HIER_DIR)/stages,$(HIER_DIR),$(RESETS)) \
+	  > $(HIER_DIR)/synth.log 2>&1 || { tail -20 $(HIER_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(HIER_DIR)/synth.log
+.PHONY: hierarchy
+
+# Timing of the synthesized netlist at the slow corner, one run for each mode.
+synth-report: $(BUILD_DIR)/1_synth.v
+	mkdir -p $(BUILD_DIR)/reports/synth
+	for mode in $(MODES); do \
+	  NETLIST=$(BUILD_DIR)/1_synth.v DESIGN=$(DESIGN) MODE=$$mode SDC=constraints/$(DESIGN).$$mode.sdc \
+	    REPORT=$(BUILD_DIR)/reports/synth/timing_$$mode.txt LIBS="$(SLOW_SEQ_LIBS) $(SLOW_LOGIC_LIBS) $(MACRO_LIBS)" \
+	    $(call pnr_command,tools/timing_report.tcl,$(BUILD_DIR)/reports/synth/timing_$$mode.log) || exit 1; \
+	  grep -E '^(MODE|wns|tns|worst)' $(BUILD_DIR)/reports/synth/timing_$$mode.txt; \
+	done
+.PHONY: synth-report
+
+clean:
+	rm -rf $(BUILD_DIR)
+.PHONY: clean
