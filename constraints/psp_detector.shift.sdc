@@ -35,11 +35,15 @@ set_output_delay {*}$ring_tester -max 2000 [get_ports {ring_out_valid ring_out_d
 set_output_delay {*}$ring_tester -min 0 [get_ports {ring_out_valid ring_out_data*}]
 
 # RESETS
-# Test mode bypasses the reset synchronizers, and the tester drives rst_n and ring_rst_n like any other input.
-set_input_delay {*}$tester -max 2000 [get_ports rst_n]
-set_input_delay {*}$tester -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_tester -max 2000 [get_ports ring_rst_n]
-set_input_delay {*}$ring_tester -min 0 [get_ports ring_rst_n]
+# Test mode bypasses the reset synchronizers, but the scan flops take the chain whatever their reset, and the
+# tester holds rst_n still for the whole load. It is bounded by one shift period, as in capture.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+# An asynchronous input has no hold relation to the clocks it reaches.
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n likewise.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# An asynchronous input has no hold relation to the clocks it reaches.
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # TAP
 source $constraints/tap_ports.sdc
