@@ -41,22 +41,21 @@ FORCE:
 
 # SYNTHESIS
 RESETS := rst_n ring_rst_n trst_n
+SYNTH_SDC := constraints/$(DESIGN).func.sdc $(SDC_PARTS)
 SYNTH_DESIGN = $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/reports/synth,$(RESETS))
 
 $(BUILD_DIR)/1_synth.sha: FORCE
-	$(call stamp,$(SYNTH_DESIGN) $(SYNTH_VERSION),$(RTL) $(SDC) $(SDC_PARTS) tools/synth.tcl tools/tools.mk)
+	$(call stamp,$(SYNTH_DESIGN) $(SYNTH_VERSION),$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk)
 
-# The flat copies of the mode SDCs have their constraint parts inlined, for tools that read one file.
+# The flat copy of the functional SDC has its parts inlined, for tools that read one file.
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/1_synth.sha
-	rm -rf $(BUILD_DIR)/synth_stages
-	$(SYNTH_DESIGN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -30 $(BUILD_DIR)/1_synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(BUILD_DIR)/1_synth.log || true
-	for mode in $(MODES); do \
-	  awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
-	         while ((getline line < file) > 0) print line; close(file); next } { print }' \
-	    constraints/$(DESIGN).$$mode.sdc > $(BUILD_DIR)/1_synth.$$mode.sdc; \
-	done
-	cp $(BUILD_DIR)/1_synth.func.sdc $(BUILD_DIR)/1_synth.sdc
+	@echo "synthesis of $(DESIGN) at NUM_SURVIVORS=$(NUM_SURVIVORS), log in $(BUILD_DIR)/1_synth.log"
+	@rm -rf $(BUILD_DIR)/synth_stages
+	@$(SYNTH_DESIGN) > $(BUILD_DIR)/1_synth.log 2>&1 || { tail -30 $(BUILD_DIR)/1_synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(BUILD_DIR)/1_synth.log || true
+	@awk '/^source \$$constraints\// { file = $$2; sub(/^\$$constraints/, "constraints", file); \
+	        while ((getline line < file) > 0) print line; close(file); next } { print }' \
+	  constraints/$(DESIGN).func.sdc > $(BUILD_DIR)/1_synth.sdc
 
 synth: $(BUILD_DIR)/1_synth.v
 .PHONY: synth
@@ -68,10 +67,11 @@ PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc
 define flow_stage
 $(BUILD_DIR)/$(2).sha: $(3) FORCE
 	@test -f flow/$(1).tcl || { echo "flow/$(1).tcl is missing: the $(1) stage has no script yet"; exit 1; }
-	$$(call stamp,$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log) $(PNR_VERSION),flow/$(1).tcl $(FLOW_SHARED) $(SDC) $(SDC_PARTS) $(3))
+	$$(call stamp,$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log) $(PNR_VERSION),flow/$(1).tcl $(FLOW_SHARED) $(SYNTH_SDC) $(3))
 
 $(BUILD_DIR)/$(2).odb $(BUILD_DIR)/$(2).def &: $(BUILD_DIR)/$(2).sha
-	$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log)
+	@echo "$(1): flow/$(1).tcl, log in $(BUILD_DIR)/$(2).log"
+	@$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log) > /dev/null || { tail -20 $(BUILD_DIR)/$(2).log; exit 1; }
 	test -s $(BUILD_DIR)/$(2).odb -a -s $(BUILD_DIR)/$(2).def
 endef
 
@@ -93,7 +93,7 @@ LAST_STAGE = $(lastword $(BUILD_DIR)/1_synth.v $(wildcard $(BUILD_DIR)/[2-9]_*.o
 
 eqcheck:
 	@test -f $(BUILD_DIR)/1_synth.v || { echo "no netlist yet: run make synth first"; exit 1; }
-	$(call eqcheck_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),$(LAST_STAGE),$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/synth_stages)
+	@$(call eqcheck_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),$(LAST_STAGE),$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/synth_stages)
 .PHONY: eqcheck
 
 # EARLY SIGN-OFF
@@ -135,29 +135,32 @@ UNIT ?= extension_selector
 UNIT_DIR = $(BUILD_DIR)/units/$(UNIT)_m$(NUM_SURVIVORS)
 
 unit:
-	mkdir -p $(UNIT_DIR)
-	$(call synth_command,$(UNIT),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/unit.sdc,$(UNIT_DIR)/netlist.v,$(UNIT_DIR)/stages,$(UNIT_DIR),) \
+	@mkdir -p $(UNIT_DIR)
+	@echo "synthesis of $(UNIT) alone at NUM_SURVIVORS=$(NUM_SURVIVORS), log in $(UNIT_DIR)/synth.log"
+	@$(call synth_command,$(UNIT),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/unit.sdc,$(UNIT_DIR)/netlist.v,$(UNIT_DIR)/stages,$(UNIT_DIR),) \
 	  > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(UNIT_DIR)/synth.log
+	@grep -E 'FLOW-04[0-6]' $(UNIT_DIR)/synth.log
 .PHONY: unit
 
 # The whole design with its modules kept, for cells by unit.
 HIER_DIR = $(BUILD_DIR)/units/hierarchy_m$(NUM_SURVIVORS)
 
 hierarchy:
-	mkdir -p $(HIER_DIR)
-	SYNTH_KEEP_HIERARCHY=1 $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(HIER_DIR)/netlist.v,$(HIER_DIR)/stages,$(HIER_DIR),$(RESETS)) \
+	@mkdir -p $(HIER_DIR)
+	@echo "synthesis of $(DESIGN) with its modules kept, log in $(HIER_DIR)/synth.log"
+	@SYNTH_KEEP_HIERARCHY=1 $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(HIER_DIR)/netlist.v,$(HIER_DIR)/stages,$(HIER_DIR),$(RESETS)) \
 	  > $(HIER_DIR)/synth.log 2>&1 || { tail -20 $(HIER_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]' $(HIER_DIR)/synth.log
+	@grep -E 'FLOW-04[0-6]' $(HIER_DIR)/synth.log
 .PHONY: hierarchy
 
 # Timing of the synthesized netlist at the slow corner, one run for each mode.
-synth-report: $(BUILD_DIR)/1_synth.v
-	mkdir -p $(BUILD_DIR)/reports/synth
-	for mode in $(MODES); do \
+synth-report:
+	@test -f $(BUILD_DIR)/1_synth.v || { echo "no netlist yet: run make synth first"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports/synth
+	@for mode in $(MODES); do \
 	  NETLIST=$(BUILD_DIR)/1_synth.v DESIGN=$(DESIGN) MODE=$$mode SDC=constraints/$(DESIGN).$$mode.sdc \
 	    REPORT=$(BUILD_DIR)/reports/synth/timing_$$mode.txt LIBS="$(SLOW_SEQ_LIBS) $(SLOW_LOGIC_LIBS) $(MACRO_LIBS)" \
-	    $(call pnr_command,tools/timing_report.tcl,$(BUILD_DIR)/reports/synth/timing_$$mode.log) || exit 1; \
+	    $(call pnr_command,tools/timing_report.tcl,$(BUILD_DIR)/reports/synth/timing_$$mode.log) > /dev/null || exit 1; \
 	  grep -E '^(MODE|wns|tns|worst)' $(BUILD_DIR)/reports/synth/timing_$$mode.txt; \
 	done
 .PHONY: synth-report
