@@ -153,10 +153,15 @@ hierarchy:
 	@grep -E 'FLOW-04[0-6]' $(HIER_DIR)/synth.log
 .PHONY: hierarchy
 
-# Timing of the synthesized netlist at the slow corner, one run for each mode.
+# Cells by threshold voltage and timing of the synthesized netlist at the slow corner, one run for each mode.
 synth-report:
 	@test -f $(BUILD_DIR)/1_synth.v || { echo "no netlist yet: run make synth first"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/reports/synth
+	@awk '$$1 ~ /_ASAP7_75t_(R|L|SL)$$/ { n = split($$1, part, "_"); vt[part[n]]++; all++ } \
+	      $$1 ~ /^fake/ { macros++ } \
+	      END { printf "cells %d (RVT %d, LVT %d, SLVT %d, %.1f%% SLVT), macros %d\n", \
+	            all, vt["R"], vt["L"], vt["SL"], 100 * vt["SL"] / all, macros }' \
+	  $(BUILD_DIR)/1_synth.v | tee $(BUILD_DIR)/reports/synth/vt.txt
 	@for mode in $(MODES); do \
 	  NETLIST=$(BUILD_DIR)/1_synth.v DESIGN=$(DESIGN) MODE=$$mode SDC=constraints/$(DESIGN).$$mode.sdc \
 	    REPORT=$(BUILD_DIR)/reports/synth/timing_$$mode.txt LIBS="$(SLOW_SEQ_LIBS) $(SLOW_LOGIC_LIBS) $(MACRO_LIBS)" \
