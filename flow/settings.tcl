@@ -1,0 +1,198 @@
+# PATHS
+set repo_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$repo_dir/build/psp_detector"}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist_file $build_dir/1_synth.v
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$repo_dir/constraints/psp_detector.func.sdc"}]
+set design_top psp_detector
+
+# THREADS
+# Eight at most, so that other runs on the machine keep their share.
+set thread_count [expr {[info exists ::env(THREADS)] ? min($::env(THREADS), 8) : 8}]
+set_thread_count $thread_count
+
+# LEF
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set buffer_master fakeregfile_128x64
+set path_master fakeram7_256x32
+set macro_lefs [list $platform_dir/lef/$buffer_master.lef $platform_dir/lef/$path_master.lef]
+
+# LIBERTY
+# The macros have a typical view only, so both corners read the same file.
+proc corner_libs {corner} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set libs {}
+  foreach vt {R L SL} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib.gz]]
+    }
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  lappend libs $lib_dir/$::buffer_master.lib $lib_dir/$::path_master.lib
+  return $libs
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+# The FF SIMPLE group ships twice; the older file matches the other groups.
+set fast_libs [lsearch -all -inline -not $fast_libs *_250407.lib.gz]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# LAYERS
+# Signals may use M1 to M7. M1 holds only the cells' own pins, so the router starts at M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+
+# FLOORPLAN TARGETS
+set target_utilization 0.62
+set aspect_ratio 1.6
+set core_margin 2.16
+set buffer_channel 9.0
+set path_channel 6.0
+set macro_halo 0.54
+set buffer_hold_strip 2.0
+set path_hold_strip 1.0
+set fence_density 0.60
+
+# POWER TARGETS
+set supply_voltage 0.70
+set bump_pitch 50.0
+set pad_size 16.0
+set ir_limit_pct 2.4
+set buffer_macro_mw 3.0
+set path_macro_mw 2.0
+set logic_estimate_mw 55.0
+
+# SCAN TARGETS
+set scan_chains 16
+set scan_balance_pct 2.0
+set scan_domains {clk ring_clk}
+set lockup_master DLLx1_ASAP7_75t_R
+
+# READING
+proc read_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs { read_liberty -corner slow $lib }
+  foreach lib $::fast_libs { read_liberty -corner fast $lib }
+}
+
+proc read_stage {odb_name} {
+  read_libraries
+  read_db $::build_dir/$odb_name
+}
+
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+  # Clock nets are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um blend.
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# QUERIES
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[block] getDbUnitsPerMicron])}]
+}
+
+# Indices of an instance in generate order, such as {2 1} for bank 2, macro 1.
+proc name_indices {name} {
+  set indices {}
+  foreach {match index} [regexp -all -inline {\[(\d+)\]} [string map {\\ {}} $name]] {
+    lappend indices $index
+  }
+  return $indices
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [name_indices [$inst getName]] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+
+proc ports_matching {pattern} {
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+# The output that drives a net: an instance pin, a port, or nothing.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  return ""
+}
+
+# The port behind an input pin, traced back through buffers, inverters and clock gates.
+proc source_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} { return "" }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The register behind a net, traced back through buffers and inverters.
+proc source_register {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match "*dbBTerm*" $driver]} { return "" }
+    set inst [$driver getInst]
+    if {[is_register $inst]} { return $inst }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc register_clock {inst} {
+  return [source_port [$inst findITerm CLK]]
+}
