@@ -74,17 +74,19 @@ module window_sequencer (
   logic [6:0] rows_lead;       // L/4
   logic [6:0] rows_body;       // B/4
   logic [6:0] rows_overlap;    // (L+T)/4
+  logic [6:0] rows_body_less_one;
   logic [8:0] step_last;       // W-1
   logic [9:0] lead_less_one;   // L-1
   logic [9:0] arm_limit;       // L+B-1, last checkpoint that arms
   logic [9:0] check_limit;     // L+B+47, last checkpoint
   logic [9:0] projection;      // B-H-1
-  logic       running;
+  logic [1:0] running;         // cfg_run, late enough for the registers below to follow the sizes
 
   always_ff @(posedge clk) begin
     rows_lead <= cfg_lead_in[8:2];
     rows_body <= cfg_body[8:2];
     rows_overlap <= cfg_lead_in[8:2] + cfg_tail[8:2];
+    rows_body_less_one <= cfg_body[8:2] - 7'd1;
     step_last <= 9'(cfg_lead_in + cfg_body + cfg_tail - 10'd1);
     lead_less_one <= cfg_lead_in - 10'd1;
     arm_limit <= cfg_lead_in + cfg_body - 10'd1;
@@ -94,9 +96,9 @@ module window_sequencer (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= 1'b0;
+      running <= 2'b00;
     end else begin
-      running <= cfg_run;
+      running <= {running[0], cfg_run};
     end
   end
 
@@ -114,27 +116,72 @@ module window_sequencer (
 
   // STREAM POSITION
   // The next beat to take is row pos_row of window pos_window (modulo 16) in slot pos_slot.
+  // The rows and flags of that beat and of the one after it are kept in registers, so that
+  // smp_ready sees only look-ups and compares.
   logic [3:0]            pos_window;
   logic [3:0]            pos_slot;
-  logic [6:0]            pos_row;
-  logic                  pos_later;     // past window 0, so a second window may share the beat
   logic [SLOTS-1:0]      pos_onehot;
   logic [SLOTS-1:0]      prev_onehot;
   logic [SLOTS-1:0]      next_onehot;
-  logic                  pos_last;
+  logic                  pos_later;          // past window 0, so a second window may share the beat
+  logic                  pos_last;           // last row of the window's body part
+  logic [6:0]            pos_row;
+  logic [6:0]            pos_row_second;     // the row in the window before, B/4 + pos_row
   logic [6:0]            row_next;
+  logic [6:0]            row_next_second;
+  logic                  body_cur;           // pos_row is a body row
+  logic                  body_next;          // row_next is a body row
+  logic                  second_cur;         // the window before takes this beat too
+  logic                  second_next;        // and the beat after it, in the same windows
   logic                  take;
-
-  always_comb begin
-    pos_onehot = '0;
-    pos_onehot[pos_slot] = 1'b1;
-  end
 
   assign prev_onehot = {pos_onehot[0], pos_onehot[SLOTS-1:1]};
   assign next_onehot = {pos_onehot[SLOTS-2:0], pos_onehot[SLOTS-1]};
-  assign pos_last = (pos_row == rows_body - 7'd1);
-  assign row_next = pos_row + 7'd1;
   assign take = smp_valid & smp_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running[1]) begin
+      pos_window <= 4'd0;
+      pos_slot <= 4'd0;
+      pos_onehot <= SLOTS'(1);
+      pos_later <= 1'b0;
+      pos_last <= 1'b0;
+      pos_row <= 7'd0;
+      pos_row_second <= rows_body;
+      row_next <= 7'd1;
+      row_next_second <= rows_body + 7'd1;
+      body_cur <= (rows_lead == 7'd0);
+      body_next <= (rows_lead <= 7'd1);
+      second_cur <= 1'b0;
+      second_next <= 1'b0;
+    end else if (take) begin
+      if (pos_last) begin
+        pos_window <= pos_window + 4'd1;
+        pos_slot <= (pos_slot == 4'(SLOTS - 1)) ? 4'd0 : pos_slot + 4'd1;
+        pos_onehot <= next_onehot;
+        pos_later <= 1'b1;
+        pos_last <= 1'b0;
+        pos_row <= 7'd0;
+        pos_row_second <= rows_body;
+        row_next <= 7'd1;
+        row_next_second <= rows_body + 7'd1;
+        body_cur <= (rows_lead == 7'd0);
+        body_next <= (rows_lead <= 7'd1);
+        second_cur <= 1'b1;
+        second_next <= 1'b1;
+      end else begin
+        pos_last <= (row_next == rows_body_less_one);
+        pos_row <= row_next;
+        pos_row_second <= row_next_second;
+        row_next <= row_next + 7'd1;
+        row_next_second <= row_next_second + 7'd1;
+        body_cur <= body_next;
+        body_next <= ({1'b0, row_next} + 8'd1 >= {1'b0, rows_lead});
+        second_cur <= second_next;
+        second_next <= pos_later & (row_next + 7'd1 < rows_overlap);
+      end
+    end
+  end
 
   // ROW RELEASE
   // A row is free for window w once window w-12 has read it (lead-in and tail rows) or
@@ -205,15 +252,12 @@ module window_sequencer (
   // beat at the position
   logic free_cur_first;
   logic free_cur_second;
-  logic second_cur;
   logic ok_cur;
 
-  assign second_cur = pos_later & (pos_row < rows_overlap);
-
-  assign free_cur_first = row_free(pos_window + 4'd4, pos_row, pos_row >= rows_lead,
+  assign free_cur_first = row_free(pos_window + 4'd4, pos_row, body_cur,
                                    next_window, drain_window, drain_row,
                                    live_cur, window_cur, consumed_cur);
-  assign free_cur_second = row_free(pos_window + 4'd3, rows_body + pos_row, pos_row < rows_lead,
+  assign free_cur_second = row_free(pos_window + 4'd3, pos_row_second, !body_cur,
                                     next_window, drain_window, drain_row,
                                     live_prev, window_prev, consumed_prev);
 
@@ -235,7 +279,7 @@ module window_sequencer (
   logic [3:0]       next_second_window;
   logic [6:0]       next_second_consumed;
   logic [SLOTS-1:0] next_second_onehot;
-  logic             second_next;
+  logic             next_second_valid;
   logic             free_next_first;
   logic             free_next_second;
   logic             ok_next;
@@ -256,23 +300,23 @@ module window_sequencer (
       next_second_window = window_cur;
       next_second_consumed = consumed_cur;
       next_second_onehot = pos_onehot;
-      second_next = 1'b1;
+      next_second_valid = 1'b1;
     end else begin
       next_first_old = pos_window + 4'd4;
       next_first_row = row_next;
-      next_first_body = (row_next >= rows_lead);
+      next_first_body = body_next;
       next_first_live = live_cur;
       next_first_window = window_cur;
       next_first_consumed = consumed_cur;
       next_first_onehot = pos_onehot;
       next_second_old = pos_window + 4'd3;
-      next_second_row = rows_body + row_next;
-      next_second_body = (row_next < rows_lead);
+      next_second_row = row_next_second;
+      next_second_body = !body_next;
       next_second_live = live_prev;
       next_second_window = window_prev;
       next_second_consumed = consumed_prev;
       next_second_onehot = prev_onehot;
-      second_next = pos_later & (row_next < rows_overlap);
+      next_second_valid = second_next;
     end
   end
 
@@ -283,40 +327,21 @@ module window_sequencer (
                                      next_window, drain_window, drain_row,
                                      next_second_live, next_second_window, next_second_consumed);
 
-  assign ok_next = free_next_first & (!second_next | free_next_second)
-                   & !(|(early_hit & (next_first_onehot | (next_second_onehot & {SLOTS{second_next}}))));
+  assign ok_next = free_next_first & (!next_second_valid | free_next_second)
+                   & !(|(early_hit & (next_first_onehot | (next_second_onehot & {SLOTS{next_second_valid}}))));
 
   // READY
   always_ff @(posedge clk) begin
     if (rst) begin
       smp_ready <= 1'b0;
     end else begin
-      smp_ready <= running & (take ? ok_next : ok_cur);
+      smp_ready <= running[1] & (take ? ok_next : ok_cur);
     end
   end
 
   // The idle event has no reset, so an idle cycle just before an MBIST hold still counts.
   always_ff @(posedge clk) begin
     input_idle <= smp_ready & !smp_valid;
-  end
-
-  // POSITION UPDATE
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pos_window <= 4'd0;
-      pos_slot <= 4'd0;
-      pos_row <= 7'd0;
-      pos_later <= 1'b0;
-    end else if (take) begin
-      if (pos_last) begin
-        pos_window <= pos_window + 4'd1;
-        pos_slot <= (pos_slot == 4'(SLOTS - 1)) ? 4'd0 : pos_slot + 4'd1;
-        pos_row <= 7'd0;
-        pos_later <= 1'b1;
-      end else begin
-        pos_row <= row_next;
-      end
-    end
   end
 
   // SAMPLE WRITE
@@ -341,7 +366,7 @@ module window_sequencer (
   always_ff @(posedge clk) begin
     if (take) begin
       write_first_row <= pos_row;
-      write_second_row <= rows_body + pos_row;
+      write_second_row <= pos_row_second;
       write_beat <= smp_data;
     end
   end
@@ -359,7 +384,7 @@ module window_sequencer (
     end else begin
       landed_window <= pos_window;
       landed_row <= pos_row;
-      landed_span <= {1'b0, rows_body} + {1'b0, pos_row};
+      landed_span <= {1'b0, rows_body} + {1'b0, pos_row};   // B/4 + pos_row may pass 127
     end
   end
 
@@ -368,7 +393,7 @@ module window_sequencer (
   // for which dw_early_* held smp_ready low.
   logic [SLOTS-1:0] decision_hit;
   logic [6:0]       decision_row [4];
-  logic [63:0]      decision_mask [4];
+  logic [1:0]       decision_lane [4];
   logic [8:0]       decision_data [4];
 
   always_ff @(posedge clk) begin
@@ -384,10 +409,8 @@ module window_sequencer (
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       decision_row[b] <= dw_step[9 * b + 2 +: 7];
+      decision_lane[b] <= dw_step[9 * b +: 2];
       decision_data[b] <= dw_data[9 * b +: 9];
-      for (int lane = 0; lane < 4; lane++) begin
-        decision_mask[b][16 * lane +: 16] <= {7'd0, {9{dw_step[9 * b +: 2] == 2'(lane)}}};
-      end
     end
   end
 
@@ -397,7 +420,9 @@ module window_sequencer (
       buffer_wr_en[s] = decision_hit[s] | write_first[s] | write_second[s];
       if (decision_hit[s]) begin
         buffer_wr_addr[7 * s +: 7] = decision_row[s % 4];
-        buffer_wr_mask[64 * s +: 64] = decision_mask[s % 4];
+        for (int lane = 0; lane < 4; lane++) begin
+          buffer_wr_mask[64 * s + 16 * lane +: 16] = {7'd0, {9{decision_lane[s % 4] == 2'(lane)}}};
+        end
         buffer_wr_data[64 * s +: 64] = {4{7'd0, decision_data[s % 4]}};
       end else begin
         buffer_wr_addr[7 * s +: 7] = write_second[s] ? write_second_row : write_first_row;
