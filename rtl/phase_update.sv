@@ -1,46 +1,72 @@
-// Second-order carrier loop of one new survivor, with shift gains.
+// Second-order carrier loop of one new survivor with shift gains, loop stages 9 to 11.
 module phase_update (
-  input  logic valid,
-  input  logic [10:0] pd,
-  input  logic [3:0] kp,
-  input  logic [3:0] kf,
-  input  logic [15:0] accumulator,
-  input  logic [15:0] frequency,
-  output logic [15:0] accumulator_next,
-  output logic [15:0] frequency_next
+  input  logic clk,
+  input  logic valid_s8,
+  input  logic valid_s10,
+  input  logic [7:0] gain,                 // {kf, kp} of the step's set
+  input  logic [10:0] pd_s8,
+  input  logic [15:0] accumulator_s8,
+  input  logic [15:0] frequency_s8,
+  output logic [15:0] accumulator_s11,
+  output logic [15:0] frequency_s11
 );
 
-  // SHIFTED GAINS
+  // STAGE 9: SHIFTED GAINS
+
+  // A bubble takes zero steps here and no frequency in stage 11, so the state passes unchanged.
   logic signed [14:0] error;  // pd x 16
   logic signed [14:0] frequency_step;
   logic signed [14:0] phase_step;
 
-  assign error = {pd, 4'b0000};
-  assign frequency_step = error >>> kf;
-  assign phase_step = error >>> kp;
+  assign error = {pd_s8, 4'b0000};
+  assign frequency_step = valid_s8 ? (error >>> gain[7:4]) : 15'sd0;
+  assign phase_step = valid_s8 ? (error >>> gain[3:0]) : 15'sd0;
 
-  // FREQUENCY
+  logic signed [14:0] frequency_step_s9;
+  logic signed [14:0] phase_step_s9;
+  logic [15:0] accumulator_s9;
+  logic [15:0] frequency_s9;
+
+  always_ff @(posedge clk) begin
+    frequency_step_s9 <= frequency_step;
+    phase_step_s9 <= phase_step;
+    accumulator_s9 <= accumulator_s8;
+    frequency_s9 <= frequency_s8;
+  end
+
+  // STAGE 10: FREQUENCY, PHASE STEP
+
   logic signed [16:0] frequency_sum;
-  logic [15:0] frequency_updated;
+  logic [15:0] frequency_next;
+  logic [15:0] accumulator_partial;
 
-  assign frequency_sum = {frequency[15], frequency} + {{2{frequency_step[14]}}, frequency_step};
+  assign frequency_sum = {frequency_s9[15], frequency_s9} + {{2{frequency_step_s9[14]}}, frequency_step_s9};
 
   always_comb begin
-    if (frequency_sum > 17'sd32767) begin
-      frequency_updated = 16'h7FFF;
-    end else if (frequency_sum < -17'sd32768) begin
-      frequency_updated = 16'h8000;
+    if (frequency_sum[16:15] == 2'b01) begin
+      frequency_next = 16'h7FFF;
+    end else if (frequency_sum[16:15] == 2'b10) begin
+      frequency_next = 16'h8000;
     end else begin
-      frequency_updated = frequency_sum[15:0];
+      frequency_next = frequency_sum[15:0];
     end
   end
 
-  // PHASE
-  logic [15:0] accumulator_updated;
+  assign accumulator_partial = accumulator_s9 + {phase_step_s9[14], phase_step_s9};
 
-  assign accumulator_updated = accumulator + frequency_updated + {phase_step[14], phase_step};
+  logic [15:0] accumulator_s10;
+  logic [15:0] frequency_s10;
 
-  assign accumulator_next = valid ? accumulator_updated : accumulator;
-  assign frequency_next = valid ? frequency_updated : frequency;
+  always_ff @(posedge clk) begin
+    accumulator_s10 <= accumulator_partial;
+    frequency_s10 <= frequency_next;
+  end
+
+  // STAGE 11: PHASE
+
+  always_ff @(posedge clk) begin
+    accumulator_s11 <= accumulator_s10 + (valid_s10 ? frequency_s10 : 16'd0);
+    frequency_s11 <= frequency_s10;
+  end
 
 endmodule

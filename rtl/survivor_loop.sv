@@ -56,15 +56,15 @@ module survivor_loop #(
   // STEP CONTROL PIPE
 
   logic [10:1] valid_pipe;
-  logic [9:1] set_pipe;
-  logic [10:1][3:0] slot_pipe;
+  logic [8:1] set_pipe;
+  logic [11:1][3:0] slot_pipe;
   logic [9:1][7:0] row_pipe;
   logic [8:1] arm_pipe;
   logic [8:1] readout_pipe;
   logic [8:1] pointer_set_pipe;
   logic [9:1][8:0] tb_step_pipe;
   logic [9:1][7:0] tb_row_pipe;
-  logic [9:1] handover_pipe;
+  logic [10:1] handover_pipe;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,26 +75,106 @@ module survivor_loop #(
   end
 
   always_ff @(posedge clk) begin
-    set_pipe <= {set_pipe[8:1], issue_set};
-    slot_pipe <= {slot_pipe[9:1], issue_slot};
+    set_pipe <= {set_pipe[7:1], issue_set};
+    slot_pipe <= {slot_pipe[10:1], issue_slot};
     row_pipe <= {row_pipe[8:1], issue_pm_row};
     arm_pipe <= {arm_pipe[7:1], issue_arm};
     readout_pipe <= {readout_pipe[7:1], issue_readout};
     pointer_set_pipe <= {pointer_set_pipe[7:1], issue_ptr_set};
     tb_step_pipe <= {tb_step_pipe[8:1], issue_tb_step};
     tb_row_pipe <= {tb_row_pipe[8:1], issue_tb_row};
-    handover_pipe <= {handover_pipe[8:1], issue_handover};
+    handover_pipe <= {handover_pipe[9:1], issue_handover};
+  end
+
+  // 3:2 carry-save adder, {carry, sum}
+  function automatic logic [1:0][18:0] compress(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {((a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0])), 1'b0};
+  endfunction
+
+  // Radix-4 Booth partial products of multiplicand x (+-multiplier), as in the survivor units.
+  function automatic logic [4:0][18:0] booth(input logic [7:0] multiplicand, input logic [7:0] multiplier,
+                                             input logic negate);
+    logic [8:0] window;
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] magnitude;
+    logic one;
+    logic two;
+    logic negative;
+    logic previous;
+    window = {multiplier, 1'b0};
+    single = {{11{multiplicand[7]}}, multiplicand};
+    double = {single[17:0], 1'b0};
+    previous = 1'b0;
+    booth = '0;
+    for (int j = 0; j < 4; j++) begin
+      one = window[2*j+1] ^ window[2*j];
+      two = (window[2*j+2] & ~window[2*j+1] & ~window[2*j]) | (~window[2*j+2] & window[2*j+1] & window[2*j]);
+      negative = window[2*j+2] ^ negate;
+      magnitude = one ? single : (two ? double : 19'd0);
+      booth[j] = (magnitude ^ {19{negative}}) << (2 * j);
+      if (j > 0) begin
+        booth[j][2*j-2] = previous;
+      end
+      previous = negative;
+    end
+    booth[4][6] = previous;
+  endfunction
+
+  // TAP SUMS OF BOTH SETS
+
+  // Each product h c with c = +-1 +- j is +-(hr - hi) or +-(hr + hi), so both sets' sums are formed
+  // from the static configuration and the step's set only picks them.
+  logic [1:0][16*psp_pkg::TAPS-1:0] cfg_taps;
+  logic [1:0][psp_pkg::TAPS-1:0][9:0] tap_difference;  // hr - hi
+  logic [1:0][psp_pkg::TAPS-1:0][9:0] tap_sum;         // hr + hi
+  logic [1:0][3:0][11:0] set_reference;                // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
+  logic [1:0][1:0][11:0] set_start_isi;                // -isi of the all-zero history, {imag, real}
+
+  assign cfg_taps = {cfg_taps1, cfg_taps0};
+
+  always_comb begin
+    logic [9:0] tap_real;
+    logic [9:0] tap_imag;
+    logic [11:0] difference;
+    logic [11:0] sum;
+    for (int set = 0; set < 2; set++) begin
+      set_start_isi[set] = '0;
+      for (int k = 0; k < psp_pkg::TAPS; k++) begin
+        tap_real = {{2{cfg_taps[set][16*k+7]}}, cfg_taps[set][16*k +: 8]};
+        tap_imag = {{2{cfg_taps[set][16*k+15]}}, cfg_taps[set][16*k+8 +: 8]};
+        tap_difference[set][k] = tap_real - tap_imag;
+        tap_sum[set][k] = tap_real + tap_imag;
+        if (k > 0) begin
+          set_start_isi[set][0] = set_start_isi[set][0] - {{2{tap_difference[set][k][9]}}, tap_difference[set][k]};
+          set_start_isi[set][1] = set_start_isi[set][1] - {{2{tap_sum[set][k][9]}}, tap_sum[set][k]};
+        end
+      end
+      difference = {{2{tap_difference[set][0][9]}}, tap_difference[set][0]};
+      sum = {{2{tap_sum[set][0][9]}}, tap_sum[set][0]};
+      set_reference[set] = {-sum, sum, -difference, difference};
+    end
   end
 
   // STAGE 1: STEP INPUTS
 
   logic step_first;
-  logic [95:0] taps_isi;
-  logic signed [7:0] start_cosine;
-  logic signed [7:0] start_sine;
+  logic [5:0][9:0] isi_difference;
+  logic [5:0][9:0] isi_sum;
 
   assign step_first = issue_valid & issue_first;
-  assign taps_isi = issue_set ? cfg_taps1[111:16] : cfg_taps0[111:16];
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      isi_difference[k] = tap_difference[issue_set][k+1];
+      isi_sum[k] = tap_sum[issue_set][k+1];
+    end
+  end
+
+  // window start: rotation by start_ph[15:9]
+  logic [7:0] start_cosine;
+  logic [7:0] start_sine;
 
   rotation_table u_start_table (
     .phase(issue_start_ph[15:9]),
@@ -102,10 +182,76 @@ module survivor_loop #(
     .sine(start_sine)
   );
 
-  // h0 is read in stage 3
-  logic [15:0] tap0;
+  logic [4:0][18:0] real_cosine;
+  logic [4:0][18:0] imag_sine;
+  logic [4:0][18:0] imag_cosine;
+  logic [4:0][18:0] real_minus_sine;
+  logic [18:0] rotated_real_extra;
+  logic [18:0] rotated_imag_extra;
 
-  assign tap0 = set_pipe[2] ? cfg_taps1[15:0] : cfg_taps0[15:0];
+  // the table output arrives after the sample here, so the sample is the Booth multiplier
+  assign real_cosine = booth(start_cosine, issue_sample[7:0], 1'b0);
+  assign imag_sine = booth(start_sine, issue_sample[15:8], 1'b0);
+  assign imag_cosine = booth(start_cosine, issue_sample[15:8], 1'b0);
+  assign real_minus_sine = booth(start_sine, issue_sample[7:0], 1'b1);
+  assign rotated_real_extra = {11'd0, real_cosine[4][6] & imag_sine[4][6], real_cosine[4][6] ^ imag_sine[4][6], 6'd0};
+  assign rotated_imag_extra = {11'd0, imag_cosine[4][6] & real_minus_sine[4][6],
+                               imag_cosine[4][6] ^ real_minus_sine[4][6], 6'd0};
+
+  logic [1:0][18:0] real_level1_a;
+  logic [1:0][18:0] real_level1_b;
+  logic [1:0][18:0] real_level1_c;
+  logic [1:0][18:0] real_level2_a;
+  logic [1:0][18:0] real_level2_b;
+  logic [1:0][18:0] real_level3;
+  logic [1:0][18:0] start_rotated_real;
+  logic [1:0][18:0] imag_level1_a;
+  logic [1:0][18:0] imag_level1_b;
+  logic [1:0][18:0] imag_level1_c;
+  logic [1:0][18:0] imag_level2_a;
+  logic [1:0][18:0] imag_level2_b;
+  logic [1:0][18:0] imag_level3;
+  logic [1:0][18:0] start_rotated_imag;
+
+  assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
+  assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
+  assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
+  assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
+  assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
+  assign real_level3 = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
+  assign start_rotated_real = compress(real_level3[0], real_level3[1], real_level2_b[1]);
+  assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
+  assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
+  assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
+  assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
+  assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
+  assign imag_level3 = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
+  assign start_rotated_imag = compress(imag_level3[0], imag_level3[1], imag_level2_b[1]);
+
+  logic [7:0][18:0] start_rows_s1;
+  logic [15:0] start_accumulator_s1;
+  logic [15:0] start_frequency_s1;
+
+  always_ff @(posedge clk) begin
+    start_rows_s1 <= {19'd0, set_start_isi[issue_set][1], 7'd0, 19'd0, set_start_isi[issue_set][0], 7'd0,
+                      start_rotated_imag, start_rotated_real};
+    start_accumulator_s1 <= issue_start_ph;
+    start_frequency_s1 <= issue_start_f;
+  end
+
+  // STAGE 2: -h0 c(s) FOR STAGE 3
+
+  logic [3:0][11:0] reference_s2;
+
+  always_ff @(posedge clk) begin
+    reference_s2 <= set_reference[set_pipe[1]];
+  end
+
+  logic [3:0][11:0] reference_real;
+  logic [3:0][11:0] reference_imag;
+
+  assign reference_real = {reference_s2[0], reference_s2[3], reference_s2[2], reference_s2[1]};
+  assign reference_imag = {reference_s2[2], reference_s2[0], reference_s2[1], reference_s2[3]};
 
   // STAGES 1 TO 4: SURVIVOR UNITS
 
@@ -132,11 +278,8 @@ module survivor_loop #(
       .clk(clk),
       .step_first(step_first),
       .sample(issue_sample),
-      .taps(taps_isi),
-      .start_accumulator(issue_start_ph),
-      .start_frequency(issue_start_f),
-      .start_cosine(start_cosine),
-      .start_sine(start_sine),
+      .tap_difference(isi_difference),
+      .tap_sum(isi_sum),
       .history(history_s12[m]),
       .accumulator(accumulator_s12[m]),
       .frequency(frequency_s12[m]),
@@ -144,8 +287,12 @@ module survivor_loop #(
       .pointers(pointers_s12[m]),
       .cosine(cosine_s12[m]),
       .sine(sine_s12[m]),
-      .tap0(tap0),
-      .valid_s3(valid_pipe[3]),
+      .start_rows(start_rows_s1),
+      .start_accumulator(start_accumulator_s1),
+      .start_frequency(start_frequency_s1),
+      .reference_real(reference_real),
+      .reference_imag(reference_imag),
+      .valid_s2(valid_pipe[2]),
       .extension_metric(metric_s4[4*m +: 4]),
       .extension_pd(pd_s4[4*m +: 4]),
       .history_s4(history_s4[m]),
@@ -236,9 +383,10 @@ module survivor_loop #(
     pd_s8 <= pd_new;
   end
 
-  // STAGE 9: PATH-MEMORY WRITE, POINTERS
+  // STAGE 9: PATH-MEMORY WRITE, POINTERS, HISTORY
 
   logic [M-1:0][2*P-1:0] pointers_armed;
+  logic [M-1:0][11:0] history_shifted;
   logic [M*F-1:0] decision_row;
 
   always_comb begin
@@ -247,26 +395,19 @@ module survivor_loop #(
       if (valid_pipe[8] && arm_pipe[8]) begin
         pointers_armed[r][P*pointer_set_pipe[8] +: P] = P'(r);
       end
+      history_shifted[r] = valid_pipe[8] ? {history_s8[r][9:0], symbol_s8[r]} : history_s8[r];
       decision_row[F*r +: F] = {accumulator_s8[r][15:9], symbol_s8[r], parent_s8[r]};
     end
   end
 
   logic [M-1:0][11:0] history_s9;
-  logic [M-1:0][15:0] accumulator_s9;
-  logic [M-1:0][15:0] frequency_s9;
   logic [M-1:0][2*P-1:0] pointers_s9;
   logic [M-1:0][11:0] metric_s9;
-  logic [M-1:0][10:0] pd_s9;
-  logic [M-1:0][1:0] symbol_s9;
 
   always_ff @(posedge clk) begin
-    history_s9 <= history_s8;
-    accumulator_s9 <= accumulator_s8;
-    frequency_s9 <= frequency_s8;
+    history_s9 <= history_shifted;
     pointers_s9 <= pointers_armed;
     metric_s9 <= metric_s8;
-    pd_s9 <= pd_s8;
-    symbol_s9 <= symbol_s8;
   end
 
   always_ff @(posedge clk) begin
@@ -290,95 +431,81 @@ module survivor_loop #(
   assign tb_request_step = tb_step_pipe[9];
   assign tb_request_row = tb_row_pipe[9];
 
-  // STAGE 10: PHASE AND FREQUENCY UPDATE
+  // STAGES 9 TO 11: PHASE AND FREQUENCY UPDATE
 
   logic [7:0] gain;
-  logic [M-1:0][15:0] accumulator_next;
-  logic [M-1:0][15:0] frequency_next;
+  logic [M-1:0][15:0] accumulator_s11;
+  logic [M-1:0][15:0] frequency_s11;
 
-  assign gain = set_pipe[9] ? cfg_gain1 : cfg_gain0;
+  assign gain = set_pipe[8] ? cfg_gain1 : cfg_gain0;
 
   for (genvar r = 0; r < M; r++) begin : g_phase
     phase_update u_phase (
-      .valid(valid_pipe[9]),
-      .pd(pd_s9[r]),
-      .kp(gain[3:0]),
-      .kf(gain[7:4]),
-      .accumulator(accumulator_s9[r]),
-      .frequency(frequency_s9[r]),
-      .accumulator_next(accumulator_next[r]),
-      .frequency_next(frequency_next[r])
+      .clk(clk),
+      .valid_s8(valid_pipe[8]),
+      .valid_s10(valid_pipe[10]),
+      .gain(gain),
+      .pd_s8(pd_s8[r]),
+      .accumulator_s8(accumulator_s8[r]),
+      .frequency_s8(frequency_s8[r]),
+      .accumulator_s11(accumulator_s11[r]),
+      .frequency_s11(frequency_s11[r])
     );
   end
 
-  logic [M-1:0][11:0] history_s10;
-  logic [M-1:0][15:0] accumulator_s10;
-  logic [M-1:0][15:0] frequency_s10;
-  logic [M-1:0][2*P-1:0] pointers_s10;
+  // STAGE 10: NORMALISATION
+
+  logic [11:0] best_metric;
   logic [M-1:0][11:0] metric_s10;
-  logic [M-1:0][1:0] symbol_s10;
+  logic [M-1:0][11:0] history_s10;
+  logic [M-1:0][2*P-1:0] pointers_s10;
+
+  assign best_metric = valid_pipe[9] ? metric_s9[0] : 12'd0;
 
   always_ff @(posedge clk) begin
+    for (int r = 0; r < M; r++) begin
+      metric_s10[r] <= metric_s9[r] - best_metric;
+    end
     history_s10 <= history_s9;
-    accumulator_s10 <= accumulator_next;
-    frequency_s10 <= frequency_next;
     pointers_s10 <= pointers_s9;
-    metric_s10 <= metric_s9;
-    symbol_s10 <= symbol_s9;
+  end
+
+  // STAGE 11
+
+  logic [M-1:0][11:0] metric_s11;
+  logic [M-1:0][11:0] history_s11;
+  logic [M-1:0][2*P-1:0] pointers_s11;
+
+  always_ff @(posedge clk) begin
+    metric_s11 <= metric_s10;
+    history_s11 <= history_s10;
+    pointers_s11 <= pointers_s10;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       handover_valid <= 1'b0;
     end else begin
-      handover_valid <= valid_pipe[9] & handover_pipe[9];
+      handover_valid <= valid_pipe[10] & handover_pipe[10];
     end
   end
 
-  assign handover_slot = slot_pipe[10];
-  assign handover_ph = accumulator_s10[0];
-  assign handover_f = frequency_s10[0];
+  assign handover_slot = slot_pipe[11];
+  assign handover_ph = accumulator_s11[0];
+  assign handover_f = frequency_s11[0];
 
-  // STAGE 11: ROTATION, HISTORY, NORMALISATION
+  // STAGE 12: ROTATION TABLE
 
-  logic [11:0] best_metric;
-  logic [M-1:0][11:0] history_next;
-  logic [M-1:0][11:0] metric_next;
   logic [M-1:0][7:0] cosine_next;
   logic [M-1:0][7:0] sine_next;
 
-  assign best_metric = valid_pipe[10] ? metric_s10[0] : 12'd0;
-
   for (genvar r = 0; r < M; r++) begin : g_rotation
     rotation_table u_table (
-      .phase(accumulator_s10[r][15:9]),
+      .phase(accumulator_s11[r][15:9]),
       .cosine(cosine_next[r]),
       .sine(sine_next[r])
     );
-
-    assign history_next[r] = valid_pipe[10] ? {history_s10[r][9:0], symbol_s10[r]} : history_s10[r];
-    assign metric_next[r] = metric_s10[r] - best_metric;
   end
-
-  logic [M-1:0][11:0] history_s11;
-  logic [M-1:0][15:0] accumulator_s11;
-  logic [M-1:0][15:0] frequency_s11;
-  logic [M-1:0][11:0] metric_s11;
-  logic [M-1:0][2*P-1:0] pointers_s11;
-  logic [M-1:0][7:0] cosine_s11;
-  logic [M-1:0][7:0] sine_s11;
-
-  always_ff @(posedge clk) begin
-    history_s11 <= history_next;
-    accumulator_s11 <= accumulator_s10;
-    frequency_s11 <= frequency_s10;
-    metric_s11 <= metric_next;
-    pointers_s11 <= pointers_s10;
-    cosine_s11 <= cosine_next;
-    sine_s11 <= sine_next;
-  end
-
-  // STAGE 12: CLOSURE RESERVE
 
   always_ff @(posedge clk) begin
     history_s12 <= history_s11;
@@ -386,8 +513,8 @@ module survivor_loop #(
     frequency_s12 <= frequency_s11;
     metric_s12 <= metric_s11;
     pointers_s12 <= pointers_s11;
-    cosine_s12 <= cosine_s11;
-    sine_s12 <= sine_s11;
+    cosine_s12 <= cosine_next;
+    sine_s12 <= sine_next;
   end
 
 endmodule

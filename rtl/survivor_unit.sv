@@ -9,22 +9,25 @@ module survivor_unit #(
   // stage 1: the step and this survivor's state
   input  logic step_first,
   input  logic [15:0] sample,
-  input  logic [95:0] taps,                 // h1..h6 of the step's set
-  input  logic [15:0] start_accumulator,
-  input  logic [15:0] start_frequency,
-  input  logic signed [7:0] start_cosine,
-  input  logic signed [7:0] start_sine,
-  input  logic [11:0] history,              // c1 in [1:0] to c6 in [11:10]
+  input  logic [5:0][9:0] tap_difference,     // hr - hi of h1..h6 in the step's set
+  input  logic [5:0][9:0] tap_sum,            // hr + hi
+  input  logic [11:0] history,                // c1 in [1:0] to c6 in [11:10]
   input  logic [15:0] accumulator,
   input  logic [15:0] frequency,
   input  logic [11:0] metric,
   input  logic [2*P-1:0] pointers,
-  input  logic signed [7:0] cosine,
-  input  logic signed [7:0] sine,
+  input  logic [7:0] cosine,
+  input  logic [7:0] sine,
 
-  // stage 3 and 4
-  input  logic [15:0] tap0,                 // h0 of the step's set
-  input  logic valid_s3,
+  // stage 2: window start, shared by all survivors
+  input  logic [7:0][18:0] start_rows,        // carry-save pairs {isi_imag, isi_real, rotated_imag, rotated_real}
+  input  logic [15:0] start_accumulator,
+  input  logic [15:0] start_frequency,
+
+  // stage 3
+  input  logic [3:0][11:0] reference_real,    // -(h0 c(s)) by symbol code
+  input  logic [3:0][11:0] reference_imag,
+  input  logic valid_s2,
 
   // stage 4 registers
   output logic [3:0][11:0] extension_metric,
@@ -37,64 +40,156 @@ module survivor_unit #(
 
   localparam logic [11:0] START_METRIC = (INDEX == 0) ? 12'd0 : 12'd4095;
 
+  // 3:2 carry-save adder, {carry, sum}
+  function automatic logic [1:0][18:0] compress(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = {((a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0])), 1'b0};
+  endfunction
+
+  // Radix-4 Booth partial products of multiplicand x (+-multiplier). The negation bit of digit j sits at
+  // bit 2j of row j + 1, which is free there; the last one is returned apart.
+  function automatic logic [4:0][18:0] booth(input logic [7:0] multiplicand, input logic [7:0] multiplier,
+                                             input logic negate);
+    logic [8:0] window;
+    logic [18:0] single;
+    logic [18:0] double;
+    logic [18:0] magnitude;
+    logic one;
+    logic two;
+    logic negative;
+    logic previous;
+    window = {multiplier, 1'b0};
+    single = {{11{multiplicand[7]}}, multiplicand};
+    double = {single[17:0], 1'b0};
+    previous = 1'b0;
+    booth = '0;
+    for (int j = 0; j < 4; j++) begin
+      one = window[2*j+1] ^ window[2*j];
+      two = (window[2*j+2] & ~window[2*j+1] & ~window[2*j]) | (~window[2*j+2] & window[2*j+1] & window[2*j]);
+      negative = window[2*j+2] ^ negate;
+      magnitude = one ? single : (two ? double : 19'd0);
+      booth[j] = (magnitude ^ {19{negative}}) << (2 * j);
+      if (j > 0) begin
+        booth[j][2*j-2] = previous;
+      end
+      previous = negative;
+    end
+    booth[4][6] = previous;
+  endfunction
+
   // STAGE 1
 
-  logic [11:0] history_in;
-  logic [15:0] accumulator_in;
-  logic [15:0] frequency_in;
-  logic [11:0] metric_in;
-  logic [2*P-1:0] pointers_in;
-  logic signed [7:0] cosine_in;
-  logic signed [7:0] sine_in;
-
-  assign history_in = step_first ? 12'd0 : history;
-  assign accumulator_in = step_first ? start_accumulator : accumulator;
-  assign frequency_in = step_first ? start_frequency : frequency;
-  assign metric_in = step_first ? START_METRIC : metric;
-  assign pointers_in = step_first ? '0 : pointers;
-  assign cosine_in = step_first ? start_cosine : cosine;
-  assign sine_in = step_first ? start_sine : sine;
-
-  // ISI estimate
-  logic signed [11:0] isi_real;
-  logic signed [11:0] isi_imag;
-
-  always_comb begin
-    logic signed [11:0] tap_real;
-    logic signed [11:0] tap_imag;
-    isi_real = '0;
-    isi_imag = '0;
-    for (int k = 0; k < 6; k++) begin
-      tap_real = {{4{taps[16*k+7]}}, taps[16*k +: 8]};
-      tap_imag = {{4{taps[16*k+15]}}, taps[16*k+8 +: 8]};
-      isi_real = isi_real + (history_in[2*k] ? -tap_real : tap_real);
-      isi_real = isi_real - (history_in[2*k+1] ? -tap_imag : tap_imag);
-      isi_imag = isi_imag + (history_in[2*k+1] ? -tap_real : tap_real);
-      isi_imag = isi_imag + (history_in[2*k] ? -tap_imag : tap_imag);
-    end
-  end
-
-  // rotation products
-  logic signed [7:0] sample_real;
-  logic signed [7:0] sample_imag;
-  logic signed [15:0] real_cosine;
-  logic signed [15:0] imag_sine;
-  logic signed [15:0] imag_cosine;
-  logic signed [15:0] real_sine;
+  // rotation partial products
+  logic [7:0] sample_real;
+  logic [7:0] sample_imag;
+  logic [4:0][18:0] real_cosine;
+  logic [4:0][18:0] imag_sine;
+  logic [4:0][18:0] imag_cosine;
+  logic [4:0][18:0] real_minus_sine;
 
   assign sample_real = sample[7:0];
   assign sample_imag = sample[15:8];
-  assign real_cosine = sample_real * cosine_in;
-  assign imag_sine = sample_imag * sine_in;
-  assign imag_cosine = sample_imag * cosine_in;
-  assign real_sine = sample_real * sine_in;
+  assign real_cosine = booth(sample_real, cosine, 1'b0);
+  assign imag_sine = booth(sample_imag, sine, 1'b0);
+  assign imag_cosine = booth(sample_imag, cosine, 1'b0);
+  assign real_minus_sine = booth(sample_real, sine, 1'b1);
 
-  logic signed [11:0] isi_real_s1;
-  logic signed [11:0] isi_imag_s1;
-  logic signed [15:0] real_cosine_s1;
-  logic signed [15:0] imag_sine_s1;
-  logic signed [15:0] imag_cosine_s1;
-  logic signed [15:0] real_sine_s1;
+  // two last negation bits of weight 64 in one row
+  logic [18:0] rotated_real_extra;
+  logic [18:0] rotated_imag_extra;
+
+  assign rotated_real_extra = {11'd0, real_cosine[4][6] & imag_sine[4][6], real_cosine[4][6] ^ imag_sine[4][6], 6'd0};
+  assign rotated_imag_extra = {11'd0, imag_cosine[4][6] & real_minus_sine[4][6],
+                               imag_cosine[4][6] ^ real_minus_sine[4][6], 6'd0};
+
+  // rotation sums, nine rows to two
+  logic [1:0][18:0] real_level1_a;
+  logic [1:0][18:0] real_level1_b;
+  logic [1:0][18:0] real_level1_c;
+  logic [1:0][18:0] real_level2_a;
+  logic [1:0][18:0] real_level2_b;
+  logic [1:0][18:0] real_level3;
+  logic [1:0][18:0] rotated_real;
+  logic [1:0][18:0] imag_level1_a;
+  logic [1:0][18:0] imag_level1_b;
+  logic [1:0][18:0] imag_level1_c;
+  logic [1:0][18:0] imag_level2_a;
+  logic [1:0][18:0] imag_level2_b;
+  logic [1:0][18:0] imag_level3;
+  logic [1:0][18:0] rotated_imag;
+
+  assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
+  assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
+  assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
+  assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
+  assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
+  assign real_level3 = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
+  assign rotated_real = compress(real_level3[0], real_level3[1], real_level2_b[1]);
+  assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
+  assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
+  assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
+  assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
+  assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
+  assign imag_level3 = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
+  assign rotated_imag = compress(imag_level3[0], imag_level3[1], imag_level2_b[1]);
+
+  // Negated ISI terms of weight 128. The term of tap k is +-(hr - hi) or +-(hr + hi) as the symbol picks;
+  // -x is taken as (x xor 1..1) + 1 with the ones gathered in a count row.
+  logic [6:0][18:0] isi_real_rows;
+  logic [6:0][18:0] isi_imag_rows;
+
+  always_comb begin
+    logic [18:0] difference;
+    logic [18:0] sum;
+    logic mixed;
+    logic [2:0] count_real;
+    logic [2:0] count_imag;
+    count_real = '0;
+    count_imag = '0;
+    for (int k = 0; k < 6; k++) begin
+      difference = {{2{tap_difference[k][9]}}, tap_difference[k], 7'd0};
+      sum = {{2{tap_sum[k][9]}}, tap_sum[k], 7'd0};
+      mixed = history[2*k] ^ history[2*k+1];
+      isi_real_rows[k] = (mixed ? sum : difference) ^ {{12{~history[2*k]}}, 7'd0};
+      isi_imag_rows[k] = (mixed ? difference : sum) ^ {{12{~history[2*k+1]}}, 7'd0};
+      count_real = count_real + {2'd0, ~history[2*k]};
+      count_imag = count_imag + {2'd0, ~history[2*k+1]};
+    end
+    isi_real_rows[6] = {9'd0, count_real, 7'd0};
+    isi_imag_rows[6] = {9'd0, count_imag, 7'd0};
+  end
+
+  // seven rows to two
+  logic [4:0][18:0] isi_real_level1;
+  logic [3:0][18:0] isi_real_level2;
+  logic [2:0][18:0] isi_real_level3;
+  logic [1:0][18:0] isi_real;
+  logic [4:0][18:0] isi_imag_level1;
+  logic [3:0][18:0] isi_imag_level2;
+  logic [2:0][18:0] isi_imag_level3;
+  logic [1:0][18:0] isi_imag;
+
+  always_comb begin
+    isi_real_level1[1:0] = compress(isi_real_rows[0], isi_real_rows[1], isi_real_rows[2]);
+    isi_real_level1[3:2] = compress(isi_real_rows[3], isi_real_rows[4], isi_real_rows[5]);
+    isi_real_level1[4] = isi_real_rows[6];
+    isi_real_level2[1:0] = compress(isi_real_level1[0], isi_real_level1[1], isi_real_level1[2]);
+    isi_real_level2[3:2] = isi_real_level1[4:3];
+    isi_real_level3[1:0] = compress(isi_real_level2[0], isi_real_level2[1], isi_real_level2[2]);
+    isi_real_level3[2] = isi_real_level2[3];
+    isi_real = compress(isi_real_level3[0], isi_real_level3[1], isi_real_level3[2]);
+    isi_imag_level1[1:0] = compress(isi_imag_rows[0], isi_imag_rows[1], isi_imag_rows[2]);
+    isi_imag_level1[3:2] = compress(isi_imag_rows[3], isi_imag_rows[4], isi_imag_rows[5]);
+    isi_imag_level1[4] = isi_imag_rows[6];
+    isi_imag_level2[1:0] = compress(isi_imag_level1[0], isi_imag_level1[1], isi_imag_level1[2]);
+    isi_imag_level2[3:2] = isi_imag_level1[4:3];
+    isi_imag_level3[1:0] = compress(isi_imag_level2[0], isi_imag_level2[1], isi_imag_level2[2]);
+    isi_imag_level3[2] = isi_imag_level2[3];
+    isi_imag = compress(isi_imag_level3[0], isi_imag_level3[1], isi_imag_level3[2]);
+  end
+
+  logic first_s1;
+  logic [7:0][18:0] rows_s1;
   logic [11:0] history_s1;
   logic [15:0] accumulator_s1;
   logic [15:0] frequency_s1;
@@ -102,33 +197,41 @@ module survivor_unit #(
   logic [2*P-1:0] pointers_s1;
 
   always_ff @(posedge clk) begin
-    isi_real_s1 <= isi_real;
-    isi_imag_s1 <= isi_imag;
-    real_cosine_s1 <= real_cosine;
-    imag_sine_s1 <= imag_sine;
-    imag_cosine_s1 <= imag_cosine;
-    real_sine_s1 <= real_sine;
-    history_s1 <= history_in;
-    accumulator_s1 <= accumulator_in;
-    frequency_s1 <= frequency_in;
-    metric_s1 <= metric_in;
-    pointers_s1 <= pointers_in;
+    first_s1 <= step_first;
+    rows_s1 <= {isi_imag, isi_real, rotated_imag, rotated_real};
+    history_s1 <= history;
+    accumulator_s1 <= accumulator;
+    frequency_s1 <= frequency;
+    metric_s1 <= metric;
+    pointers_s1 <= pointers;
   end
 
   // STAGE 2
 
-  logic signed [16:0] product_real;
-  logic signed [16:0] product_imag;
-  logic signed [11:0] clean_real;
-  logic signed [11:0] clean_imag;
+  // window start
+  logic [7:0][18:0] rows;
 
-  assign product_real = {real_cosine_s1[15], real_cosine_s1} + {imag_sine_s1[15], imag_sine_s1};
-  assign product_imag = {imag_cosine_s1[15], imag_cosine_s1} - {real_sine_s1[15], real_sine_s1};
-  assign clean_real = {{3{product_real[16]}}, product_real[15:7]} - isi_real_s1;
-  assign clean_imag = {{3{product_imag[16]}}, product_imag[15:7]} - isi_imag_s1;
+  assign rows = first_s1 ? start_rows : rows_s1;
 
-  logic signed [11:0] clean_real_s2;
-  logic signed [11:0] clean_imag_s2;
+  // y = z - isi in two rows of weight 128 and the carry of the low seven bits
+  logic [1:0][18:0] clean_real_level1;
+  logic [1:0][18:0] clean_real;
+  logic [1:0][18:0] clean_imag_level1;
+  logic [1:0][18:0] clean_imag;
+  logic [7:0] low_real;
+  logic [7:0] low_imag;
+
+  assign clean_real_level1 = compress(rows[0], rows[1], rows[4]);
+  assign clean_real = compress(clean_real_level1[0], clean_real_level1[1], rows[5]);
+  assign clean_imag_level1 = compress(rows[2], rows[3], rows[6]);
+  assign clean_imag = compress(clean_imag_level1[0], clean_imag_level1[1], rows[7]);
+  assign low_real = {1'b0, clean_real[0][6:0]} + {1'b0, clean_real[1][6:0]};
+  assign low_imag = {1'b0, clean_imag[0][6:0]} + {1'b0, clean_imag[1][6:0]};
+
+  logic [1:0][11:0] clean_real_s2;
+  logic [1:0][11:0] clean_imag_s2;
+  logic carry_real_s2;
+  logic carry_imag_s2;
   logic [11:0] history_s2;
   logic [15:0] accumulator_s2;
   logic [15:0] frequency_s2;
@@ -136,63 +239,48 @@ module survivor_unit #(
   logic [2*P-1:0] pointers_s2;
 
   always_ff @(posedge clk) begin
-    clean_real_s2 <= clean_real;
-    clean_imag_s2 <= clean_imag;
-    history_s2 <= history_s1;
-    accumulator_s2 <= accumulator_s1;
-    frequency_s2 <= frequency_s1;
-    metric_s2 <= metric_s1;
-    pointers_s2 <= pointers_s1;
+    clean_real_s2 <= {clean_real[1][18:7], clean_real[0][18:7]};
+    clean_imag_s2 <= {clean_imag[1][18:7], clean_imag[0][18:7]};
+    carry_real_s2 <= low_real[7];
+    carry_imag_s2 <= low_imag[7];
+    history_s2 <= first_s1 ? 12'd0 : history_s1;
+    accumulator_s2 <= first_s1 ? start_accumulator : accumulator_s1;
+    frequency_s2 <= first_s1 ? start_frequency : frequency_s1;
+    metric_s2 <= first_s1 ? START_METRIC : metric_s1;
+    pointers_s2 <= first_s1 ? '0 : pointers_s1;
   end
 
   // STAGE 3
 
-  logic signed [9:0] tap0_real;
-  logic signed [9:0] tap0_imag;
-  logic signed [9:0] tap0_difference;  // hr0 - hi0
-  logic signed [9:0] tap0_sum;         // hr0 + hi0
-
-  assign tap0_real = {{2{tap0[7]}}, tap0[7:0]};
-  assign tap0_imag = {{2{tap0[15]}}, tap0[15:8]};
-  assign tap0_difference = tap0_real - tap0_imag;
-  assign tap0_sum = tap0_real + tap0_imag;
-
-  // d = h0 c(s) for the four codes
-  logic [3:0][9:0] expected_real;
-  logic [3:0][9:0] expected_imag;
-
-  assign expected_real[0] = tap0_difference;
-  assign expected_real[1] = -tap0_sum;
-  assign expected_real[2] = tap0_sum;
-  assign expected_real[3] = -tap0_difference;
-  assign expected_imag[0] = tap0_sum;
-  assign expected_imag[1] = tap0_difference;
-  assign expected_imag[2] = -tap0_difference;
-  assign expected_imag[3] = -tap0_sum;
+  // extension errors y - h0 c(s), clamped to +-255; a bubble scores no error, so extension 4m keeps the path
+  // metric for the identity select
+  function automatic logic [8:0] clamp(input logic [11:0] value, input logic valid);
+    logic over;
+    logic under;
+    over = ~value[11] & (|value[10:8]);
+    under = value[11] & ((~&value[10:8]) | (value[7:0] == 8'd0));
+    if (!valid) begin
+      clamp = 9'd0;
+    end else if (over) begin
+      clamp = 9'd255;
+    end else if (under) begin
+      clamp = 9'h101;
+    end else begin
+      clamp = value[8:0];
+    end
+  endfunction
 
   logic [3:0][8:0] error_real;
   logic [3:0][8:0] error_imag;
 
   always_comb begin
-    logic signed [12:0] difference_real;
-    logic signed [12:0] difference_imag;
+    logic [11:0] difference_real;
+    logic [11:0] difference_imag;
     for (int s = 0; s < 4; s++) begin
-      difference_real = {clean_real_s2[11], clean_real_s2} - {{3{expected_real[s][9]}}, expected_real[s]};
-      difference_imag = {clean_imag_s2[11], clean_imag_s2} - {{3{expected_imag[s][9]}}, expected_imag[s]};
-      if (difference_real > 13'sd255) begin
-        error_real[s] = 9'd255;
-      end else if (difference_real < -13'sd255) begin
-        error_real[s] = -9'sd255;
-      end else begin
-        error_real[s] = difference_real[8:0];
-      end
-      if (difference_imag > 13'sd255) begin
-        error_imag[s] = 9'd255;
-      end else if (difference_imag < -13'sd255) begin
-        error_imag[s] = -9'sd255;
-      end else begin
-        error_imag[s] = difference_imag[8:0];
-      end
+      difference_real = clean_real_s2[0] + clean_real_s2[1] + reference_real[s] + {11'd0, carry_real_s2};
+      difference_imag = clean_imag_s2[0] + clean_imag_s2[1] + reference_imag[s] + {11'd0, carry_imag_s2};
+      error_real[s] = clamp(difference_real, valid_s2);
+      error_imag[s] = clamp(difference_imag, valid_s2);
     end
   end
 
@@ -219,26 +307,21 @@ module survivor_unit #(
   logic [3:0][11:0] metric_next;
   logic [3:0][10:0] pd_next;
 
-  // A bubble scores no branch, so extension 4m keeps the path metric for the identity select.
   always_comb begin
     logic signed [17:0] real_part;
     logic signed [17:0] imag_part;
-    logic signed [17:0] real_square;
-    logic signed [17:0] imag_square;
-    logic [16:0] energy;
-    logic [12:0] branch;
-    logic [13:0] total;
-    logic signed [10:0] pd_real;
-    logic signed [10:0] pd_imag;
+    logic [17:0] real_square;
+    logic [17:0] imag_square;
+    logic [17:0] energy;
+    logic [10:0] pd_real;
+    logic [10:0] pd_imag;
     for (int s = 0; s < 4; s++) begin
       real_part = {{9{error_real_s3[s][8]}}, error_real_s3[s]};
       imag_part = {{9{error_imag_s3[s][8]}}, error_imag_s3[s]};
       real_square = real_part * real_part;
       imag_square = imag_part * imag_part;
-      energy = real_square[16:0] + imag_square[16:0];
-      branch = valid_s3 ? energy[16:4] : 13'd0;
-      total = {2'b00, metric_s3} + {1'b0, branch};
-      metric_next[s] = (total > 14'd4095) ? 12'd4095 : total[11:0];
+      energy = real_square + imag_square + {2'd0, metric_s3, 4'd0};
+      metric_next[s] = (energy[17:16] != 2'd0) ? 12'd4095 : energy[15:4];
       pd_imag = s[0] ? -imag_part[10:0] : imag_part[10:0];
       pd_real = s[1] ? -real_part[10:0] : real_part[10:0];
       pd_next[s] = pd_imag - pd_real;
