@@ -26,9 +26,10 @@ foreach parameter [split [setting SYNTH_PARAMETERS]] {
 }
 read_rtl -top [setting SYNTH_TOP] -ignore_assertions -unit_per_file {*}$rtl_options {*}[setting SYNTH_RTL]
 
-# A run for counts by unit keeps the modules but optimises across them, so its cells stay close to a flat build.
+# A run for counts by unit keeps every module. Optimising across them dissolves the small ones, and this
+# build comes within a few tenths of a percent of the flat cell count without it.
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
-    set_keep_hierarchy -all -across
+    set_keep_hierarchy -all
 }
 
 # REGISTERS
@@ -56,4 +57,30 @@ report_estimate -path_count 20 > $reports/estimate.txt
 report_checks -path_count 20 -format end > $reports/endpoints.txt
 report_checks -path_count 5 > $reports/paths.txt
 
-write_netlist $out
+# CELLS BY UNIT
+# With the modules kept, every cell's flat name begins with the path of its instance.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    write_netlist -flat -paths $out
+    set netlist [open $out]
+    array set cells {}
+    while {[gets $netlist line] >= 0} {
+        if {![regexp {^\s+(\w+)\s+\\?(\S+)\s*\($} $line -> master name] || $master in {module input output wire}} {
+            continue
+        }
+        set parts [split $name .]
+        set path "(top)"
+        incr cells($path)
+        for {set depth 1} {$depth < min([llength $parts], 4)} {incr depth} {
+            set path [join [lrange $parts 0 [expr {$depth - 1}]] .]
+            incr cells($path)
+        }
+    }
+    close $netlist
+    set report [open $reports/cells_by_instance.txt w]
+    foreach path [lsort -dictionary [array names cells]] {
+        puts $report [format "%8d  %s" $cells($path) $path]
+    }
+    close $report
+} else {
+    write_netlist $out
+}
