@@ -34,14 +34,16 @@ module traceback_engine #(
   output logic [8:0]          done_step
 );
 
-  localparam int QUEUE_DEPTH = 2;            // with the active request, one for each slot of the bank
   localparam int ENTRY_BITS = 2 + 9 + 8 + P;
   localparam int DEPTH = 24;
   localparam int REGION = 85;
 
-  logic [ENTRY_BITS-1:0] queue [QUEUE_DEPTH];
-  logic [1:0]            queue_count;
-  logic [1:0]            queue_fill;
+  // Two entries and the active request hold one request for each slot of the bank.
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] tail;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic                  head_valid;
+  logic                  tail_valid;
   logic                  push;
   logic                  pop;
   logic [1:0]            head_group;
@@ -63,31 +65,36 @@ module traceback_engine #(
   logic [2:0]            tag_last;
   logic [1:0]            tag_group [3];
   logic [ROW_BITS-1:0]   row_data;
-  logic [P-1:0]          trace;
-  logic [P-1:0]          current;
+  logic [P-1:0]          trace;        // survivor of the row in the last stage
   logic [F-1:0]          field;
 
   // REQUEST QUEUE
   assign push = request_valid;
-  assign pop = ~active & (queue_count != 2'd0);
-  assign queue_fill = queue_count - {1'b0, pop};
-  assign {head_group, head_step, head_row, head_survivor} = queue[0];
+  assign pop = ~active & head_valid;
+  assign incoming = {request_group, request_step, request_row, request_survivor};
+  assign {head_group, head_step, head_row, head_survivor} = head;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= 2'd0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= tail_valid | push;
+      tail_valid <= tail_valid & push;
     end else begin
-      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+      head_valid <= head_valid | push;
+      tail_valid <= tail_valid | (head_valid & push);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && (queue_fill == 2'(i))) begin
-        queue[i] <= {request_group, request_step, request_row, request_survivor};
-      end else if (pop && (i + 1 < QUEUE_DEPTH)) begin
-        queue[i] <= queue[(i + 1) % QUEUE_DEPTH];
-      end
+    if (pop && tail_valid) begin
+      head <= tail;
+    end else if (push && (pop || !head_valid)) begin
+      head <= incoming;
+    end
+    if (push && (pop ? tail_valid : head_valid)) begin
+      tail <= incoming;
     end
   end
 
@@ -130,8 +137,8 @@ module traceback_engine #(
   end
 
   // READ PIPE
-  // The first row takes the survivor and checkpoint from the active request three cycles
-  // after its read. A request stays active for at least 24 cycles, so both are still held.
+  // The first row takes the survivor and checkpoint from the active request two and three
+  // cycles after its read. A request stays active for at least 24 cycles, so both are still held.
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_valid <= 3'd0;
@@ -152,8 +159,16 @@ module traceback_engine #(
   end
 
   // PARENT CHAIN
-  assign current = tag_first[2] ? survivor : trace;
-  assign field = row_data[F * current +: F];
+  // The first row of a request finds the request's survivor loaded a cycle ahead.
+  assign field = row_data[F * trace +: F];
+
+  always_ff @(posedge clk) begin
+    if (tag_valid[1] && tag_first[1]) begin
+      trace <= survivor;
+    end else if (tag_valid[2]) begin
+      trace <= field[P-1:0];
+    end
+  end
 
   assign dw_early_valid = tag_valid[2];
   assign dw_early_slot = {tag_group[2], 2'(BANK)};
@@ -170,7 +185,6 @@ module traceback_engine #(
 
   always_ff @(posedge clk) begin
     if (tag_valid[2]) begin
-      trace <= field[P-1:0];
       dw_slot <= dw_early_slot;
       dw_step <= tag_first[2] ? checkpoint : dw_step - 9'd1;
       dw_data <= field[F-1:P];
@@ -184,6 +198,6 @@ module traceback_engine #(
 
   // CHECKS
   // A slot has one traceback outstanding at most, so three slots never overflow the queue.
-  assert property (@(posedge clk) disable iff (rst) !(push && (queue_fill == 2'(QUEUE_DEPTH))));
+  assert property (@(posedge clk) disable iff (rst) !(push && tail_valid && !pop));
 
 endmodule

@@ -10,7 +10,8 @@ cd "$root"
 passed=0
 failed=0
 
-# A run passes with one BENCH PASS line and no failure. With "fails" first, it must fail.
+# A run passes with one BENCH PASS line and no failure. With "fails" first, it must stop on an
+# assertion instead.
 run() {
   local want=pass
   if [ "$1" = fails ]; then
@@ -24,6 +25,8 @@ run() {
   local got=fail
   if [ "$(grep -c '^BENCH PASS' "$log")" = 1 ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
     got=pass
+  elif [ "$want" = fail ] && ! grep -q 'Assertion failed' "$log"; then
+    got=other
   fi
   if [ "$got" = "$want" ]; then
     passed=$((passed + 1))
