@@ -46,6 +46,18 @@ if {[info exists ::env(SYNTH_RESETS)] && [string trim $::env(SYNTH_RESETS)] ne "
 set sdc [setting SYNTH_SDC]
 read_sdc -read_dir [file dirname $sdc] -read_dir /opt/signoff $sdc
 
+# The crossing exceptions name flat registers, which a kept hierarchy names otherwise, so a run for counts by
+# unit bounds every path between two clocks by one clk period instead.
+if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {$launch ne $capture} {
+                set_max_delay 851 -ignore_clock_latency -from $launch -to $capture
+            }
+        }
+    }
+}
+
 # BUILD
 synthesize -effort [setting SYNTH_EFFORT] -stages [setting SYNTH_STAGES]
 
