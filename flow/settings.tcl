@@ -59,7 +59,7 @@ set path_channel 6.0
 set macro_halo 0.54
 set buffer_hold_strip 2.0
 set path_hold_strip 1.0
-set fence_density 0.60
+set fence_density 0.50
 
 # POWER TARGETS
 set supply_voltage 0.70
@@ -86,6 +86,17 @@ proc read_libraries {} {
 proc read_stage {odb_name} {
   read_libraries
   read_db $::build_dir/$odb_name
+}
+
+# A database, or a DEF with the kit's LEF.
+proc read_design {file} {
+  if {[file extension $file] eq ".def"} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    read_def $file
+  } else {
+    read_db $file
+  }
 }
 
 proc set_parasitics {} {
@@ -195,4 +206,62 @@ proc source_register {net} {
 
 proc register_clock {inst} {
   return [source_port [$inst findITerm CLK]]
+}
+
+# A synchronizer's first stage takes its D from a register of another clock. A scan chain must not end on one,
+# or its scan output would carry an unsynchronized value.
+proc is_first_stage {inst clock} {
+  set register [source_register [[$inst findITerm D] getNet]]
+  return [expr {$register ne "" && [register_clock $register] ne $clock}]
+}
+
+# SCAN CHAINS
+# The next element of a chain on a net: the SI pin of a scan flop or the D pin of a lockup latch, looked for
+# through the buffers that repair may have put on the net.
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match SDFH* $master] && $pin eq "SI") || ($master eq $::lockup_master && $pin eq "D")} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} $master]} { lappend nets [[$inst findITerm Y] getNet] }
+    }
+  }
+  return ""
+}
+
+proc reaches_port {net port_name} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# The elements of chain i from scan_in[i], and whether the last one reaches scan_out[i].
+proc trace_chain {index} {
+  set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
+  set elements {}
+  while {$net ne "NULL" && [set inst [next_in_chain $net]] ne ""} {
+    lappend elements $inst
+    set net [[$inst findITerm [expr {[[$inst getMaster] getName] eq $::lockup_master ? "Q" : "QN"}]] getNet]
+    if {[llength $elements] > 1000000} { error "chain $index loops" }
+  }
+  set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$index\]"]}]
+  return [list $elements $ends_at_port]
 }

@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 4_scan.odb
+read_sdc $sdc_file
+set_parasitics
+set_dont_use $dont_use_cells
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set scan_enable [[[block] findBTerm scan_en] getNet]
+
+# GLOBAL PLACEMENT
+set place_density 0.62
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+
+# The strips beside the macro pins are free now for the hold buffers of the later steps.
+foreach blockage [[block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+puts "TIMING slow corner, 5% derates, ideal clocks"
+report_wns -max
+report_tns -max
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+
+# UTILIZATION BY BAND
+# North band: the input-buffer row. South band: the path-memory row. Survivor band: the logic between them.
+set core [[block] getCoreArea]
+set north_bottom [microns [[[lindex [macros_of $buffer_master] 0] getBBox] yMin]]
+set south_top [microns [[[lindex [macros_of $path_master] 0] getBBox] yMax]]
+set bands [list \
+  north [list $north_bottom [microns [$core yMax]]] \
+  survivor [list $south_top $north_bottom] \
+  south [list [microns [$core yMin]] $south_top]]
+set cell_area [dict create north 0.0 survivor 0.0 south 0.0]
+set macro_area [dict create north 0.0 survivor 0.0 south 0.0]
+foreach inst [[block] getInsts] {
+  set box [$inst getBBox]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set area [expr {[microns [$box dx]] * [microns [$box dy]]}]
+  dict for {band limits} $bands {
+    if {$y >= [lindex $limits 0] && $y < [lindex $limits 1]} {
+      if {[[$inst getMaster] isBlock]} {
+        dict set macro_area $band [expr {[dict get $macro_area $band] + $area}]
+      } else {
+        dict set cell_area $band [expr {[dict get $cell_area $band] + $area}]
+      }
+    }
+  }
+}
+dict for {band limits} $bands {
+  set band_area [expr {([lindex $limits 1] - [lindex $limits 0]) * [microns [$core dx]]}]
+  set free_area [expr {$band_area - [dict get $macro_area $band]}]
+  puts [format "UTILIZATION %-8s band y %.1f to %.1f um: cells %.0f um2 in %.0f um2 beside the macros, %.1f%%" \
+    $band {*}$limits [dict get $cell_area $band] $free_area [expr {100.0 * [dict get $cell_area $band] / $free_area}]]
+}
+
+# CONGESTION
+global_route -allow_congestion -congestion_report_file $build_dir/5_place_congestion.rpt -verbose
+
+# IR DROP ESTIMATE
+# Before a workload exists the power is the plan's estimate: each macro at its full-rate figure, and the logic's
+# share spread over the cells by area. The bumps feed each net over their pads.
+set logic_area 0.0
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set logic_area [expr {$logic_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1.0e6}]
+  }
+}
+set power_total 0.0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $buffer_master} {
+    set power [expr {$buffer_macro_mw * 1e-3}]
+  } elseif {[$master getName] eq $path_master} {
+    set power [expr {$path_macro_mw * 1e-3}]
+  } else {
+    set power [expr {$logic_estimate_mw * 1e-3 * [$master getWidth] * [$master getHeight] / 1.0e6 / $logic_area}]
+  }
+  set power_total [expr {$power_total + $power}]
+  set_pdnsim_inst_power -inst [$inst getName] -power $power -corner slow
+}
+puts [format "IR estimated power %.1f mW at %.2f V" [expr {$power_total * 1e3}] $supply_voltage]
+foreach net {VDD VSS} {
+  set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}] -corner slow
+  analyze_power_grid -net $net -corner slow -vsrc $build_dir/bumps_$net.vsrc \
+    -voltage_file $build_dir/5_place_ir_$net.csv
+}
+
+write_stage 5_place
