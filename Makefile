@@ -140,6 +140,10 @@ unit:
 	@$(call synth_command,$(UNIT),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/unit.sdc,$(UNIT_DIR)/netlist.v,$(UNIT_DIR)/stages,$(UNIT_DIR),) \
 	  > $(UNIT_DIR)/synth.log 2>&1 || { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-6]' $(UNIT_DIR)/synth.log
+	@NETLIST=$(UNIT_DIR)/netlist.v DESIGN=$(UNIT) MODE=unit SDC=constraints/unit.sdc REPORT=$(UNIT_DIR)/timing.txt \
+	  LIBS="$(SLOW_SEQ_LIBS) $(SLOW_LOGIC_LIBS) $(MACRO_LIBS)" \
+	  $(call pnr_command,tools/timing_report.tcl,$(UNIT_DIR)/timing.log) > /dev/null
+	@grep -E '^(worst|tns)' $(UNIT_DIR)/timing.txt
 .PHONY: unit
 
 # The whole design with its modules kept, for cells by unit.
