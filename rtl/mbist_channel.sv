@@ -4,27 +4,27 @@ module mbist_channel #(
   parameter int ROWS = 256,
   localparam int ADDR_BITS = $clog2(ROWS)
 ) (
-  input  logic             clk,
-  input  logic             bist_clk,
+  input  logic                 clk,
+  input  logic                 bist_clk,
 
   // BROADCAST FROM THE CONTROLLER
-  input  logic             bist_active,
-  input  logic             bist_valid,
-  input  logic             bist_write,
-  input  logic [7:0]       bist_addr,
-  input  logic             bist_data,
+  input  logic                 bist_active,
+  input  logic                 bist_valid,
+  input  logic                 bist_write,
+  input  logic [7:0]           bist_addr,
+  input  logic                 bist_data,
 
   // MACRO SIDE
-  output logic             macro_select,     // the macro pins follow the channel
-  output logic             macro_enable,
-  output logic             macro_write,
+  output logic                 macro_select,  // the macro pins follow the channel
+  output logic                 macro_enable,
+  output logic                 macro_write,
   output logic [ADDR_BITS-1:0] macro_addr,
-  output logic             macro_data,
-  input  logic [WIDTH-1:0] macro_rdata,
+  output logic                 macro_data,
+  input  logic [WIDTH-1:0]     macro_rdata,
 
   // RESULT
-  output logic             bist_fail,
-  output logic [5:0]       bist_fail_bit
+  output logic                 bist_fail,
+  output logic [5:0]           bist_fail_bit
 );
 
   localparam int LEVELS = $clog2(WIDTH);

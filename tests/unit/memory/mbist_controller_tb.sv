@@ -1,7 +1,8 @@
 // Unit bench of mbist_controller against channel models with stuck-at cells.
-module mbist_controller_tb;
+module mbist_controller_tb #(
+  parameter int M = 8
+);
 
-  localparam int M = 8;
   localparam int MACROS = psp_pkg::NUM_SLOTS + 4 * psp_pkg::path_macros(M);
   localparam int OPERATIONS = 256 * 10;
   localparam int MAX_FAULTS = 8;
@@ -268,7 +269,7 @@ module mbist_controller_tb;
 
     // directed priority cases
     faults = 0;
-    add_fault(20, 40, 7, 0);
+    add_fault(MACROS - 4, 40, 7, 0);
     add_fault(5, 40, 9, 0);
     add_fault(5, 40, 3, 0);
     first_failure();
@@ -281,7 +282,7 @@ module mbist_controller_tb;
     run("same read, lowest macro of a group");
     faults = 0;
     add_fault(2, 90, 1, 0);
-    add_fault(23, 30, 31, 0);
+    add_fault(MACROS - 1, 30, 31, 0);
     first_failure();
     run("earliest read wins over the lower macro");
     faults = 0;

@@ -1,8 +1,10 @@
 // Unit bench of path_memory: traceback decisions against a row-level reference.
-module path_memory_tb;
+module path_memory_tb #(
+  parameter int M = 8
+);
 
-  localparam int M = 8;
   localparam int P = psp_pkg::parent_bits(M);
+  localparam int PM_MACROS = psp_pkg::path_macros(M);
   localparam int F = P + 9;
   localparam int ROW_BITS = M * F;
   localparam int LEAD_IN = 64;
@@ -42,8 +44,8 @@ module path_memory_tb;
   logic [15:0]         tb_done_slot;
   logic [35:0]         tb_done_step;
   logic [11:0]         tb_busy;
-  logic [11:0]         bist_fail;
-  logic [71:0]         bist_fail_bit;
+  logic [4*PM_MACROS-1:0]   bist_fail;
+  logic [4*PM_MACROS*6-1:0] bist_fail_bit;
 
   path_memory #(.NUM_SURVIVORS(M)) dut (
     .clk                 (clk),

@@ -30,24 +30,27 @@ run() {
   fi
   if [ "$got" = "$want" ]; then
     passed=$((passed + 1))
-    echo "pass $bench $* ($(grep -m1 "^$bench:" "$log" | cut -c1-100))"
+    echo "pass $bench $* ($(grep -m1 "^${bench%_m[0-9]}:" "$log" | cut -c1-100))"
   else
     failed=$((failed + 1))
     echo "FAIL $bench $* (see $log)"
   fi
 }
 
+# build NAME BENCH [options]: the bench built under NAME, for example with another survivor count
 build() {
-  local bench=$1
+  local name=$1
+  local bench=$2
+  shift 2
   verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    --top-module "$bench" -Mdir "$out/$bench" -f "$here/$bench.f" >"$out/$bench.build.log" 2>&1 || {
-    echo "FAIL build of $bench (see $out/$bench.build.log)"
+    --top-module "$bench" -Mdir "$out/$name" -o "V$name" -f "$here/$bench.f" "$@" >"$out/$name.build.log" 2>&1 || {
+    echo "FAIL build of $name (see $out/$name.build.log)"
     failed=$((failed + 1))
     return 1
   }
 }
 
-if build path_memory_tb; then
+if build path_memory_tb path_memory_tb; then
   run path_memory_tb +aligned=1
   run path_memory_tb +aligned=0 +issue_percent=70 +seed=2
   run path_memory_tb +aligned=0 +issue_percent=95 +windows=4 +seed=3
@@ -56,12 +59,25 @@ if build path_memory_tb; then
   run fails path_memory_tb +overflow=1
 fi
 
-if build mbist_controller_tb; then
+for m in 5 9; do
+  if build path_memory_tb_m$m path_memory_tb -GM=$m; then
+    run path_memory_tb_m$m +aligned=1
+    run path_memory_tb_m$m +aligned=0 +issue_percent=80 +seed=6
+  fi
+done
+
+if build mbist_controller_tb mbist_controller_tb; then
   run mbist_controller_tb +seed=1
   run mbist_controller_tb +seed=2 +rounds=60
 fi
 
-if build mbist_tb; then
+for m in 5 9; do
+  if build mbist_controller_tb_m$m mbist_controller_tb -GM=$m; then
+    run mbist_controller_tb_m$m +seed=3
+  fi
+done
+
+if build mbist_tb mbist_tb; then
   run mbist_tb
   run mbist_tb +stuck_macro=7 +stuck_addr=77 +stuck_bit=45 +stuck_value=0
   run mbist_tb +stuck_macro=0 +stuck_addr=0 +stuck_bit=0 +stuck_value=1
