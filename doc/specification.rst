@@ -69,6 +69,14 @@ At the default sizes 384 decisions come from 512 steps, that is 3 decisions per 
 881.25 MBd at 1.175 GHz, whatever M is. The source must average at most B/W samples per cycle
 (three per four cycles by default), because a bubble is never made up.
 
+Operating range
+---------------
+
+The detector is specified for Es/N0 from 7 dB to 12 dB and a carrier frequency offset of up
+to 0.1 degree per symbol. The peak workload is full-rate input at 7 dB and 0.1 degree per
+symbol. The reference model holds every window seam in one quadrant there (model/README.rst);
+at 5 dB the loop with power-of-two gains slips inside a window's body.
+
 Arithmetic
 ----------
 
@@ -151,14 +159,18 @@ Window start
 
   Window 0 after a reset of the clk domain (and after each MBIST run) starts at
   start_ph = 0 and start_f = 0. Every later window k + 1 takes its start from window k,
-  after window k's step H = 32: with ph and f of window k's new survivor 0 after that step,
+  after window k's step H = 32. With ph and f of window k's new survivor 0 after that step,
+  and window k's own start frequency,
 
-  - start_f = f
-  - start_ph = (ph + f (B - H - 1)) mod 2^16
+  - start_f(k + 1) = start_f(k) + ((f - start_f(k)) >>> 3)
+  - start_ph(k + 1) = (ph + start_f(k + 1) (B - H - 1)) mod 2^16
 
-  since window k + 1's step 0 is window k's step B. A window therefore never starts before
-  its predecessor in the stream has done step 32. This makes every decision a function of
-  the input samples alone, whatever the stalls and bursts on ``smp_*`` and ``dec_*``.
+  since window k + 1's step 0 is window k's step B. The start frequency is a running
+  average over windows, because the frequency of one survivor 32 steps into its window
+  still carries the pull-in and the noise of the loop, and 351 steps of projection with it
+  would scatter the start phase around the circle. A window never starts before its
+  predecessor in the stream has done step 32. This makes every decision a function of the
+  input samples alone, whatever the stalls and bursts on ``smp_*`` and ``dec_*``.
 
 Bubbles
   A bubble changes no history, metric, phase, frequency or pointer, writes no path memory,

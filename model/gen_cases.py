@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 SEGMENT = 96
 
 # OPERATING RANGE
-LOWEST_ESN0 = 10.0
+LOWEST_ESN0 = 7.0
 HIGHEST_ESN0 = 12.0
 LARGEST_FREQUENCY = 0.1  # degrees per symbol
 
@@ -55,6 +55,9 @@ CASE_LIST = (
          purpose="set B (other taps, kp = 0, kf = 5) from stream sample 808, in window 1's body and window 2's lead-in"),
     Case("short", 3, HIGHEST_ESN0, LARGEST_FREQUENCY, 35.0, 106,
          purpose="three windows for quick runs"),
+    Case("seams", 6, HIGHEST_ESN0, 0.3, 100.0, 107,
+         purpose="0.3 degree per symbol, beyond the range, so that the start frequency is still converging and "
+                 "windows lock in other quadrants: every quadrant offset q occurs"),
 )
 
 

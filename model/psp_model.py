@@ -8,6 +8,7 @@ from typing import NamedTuple
 # SIZES
 NUM_SURVIVORS = 8
 HANDOVER_STEP = 32
+FREQUENCY_AVERAGE_SHIFT = 3
 BLOCK = 24
 PATH_ROWS = 85
 METRIC_MAX = 4095
@@ -291,9 +292,14 @@ class Schedule:
         return chosen
 
 
-def handover_start(handover, body):
+def frequency_reference(reference, f):
+    return reference + ((f - reference) >> FREQUENCY_AVERAGE_SHIFT)
+
+
+def handover_start(handover, body, reference):
     ph, f = handover
-    return (ph + f * (body - HANDOVER_STEP - 1)) & 0xFFFF, f
+    start_f = frequency_reference(reference, f)
+    return (ph + start_f * (body - HANDOVER_STEP - 1)) & 0xFFFF, start_f
 
 
 def quadrant_offset(last_phase, first_phase):
@@ -334,7 +340,7 @@ def run_stream(samples, sets, survivors=NUM_SURVIVORS, windows=None):
         base = k * sizes.body
         window = run_window(k, samples[base:base + sizes.window], lambda n, base=base: schedule.at(base + n),
                             start_ph, start_f, survivors)
-        start_ph, start_f = handover_start(window.handover, sizes.body)
+        start_ph, start_f = handover_start(window.handover, sizes.body, start_f)
         offset = 0 if k == 0 else quadrant_offset(decisions[-1][1], window.decisions[0][1])
         results.append(window)
         offsets.append(offset)

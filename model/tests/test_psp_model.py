@@ -86,8 +86,9 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(new[0].f, -32768)
 
     def test_handover_and_offset(self):
-        self.assertEqual(pm.handover_start((1000, -5), 384), (64781, -5))
-        self.assertEqual(pm.handover_start((65000, 700), 216), ((65000 + 700 * 183) & 0xFFFF, 700))
+        self.assertEqual(pm.handover_start((1000, -5), 384, 0), ((1000 - 351) & 0xFFFF, -1))
+        self.assertEqual(pm.handover_start((1000, 24), 384, 16), ((1000 + 17 * 351) & 0xFFFF, 17))
+        self.assertEqual(pm.handover_start((65000, 700), 216, 700), ((65000 + 700 * 183) & 0xFFFF, 700))
         self.assertEqual(pm.quadrant_offset(10, 10), 0)
         self.assertEqual(pm.quadrant_offset(25, 10), 0)
         self.assertEqual(pm.quadrant_offset(26, 10), 1)
@@ -160,7 +161,7 @@ class DetectorTest(unittest.TestCase):
         first, second = result.windows
         self.assertEqual((first.start_ph, first.start_f), (0, 0))
         self.assertEqual(first.records[0].rotations, (0,) * 8)
-        self.assertEqual((second.start_ph, second.start_f), pm.handover_start(first.handover, 384))
+        self.assertEqual((second.start_ph, second.start_f), pm.handover_start(first.handover, 384, first.start_f))
         self.assertEqual(first.handover, (first.records[32].survivors[0].ph, first.records[32].survivors[0].f))
         metrics = sorted(e.metric for e in first.records[0].extensions[:4])
         self.assertEqual([s.metric for s in first.records[0].survivors], [m - metrics[0] for m in metrics] + [4095 - metrics[0]] * 4)
