@@ -197,7 +197,8 @@ module traceback_engine #(
   assign done_slot = dw_slot;
 
   // CHECKS
-  // A slot has one traceback outstanding at most, so three slots never overflow the queue.
-  assert property (@(posedge clk) disable iff (rst) !(push && tail_valid && !pop));
+  // A slot has one traceback outstanding at most, so three slots never overflow the queue. The
+  // check waits for a known reset, since the first edges come before the reset synchronizer.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && tail_valid && !pop));
 
 endmodule
