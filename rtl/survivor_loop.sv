@@ -92,70 +92,95 @@ module survivor_loop #(
     compress[1] = {((a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0])), 1'b0};
   endfunction
 
-  // Radix-4 Booth partial products of multiplicand x (+-multiplier), as in the survivor units.
-  function automatic logic [4:0][18:0] booth(input logic [7:0] multiplicand, input logic [7:0] multiplier,
-                                             input logic negate);
+  // radix-4 Booth digits of an 8-bit multiplier, {negative, double, single} by digit
+  function automatic logic [3:0][2:0] booth_digits(input logic [7:0] multiplier);
     logic [8:0] window;
-    logic [18:0] single;
-    logic [18:0] double;
-    logic [18:0] magnitude;
-    logic one;
-    logic two;
+    window = {multiplier, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      booth_digits[j][0] = window[2*j+1] ^ window[2*j];
+      booth_digits[j][1] = (window[2*j+2] & ~window[2*j+1] & ~window[2*j])
+                         | (~window[2*j+2] & window[2*j+1] & window[2*j]);
+      booth_digits[j][2] = window[2*j+2];
+    end
+  endfunction
+
+  // Booth partial products and sign-extension row, as in the survivor units
+  function automatic logic [4:0][18:0] booth_rows(input logic [7:0] multiplicand, input logic [3:0][2:0] digits,
+                                                  input logic negate);
+    logic [8:0] single;
+    logic [8:0] double;
+    logic [8:0] product;
     logic negative;
     logic previous;
-    window = {multiplier, 1'b0};
-    single = {{11{multiplicand[7]}}, multiplicand};
-    double = {single[17:0], 1'b0};
+    single = {multiplicand[7], multiplicand};
+    double = {multiplicand, 1'b0};
     previous = 1'b0;
-    booth = '0;
+    booth_rows = '0;
     for (int j = 0; j < 4; j++) begin
-      one = window[2*j+1] ^ window[2*j];
-      two = (window[2*j+2] & ~window[2*j+1] & ~window[2*j]) | (~window[2*j+2] & window[2*j+1] & window[2*j]);
-      negative = window[2*j+2] ^ negate;
-      magnitude = one ? single : (two ? double : 19'd0);
-      booth[j] = (magnitude ^ {19{negative}}) << (2 * j);
+      negative = digits[j][2] ^ negate;
+      product = (digits[j][0] ? single : (digits[j][1] ? double : 9'd0)) ^ {9{negative}};
+      booth_rows[j] = {10'd0, ~product[8], product[7:0]} << (2 * j);
       if (j > 0) begin
-        booth[j][2*j-2] = previous;
+        booth_rows[j][2*j-2] = previous;
       end
       previous = negative;
     end
-    booth[4][6] = previous;
+    booth_rows[4][6] = previous;
+  endfunction
+
+  // sign-extension constant and the two last negation bits of weight 64
+  function automatic logic [18:0] extra_row(input logic [4:0][18:0] first, input logic [4:0][18:0] second);
+    extra_row = {11'h756, first[4][6] & second[4][6], first[4][6] ^ second[4][6], 6'd0};
   endfunction
 
   // TAP SUMS OF BOTH SETS
 
-  // Each product h c with c = +-1 +- j is +-(hr - hi) or +-(hr + hi), so both sets' sums are formed
-  // from the static configuration and the step's set only picks them.
+  // Each product h c with c = +-1 +- j is +-(hr - hi) or +-(hr + hi). Both sets' sums are registered from
+  // the configuration every cycle, which keeps the adders and the wires from the configuration off stage 1.
+  // A set is written only while inactive and its index issues one cycle after the flip at the earliest,
+  // so a step always finds its set's sums settled; the assertion below guards that order.
   logic [1:0][16*psp_pkg::TAPS-1:0] cfg_taps;
   logic [1:0][psp_pkg::TAPS-1:0][9:0] tap_difference;  // hr - hi
   logic [1:0][psp_pkg::TAPS-1:0][9:0] tap_sum;         // hr + hi
-  logic [1:0][3:0][11:0] set_reference;                // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
-  logic [1:0][1:0][11:0] set_start_isi;                // -isi of the all-zero history, {imag, real}
 
   assign cfg_taps = {cfg_taps1, cfg_taps0};
 
   always_comb begin
     logic [9:0] tap_real;
     logic [9:0] tap_imag;
-    logic [11:0] difference;
-    logic [11:0] sum;
     for (int set = 0; set < 2; set++) begin
-      set_start_isi[set] = '0;
       for (int k = 0; k < psp_pkg::TAPS; k++) begin
         tap_real = {{2{cfg_taps[set][16*k+7]}}, cfg_taps[set][16*k +: 8]};
         tap_imag = {{2{cfg_taps[set][16*k+15]}}, cfg_taps[set][16*k+8 +: 8]};
         tap_difference[set][k] = tap_real - tap_imag;
         tap_sum[set][k] = tap_real + tap_imag;
-        if (k > 0) begin
-          set_start_isi[set][0] = set_start_isi[set][0] - {{2{tap_difference[set][k][9]}}, tap_difference[set][k]};
-          set_start_isi[set][1] = set_start_isi[set][1] - {{2{tap_sum[set][k][9]}}, tap_sum[set][k]};
-        end
       end
-      difference = {{2{tap_difference[set][0][9]}}, tap_difference[set][0]};
-      sum = {{2{tap_sum[set][0][9]}}, tap_sum[set][0]};
-      set_reference[set] = {-sum, sum, -difference, difference};
     end
   end
+
+  logic [1:0][psp_pkg::TAPS-1:0][9:0] set_difference;
+  logic [1:0][psp_pkg::TAPS-1:0][9:0] set_sum;
+
+  always_ff @(posedge clk) begin
+    set_difference <= tap_difference;
+    set_sum <= tap_sum;
+  end
+
+  // -isi of the all-zero history, {imag, real}
+  logic [1:0][1:0][11:0] start_isi;
+
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      start_isi[set] = '0;
+      for (int k = 1; k < psp_pkg::TAPS; k++) begin
+        start_isi[set][0] = start_isi[set][0] - {{2{set_difference[set][k][9]}}, set_difference[set][k]};
+        start_isi[set][1] = start_isi[set][1] - {{2{set_sum[set][k][9]}}, set_sum[set][k]};
+      end
+    end
+  end
+
+  set_settled: assert property (@(posedge clk) disable iff (rst)
+    issue_valid |-> (issue_set ? (cfg_taps1 == $past(cfg_taps1)) : (cfg_taps0 == $past(cfg_taps0))));
 
   // STAGE 1: STEP INPUTS
 
@@ -167,8 +192,8 @@ module survivor_loop #(
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      isi_difference[k] = tap_difference[issue_set][k+1];
-      isi_sum[k] = tap_sum[issue_set][k+1];
+      isi_difference[k] = set_difference[issue_set][k+1];
+      isi_sum[k] = set_sum[issue_set][k+1];
     end
   end
 
@@ -189,51 +214,53 @@ module survivor_loop #(
   logic [18:0] rotated_real_extra;
   logic [18:0] rotated_imag_extra;
 
-  // the table output arrives after the sample here, so the sample is the Booth multiplier
-  assign real_cosine = booth(start_cosine, issue_sample[7:0], 1'b0);
-  assign imag_sine = booth(start_sine, issue_sample[15:8], 1'b0);
-  assign imag_cosine = booth(start_cosine, issue_sample[15:8], 1'b0);
-  assign real_minus_sine = booth(start_sine, issue_sample[7:0], 1'b1);
-  assign rotated_real_extra = {11'd0, real_cosine[4][6] & imag_sine[4][6], real_cosine[4][6] ^ imag_sine[4][6], 6'd0};
-  assign rotated_imag_extra = {11'd0, imag_cosine[4][6] & real_minus_sine[4][6],
-                               imag_cosine[4][6] ^ real_minus_sine[4][6], 6'd0};
+  // the table output arrives after the sample here, so the sample gives the Booth digits
+  logic [3:0][2:0] sample_real_digits;
+  logic [3:0][2:0] sample_imag_digits;
+
+  assign sample_real_digits = booth_digits(issue_sample[7:0]);
+  assign sample_imag_digits = booth_digits(issue_sample[15:8]);
+  assign real_cosine = booth_rows(start_cosine, sample_real_digits, 1'b0);
+  assign imag_sine = booth_rows(start_sine, sample_imag_digits, 1'b0);
+  assign imag_cosine = booth_rows(start_cosine, sample_imag_digits, 1'b0);
+  assign real_minus_sine = booth_rows(start_sine, sample_real_digits, 1'b1);
+  assign rotated_real_extra = extra_row(real_cosine, imag_sine);
+  assign rotated_imag_extra = extra_row(imag_cosine, real_minus_sine);
 
   logic [1:0][18:0] real_level1_a;
   logic [1:0][18:0] real_level1_b;
   logic [1:0][18:0] real_level1_c;
   logic [1:0][18:0] real_level2_a;
   logic [1:0][18:0] real_level2_b;
-  logic [1:0][18:0] real_level3;
-  logic [1:0][18:0] start_rotated_real;
+  logic [2:0][18:0] start_rotated_real;
   logic [1:0][18:0] imag_level1_a;
   logic [1:0][18:0] imag_level1_b;
   logic [1:0][18:0] imag_level1_c;
   logic [1:0][18:0] imag_level2_a;
   logic [1:0][18:0] imag_level2_b;
-  logic [1:0][18:0] imag_level3;
-  logic [1:0][18:0] start_rotated_imag;
+  logic [2:0][18:0] start_rotated_imag;
 
   assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
   assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
   assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
   assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
   assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
-  assign real_level3 = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
-  assign start_rotated_real = compress(real_level3[0], real_level3[1], real_level2_b[1]);
+  assign start_rotated_real[1:0] = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
+  assign start_rotated_real[2] = real_level2_b[1];
   assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
   assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
   assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
   assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
   assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
-  assign imag_level3 = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
-  assign start_rotated_imag = compress(imag_level3[0], imag_level3[1], imag_level2_b[1]);
+  assign start_rotated_imag[1:0] = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
+  assign start_rotated_imag[2] = imag_level2_b[1];
 
-  logic [7:0][18:0] start_rows_s1;
+  logic [11:0][18:0] start_rows_s1;
   logic [15:0] start_accumulator_s1;
   logic [15:0] start_frequency_s1;
 
   always_ff @(posedge clk) begin
-    start_rows_s1 <= {19'd0, set_start_isi[issue_set][1], 7'd0, 19'd0, set_start_isi[issue_set][0], 7'd0,
+    start_rows_s1 <= {38'd0, start_isi[issue_set][1], 7'd0, 38'd0, start_isi[issue_set][0], 7'd0,
                       start_rotated_imag, start_rotated_real};
     start_accumulator_s1 <= issue_start_ph;
     start_frequency_s1 <= issue_start_f;
@@ -241,10 +268,15 @@ module survivor_loop #(
 
   // STAGE 2: -h0 c(s) FOR STAGE 3
 
-  logic [3:0][11:0] reference_s2;
+  logic [11:0] reference_difference;
+  logic [11:0] reference_sum;
+  logic [3:0][11:0] reference_s2;  // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
+
+  assign reference_difference = {{2{set_difference[set_pipe[1]][0][9]}}, set_difference[set_pipe[1]][0]};
+  assign reference_sum = {{2{set_sum[set_pipe[1]][0][9]}}, set_sum[set_pipe[1]][0]};
 
   always_ff @(posedge clk) begin
-    reference_s2 <= set_reference[set_pipe[1]];
+    reference_s2 <= {-reference_sum, reference_sum, -reference_difference, reference_difference};
   end
 
   logic [3:0][11:0] reference_real;
@@ -256,12 +288,13 @@ module survivor_loop #(
   // STAGES 1 TO 4: SURVIVOR UNITS
 
   logic [M-1:0][11:0] history_s12;
+  logic [M-1:0][5:0] mixed_s12;
   logic [M-1:0][15:0] accumulator_s12;
   logic [M-1:0][15:0] frequency_s12;
   logic [M-1:0][11:0] metric_s12;
   logic [M-1:0][2*P-1:0] pointers_s12;
-  logic [M-1:0][7:0] cosine_s12;
-  logic [M-1:0][7:0] sine_s12;
+  logic [M-1:0][3:0][2:0] cosine_s12;
+  logic [M-1:0][3:0][2:0] sine_s12;
 
   logic [EXTENSIONS-1:0][11:0] metric_s4;
   logic [EXTENSIONS-1:0][10:0] pd_s4;
@@ -281,6 +314,7 @@ module survivor_loop #(
       .tap_difference(isi_difference),
       .tap_sum(isi_sum),
       .history(history_s12[m]),
+      .history_mixed(mixed_s12[m]),
       .accumulator(accumulator_s12[m]),
       .frequency(frequency_s12[m]),
       .metric(metric_s12[m]),
@@ -494,7 +528,7 @@ module survivor_loop #(
   assign handover_ph = accumulator_s11[0];
   assign handover_f = frequency_s11[0];
 
-  // STAGE 12: ROTATION TABLE
+  // STAGE 12: ROTATION TABLE, BOOTH DIGITS, ISI SELECTS
 
   logic [M-1:0][7:0] cosine_next;
   logic [M-1:0][7:0] sine_next;
@@ -513,8 +547,13 @@ module survivor_loop #(
     frequency_s12 <= frequency_s11;
     metric_s12 <= metric_s11;
     pointers_s12 <= pointers_s11;
-    cosine_s12 <= cosine_next;
-    sine_s12 <= sine_next;
+    for (int r = 0; r < M; r++) begin
+      cosine_s12[r] <= booth_digits(cosine_next[r]);
+      sine_s12[r] <= booth_digits(sine_next[r]);
+      for (int k = 0; k < 6; k++) begin
+        mixed_s12[r][k] <= history_s11[r][2*k] ^ history_s11[r][2*k+1];
+      end
+    end
   end
 
 endmodule

@@ -12,15 +12,16 @@ module survivor_unit #(
   input  logic [5:0][9:0] tap_difference,     // hr - hi of h1..h6 in the step's set
   input  logic [5:0][9:0] tap_sum,            // hr + hi
   input  logic [11:0] history,                // c1 in [1:0] to c6 in [11:10]
+  input  logic [5:0] history_mixed,           // c_k[0] ^ c_k[1], picks hr + hi over hr - hi
   input  logic [15:0] accumulator,
   input  logic [15:0] frequency,
   input  logic [11:0] metric,
   input  logic [2*P-1:0] pointers,
-  input  logic [7:0] cosine,
-  input  logic [7:0] sine,
+  input  logic [3:0][2:0] cosine,            // Booth digits of C(p)
+  input  logic [3:0][2:0] sine,               // Booth digits of S(p)
 
   // stage 2: window start, shared by all survivors
-  input  logic [7:0][18:0] start_rows,        // carry-save pairs {isi_imag, isi_real, rotated_imag, rotated_real}
+  input  logic [11:0][18:0] start_rows,       // carry-save triples {isi_imag, isi_real, rotated_imag, rotated_real}
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
 
@@ -46,35 +47,35 @@ module survivor_unit #(
     compress[1] = {((a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0])), 1'b0};
   endfunction
 
-  // Radix-4 Booth partial products of multiplicand x (+-multiplier). The negation bit of digit j sits at
-  // bit 2j of row j + 1, which is free there; the last one is returned apart.
-  function automatic logic [4:0][18:0] booth(input logic [7:0] multiplicand, input logic [7:0] multiplier,
-                                             input logic negate);
-    logic [8:0] window;
-    logic [18:0] single;
-    logic [18:0] double;
-    logic [18:0] magnitude;
-    logic one;
-    logic two;
+  // Radix-4 Booth partial products of multiplicand x (+-multiplier). Each row keeps nine bits with its sign
+  // inverted, and the sign extensions of all eight rows of a rotation sum add up to the constant 0x75600.
+  // The negation bit of digit j sits at bit 2j of row j + 1; the last one is returned at bit 6 of row 4.
+  function automatic logic [4:0][18:0] booth_rows(input logic [7:0] multiplicand, input logic [3:0][2:0] digits,
+                                                  input logic negate);
+    logic [8:0] single;
+    logic [8:0] double;
+    logic [8:0] product;
     logic negative;
     logic previous;
-    window = {multiplier, 1'b0};
-    single = {{11{multiplicand[7]}}, multiplicand};
-    double = {single[17:0], 1'b0};
+    single = {multiplicand[7], multiplicand};
+    double = {multiplicand, 1'b0};
     previous = 1'b0;
-    booth = '0;
+    booth_rows = '0;
     for (int j = 0; j < 4; j++) begin
-      one = window[2*j+1] ^ window[2*j];
-      two = (window[2*j+2] & ~window[2*j+1] & ~window[2*j]) | (~window[2*j+2] & window[2*j+1] & window[2*j]);
-      negative = window[2*j+2] ^ negate;
-      magnitude = one ? single : (two ? double : 19'd0);
-      booth[j] = (magnitude ^ {19{negative}}) << (2 * j);
+      negative = digits[j][2] ^ negate;
+      product = (digits[j][0] ? single : (digits[j][1] ? double : 9'd0)) ^ {9{negative}};
+      booth_rows[j] = {10'd0, ~product[8], product[7:0]} << (2 * j);
       if (j > 0) begin
-        booth[j][2*j-2] = previous;
+        booth_rows[j][2*j-2] = previous;
       end
       previous = negative;
     end
-    booth[4][6] = previous;
+    booth_rows[4][6] = previous;
+  endfunction
+
+  // sign-extension constant and the two last negation bits of weight 64
+  function automatic logic [18:0] extra_row(input logic [4:0][18:0] first, input logic [4:0][18:0] second);
+    extra_row = {11'h756, first[4][6] & second[4][6], first[4][6] ^ second[4][6], 6'd0};
   endfunction
 
   // STAGE 1
@@ -89,49 +90,45 @@ module survivor_unit #(
 
   assign sample_real = sample[7:0];
   assign sample_imag = sample[15:8];
-  assign real_cosine = booth(sample_real, cosine, 1'b0);
-  assign imag_sine = booth(sample_imag, sine, 1'b0);
-  assign imag_cosine = booth(sample_imag, cosine, 1'b0);
-  assign real_minus_sine = booth(sample_real, sine, 1'b1);
+  assign real_cosine = booth_rows(sample_real, cosine, 1'b0);
+  assign imag_sine = booth_rows(sample_imag, sine, 1'b0);
+  assign imag_cosine = booth_rows(sample_imag, cosine, 1'b0);
+  assign real_minus_sine = booth_rows(sample_real, sine, 1'b1);
 
-  // two last negation bits of weight 64 in one row
   logic [18:0] rotated_real_extra;
   logic [18:0] rotated_imag_extra;
 
-  assign rotated_real_extra = {11'd0, real_cosine[4][6] & imag_sine[4][6], real_cosine[4][6] ^ imag_sine[4][6], 6'd0};
-  assign rotated_imag_extra = {11'd0, imag_cosine[4][6] & real_minus_sine[4][6],
-                               imag_cosine[4][6] ^ real_minus_sine[4][6], 6'd0};
+  assign rotated_real_extra = extra_row(real_cosine, imag_sine);
+  assign rotated_imag_extra = extra_row(imag_cosine, real_minus_sine);
 
-  // rotation sums, nine rows to two
+  // rotation sums, nine rows to three; stage 2 takes them on
   logic [1:0][18:0] real_level1_a;
   logic [1:0][18:0] real_level1_b;
   logic [1:0][18:0] real_level1_c;
   logic [1:0][18:0] real_level2_a;
   logic [1:0][18:0] real_level2_b;
-  logic [1:0][18:0] real_level3;
-  logic [1:0][18:0] rotated_real;
+  logic [2:0][18:0] rotated_real;
   logic [1:0][18:0] imag_level1_a;
   logic [1:0][18:0] imag_level1_b;
   logic [1:0][18:0] imag_level1_c;
   logic [1:0][18:0] imag_level2_a;
   logic [1:0][18:0] imag_level2_b;
-  logic [1:0][18:0] imag_level3;
-  logic [1:0][18:0] rotated_imag;
+  logic [2:0][18:0] rotated_imag;
 
   assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
   assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
   assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
   assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
   assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
-  assign real_level3 = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
-  assign rotated_real = compress(real_level3[0], real_level3[1], real_level2_b[1]);
+  assign rotated_real[1:0] = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
+  assign rotated_real[2] = real_level2_b[1];
   assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
   assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
   assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
   assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
   assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
-  assign imag_level3 = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
-  assign rotated_imag = compress(imag_level3[0], imag_level3[1], imag_level2_b[1]);
+  assign rotated_imag[1:0] = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
+  assign rotated_imag[2] = imag_level2_b[1];
 
   // Negated ISI terms of weight 128. The term of tap k is +-(hr - hi) or +-(hr + hi) as the symbol picks;
   // -x is taken as (x xor 1..1) + 1 with the ones gathered in a count row.
@@ -141,7 +138,6 @@ module survivor_unit #(
   always_comb begin
     logic [18:0] difference;
     logic [18:0] sum;
-    logic mixed;
     logic [2:0] count_real;
     logic [2:0] count_imag;
     count_real = '0;
@@ -149,9 +145,8 @@ module survivor_unit #(
     for (int k = 0; k < 6; k++) begin
       difference = {{2{tap_difference[k][9]}}, tap_difference[k], 7'd0};
       sum = {{2{tap_sum[k][9]}}, tap_sum[k], 7'd0};
-      mixed = history[2*k] ^ history[2*k+1];
-      isi_real_rows[k] = (mixed ? sum : difference) ^ {{12{~history[2*k]}}, 7'd0};
-      isi_imag_rows[k] = (mixed ? difference : sum) ^ {{12{~history[2*k+1]}}, 7'd0};
+      isi_real_rows[k] = (history_mixed[k] ? sum : difference) ^ {{12{~history[2*k]}}, 7'd0};
+      isi_imag_rows[k] = (history_mixed[k] ? difference : sum) ^ {{12{~history[2*k+1]}}, 7'd0};
       count_real = count_real + {2'd0, ~history[2*k]};
       count_imag = count_imag + {2'd0, ~history[2*k+1]};
     end
@@ -159,15 +154,13 @@ module survivor_unit #(
     isi_imag_rows[6] = {9'd0, count_imag, 7'd0};
   end
 
-  // seven rows to two
+  // seven rows to three
   logic [4:0][18:0] isi_real_level1;
   logic [3:0][18:0] isi_real_level2;
-  logic [2:0][18:0] isi_real_level3;
-  logic [1:0][18:0] isi_real;
+  logic [2:0][18:0] isi_real;
   logic [4:0][18:0] isi_imag_level1;
   logic [3:0][18:0] isi_imag_level2;
-  logic [2:0][18:0] isi_imag_level3;
-  logic [1:0][18:0] isi_imag;
+  logic [2:0][18:0] isi_imag;
 
   always_comb begin
     isi_real_level1[1:0] = compress(isi_real_rows[0], isi_real_rows[1], isi_real_rows[2]);
@@ -175,21 +168,19 @@ module survivor_unit #(
     isi_real_level1[4] = isi_real_rows[6];
     isi_real_level2[1:0] = compress(isi_real_level1[0], isi_real_level1[1], isi_real_level1[2]);
     isi_real_level2[3:2] = isi_real_level1[4:3];
-    isi_real_level3[1:0] = compress(isi_real_level2[0], isi_real_level2[1], isi_real_level2[2]);
-    isi_real_level3[2] = isi_real_level2[3];
-    isi_real = compress(isi_real_level3[0], isi_real_level3[1], isi_real_level3[2]);
+    isi_real[1:0] = compress(isi_real_level2[0], isi_real_level2[1], isi_real_level2[2]);
+    isi_real[2] = isi_real_level2[3];
     isi_imag_level1[1:0] = compress(isi_imag_rows[0], isi_imag_rows[1], isi_imag_rows[2]);
     isi_imag_level1[3:2] = compress(isi_imag_rows[3], isi_imag_rows[4], isi_imag_rows[5]);
     isi_imag_level1[4] = isi_imag_rows[6];
     isi_imag_level2[1:0] = compress(isi_imag_level1[0], isi_imag_level1[1], isi_imag_level1[2]);
     isi_imag_level2[3:2] = isi_imag_level1[4:3];
-    isi_imag_level3[1:0] = compress(isi_imag_level2[0], isi_imag_level2[1], isi_imag_level2[2]);
-    isi_imag_level3[2] = isi_imag_level2[3];
-    isi_imag = compress(isi_imag_level3[0], isi_imag_level3[1], isi_imag_level3[2]);
+    isi_imag[1:0] = compress(isi_imag_level2[0], isi_imag_level2[1], isi_imag_level2[2]);
+    isi_imag[2] = isi_imag_level2[3];
   end
 
   logic first_s1;
-  logic [7:0][18:0] rows_s1;
+  logic [11:0][18:0] rows_s1;
   logic [11:0] history_s1;
   logic [15:0] accumulator_s1;
   logic [15:0] frequency_s1;
@@ -209,22 +200,30 @@ module survivor_unit #(
   // STAGE 2
 
   // window start
-  logic [7:0][18:0] rows;
+  logic [11:0][18:0] rows;
 
   assign rows = first_s1 ? start_rows : rows_s1;
 
   // y = z - isi in two rows of weight 128 and the carry of the low seven bits
-  logic [1:0][18:0] clean_real_level1;
+  logic [3:0][18:0] clean_real_level1;
+  logic [2:0][18:0] clean_real_level2;
   logic [1:0][18:0] clean_real;
-  logic [1:0][18:0] clean_imag_level1;
+  logic [3:0][18:0] clean_imag_level1;
+  logic [2:0][18:0] clean_imag_level2;
   logic [1:0][18:0] clean_imag;
   logic [7:0] low_real;
   logic [7:0] low_imag;
 
-  assign clean_real_level1 = compress(rows[0], rows[1], rows[4]);
-  assign clean_real = compress(clean_real_level1[0], clean_real_level1[1], rows[5]);
-  assign clean_imag_level1 = compress(rows[2], rows[3], rows[6]);
-  assign clean_imag = compress(clean_imag_level1[0], clean_imag_level1[1], rows[7]);
+  assign clean_real_level1[1:0] = compress(rows[0], rows[1], rows[2]);
+  assign clean_real_level1[3:2] = compress(rows[6], rows[7], rows[8]);
+  assign clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[2]);
+  assign clean_real_level2[2] = clean_real_level1[3];
+  assign clean_real = compress(clean_real_level2[0], clean_real_level2[1], clean_real_level2[2]);
+  assign clean_imag_level1[1:0] = compress(rows[3], rows[4], rows[5]);
+  assign clean_imag_level1[3:2] = compress(rows[9], rows[10], rows[11]);
+  assign clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[2]);
+  assign clean_imag_level2[2] = clean_imag_level1[3];
+  assign clean_imag = compress(clean_imag_level2[0], clean_imag_level2[1], clean_imag_level2[2]);
   assign low_real = {1'b0, clean_real[0][6:0]} + {1'b0, clean_real[1][6:0]};
   assign low_imag = {1'b0, clean_imag[0][6:0]} + {1'b0, clean_imag[1][6:0]};
 

@@ -164,7 +164,13 @@ def generate(args):
     taps1 = [((rng.randint(-20, 20) & 0xFF) << 8) | (rng.randint(-60, 60) & 0xFF) for _ in range(7)]
     taps1[0] = ((rng.randint(-15, 15) & 0xFF) << 8) | (rng.randint(30, 50) & 0xFF)
     gains = [0x61, (rng.randint(0, 15) << 4) | rng.randint(0, 15)]
+    gains_before = gains[1]
     taps = [taps0, taps1]
+    # an apply rewrites set 1 while set 0 is in use
+    applied_taps = [((rng.randint(-20, 20) & 0xFF) << 8) | (rng.randint(-60, 60) & 0xFF) for _ in range(7)]
+    applied_taps[0] = ((rng.randint(-15, 15) & 0xFF) << 8) | (rng.randint(30, 50) & 0xFF)
+    applied_gain = (rng.randint(0, 15) << 4) | rng.randint(0, 15)
+    apply_at = args.apply_at
 
     cycles = args.cycles
     reset_cycles = set()
@@ -185,6 +191,9 @@ def generate(args):
 
     for cycle in range(cycles):
         slot = cycle % SLOTS
+        if cycle == apply_at:
+            taps = [taps0, applied_taps]
+            gains = [gains[0], applied_gain]
         in_reset = cycle in reset_cycles
         bubble = rng.random() < args.bubble_rate
         word = 0
@@ -208,6 +217,8 @@ def generate(args):
                 start_ph = rng.getrandbits(16)
                 start_f = rng.getrandbits(16)
             set_index = rng.getrandbits(1)
+            if apply_at - args.apply_guard <= cycle <= apply_at:
+                set_index = 0
             history_symbols[slot] = [rng.getrandbits(2)] + history_symbols[slot][:6]
             rotation[slot] += offset[slot]
             sample = make_sample(rng, mode[slot], history_symbols[slot], taps[set_index],
@@ -271,7 +282,10 @@ def generate(args):
     (out / "expect_ho.hex").write_text("".join(f"{w:010x}\n" for w in expect_ho))
     config = [sum(t << (16 * k) for k, t in enumerate(taps0)),
               sum(t << (16 * k) for k, t in enumerate(taps1)),
-              gains[0] | (gains[1] << 8)]
+              0x61 | (gains_before << 8),
+              sum(t << (16 * k) for k, t in enumerate(applied_taps)),
+              applied_gain,
+              apply_at]
     (out / "config.hex").write_text("".join(f"{w:028x}\n" for w in config))
     counts = (sum(1 for w in expect_pm if w & 1), sum(1 for w in expect_tb if w & 1),
               sum(1 for w in expect_ho if w & 1))
@@ -289,6 +303,8 @@ def main():
     parser.add_argument("--bubble-rate", type=float, default=0.2)
     parser.add_argument("--noise", type=float, default=6.0)
     parser.add_argument("--reset-at", type=int, default=0)
+    parser.add_argument("--apply-at", type=int, default=2500)
+    parser.add_argument("--apply-guard", type=int, default=12)
     parser.add_argument("--out", required=True)
     generate(parser.parse_args())
 

@@ -58,7 +58,7 @@ module survivor_loop_tb #(
   logic [159:0] expect_pm [DEPTH];
   logic [31:0] expect_tb [DEPTH];
   logic [39:0] expect_ho [DEPTH];
-  logic [111:0] config_words [3];
+  logic [111:0] config_words [6];
 
   int cycles;
   int errors;
@@ -164,6 +164,10 @@ module survivor_loop_tb #(
       #0.1;
       if (cycle + 1 < cycles) begin
         drive(stim[cycle + 1]);
+      end
+      if (cycle + 1 == int'(config_words[5])) begin
+        cfg_taps1 = config_words[3];
+        cfg_gain1 = config_words[4][7:0];
       end
     end
 
