@@ -29,7 +29,7 @@ module mbist_controller #(
 );
 
   localparam int GROUP = 4;
-  localparam int GROUPS = MACROS / GROUP;      // MACROS is 12 plus four banks
+  localparam int GROUPS = MACROS / GROUP;    // 12 buffers and four equal banks
   localparam int LAST_ELEMENT = 5;
   localparam int CHANNEL_LATENCY = 4;        // command register to channel result
   localparam int RESULT_LATENCY = CHANNEL_LATENCY + 2;
