@@ -166,19 +166,6 @@ module survivor_loop #(
     set_sum <= tap_sum;
   end
 
-  // -isi of the all-zero history, {imag, real}
-  logic [1:0][1:0][11:0] start_isi;
-
-  always_comb begin
-    for (int set = 0; set < 2; set++) begin
-      start_isi[set] = '0;
-      for (int k = 1; k < psp_pkg::TAPS; k++) begin
-        start_isi[set][0] = start_isi[set][0] - {{2{set_difference[set][k][9]}}, set_difference[set][k]};
-        start_isi[set][1] = start_isi[set][1] - {{2{set_sum[set][k][9]}}, set_sum[set][k]};
-      end
-    end
-  end
-
   set_settled: assert property (@(posedge clk) disable iff (rst)
     issue_valid |-> (issue_set ? (cfg_taps1 == $past(cfg_taps1)) : (cfg_taps0 == $past(cfg_taps0))));
 
@@ -195,6 +182,33 @@ module survivor_loop #(
       isi_difference[k] = set_difference[issue_set][k+1];
       isi_sum[k] = set_sum[issue_set][k+1];
     end
+  end
+
+  // window start: -isi of the all-zero history is -sum(hr - hi) and -sum(hr + hi), in four rows each
+  logic [6:0][18:0] start_real_rows;
+  logic [6:0][18:0] start_imag_rows;
+  logic [4:0][18:0] start_real_level1;
+  logic [4:0][18:0] start_imag_level1;
+  logic [3:0][18:0] start_isi_real;
+  logic [3:0][18:0] start_isi_imag;
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      start_real_rows[k] = {~{{2{isi_difference[k][9]}}, isi_difference[k]}, 7'd0};
+      start_imag_rows[k] = {~{{2{isi_sum[k][9]}}, isi_sum[k]}, 7'd0};
+    end
+    start_real_rows[6] = 19'd6 << 7;
+    start_imag_rows[6] = 19'd6 << 7;
+    start_real_level1[1:0] = compress(start_real_rows[0], start_real_rows[1], start_real_rows[2]);
+    start_real_level1[3:2] = compress(start_real_rows[3], start_real_rows[4], start_real_rows[5]);
+    start_real_level1[4] = start_real_rows[6];
+    start_isi_real[1:0] = compress(start_real_level1[0], start_real_level1[1], start_real_level1[2]);
+    start_isi_real[3:2] = start_real_level1[4:3];
+    start_imag_level1[1:0] = compress(start_imag_rows[0], start_imag_rows[1], start_imag_rows[2]);
+    start_imag_level1[3:2] = compress(start_imag_rows[3], start_imag_rows[4], start_imag_rows[5]);
+    start_imag_level1[4] = start_imag_rows[6];
+    start_isi_imag[1:0] = compress(start_imag_level1[0], start_imag_level1[1], start_imag_level1[2]);
+    start_isi_imag[3:2] = start_imag_level1[4:3];
   end
 
   // window start: rotation by start_ph[15:9]
@@ -255,13 +269,12 @@ module survivor_loop #(
   assign start_rotated_imag[1:0] = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
   assign start_rotated_imag[2] = imag_level2_b[1];
 
-  logic [11:0][18:0] start_rows_s1;
+  logic [13:0][18:0] start_rows_s1;
   logic [15:0] start_accumulator_s1;
   logic [15:0] start_frequency_s1;
 
   always_ff @(posedge clk) begin
-    start_rows_s1 <= {38'd0, start_isi[issue_set][1], 7'd0, 38'd0, start_isi[issue_set][0], 7'd0,
-                      start_rotated_imag, start_rotated_real};
+    start_rows_s1 <= {start_isi_imag, start_isi_real, start_rotated_imag, start_rotated_real};
     start_accumulator_s1 <= issue_start_ph;
     start_frequency_s1 <= issue_start_f;
   end

@@ -21,7 +21,7 @@ module survivor_unit #(
   input  logic [3:0][2:0] sine,               // Booth digits of S(p)
 
   // stage 2: window start, shared by all survivors
-  input  logic [11:0][18:0] start_rows,       // carry-save triples {isi_imag, isi_real, rotated_imag, rotated_real}
+  input  logic [13:0][18:0] start_rows,       // {isi_imag, isi_real} four rows each, {rotated_imag, rotated_real} three
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
 
@@ -154,33 +154,28 @@ module survivor_unit #(
     isi_imag_rows[6] = {9'd0, count_imag, 7'd0};
   end
 
-  // seven rows to three
+  // seven rows to four
   logic [4:0][18:0] isi_real_level1;
-  logic [3:0][18:0] isi_real_level2;
-  logic [2:0][18:0] isi_real;
+  logic [3:0][18:0] isi_real;
   logic [4:0][18:0] isi_imag_level1;
-  logic [3:0][18:0] isi_imag_level2;
-  logic [2:0][18:0] isi_imag;
+  logic [3:0][18:0] isi_imag;
 
   always_comb begin
     isi_real_level1[1:0] = compress(isi_real_rows[0], isi_real_rows[1], isi_real_rows[2]);
     isi_real_level1[3:2] = compress(isi_real_rows[3], isi_real_rows[4], isi_real_rows[5]);
     isi_real_level1[4] = isi_real_rows[6];
-    isi_real_level2[1:0] = compress(isi_real_level1[0], isi_real_level1[1], isi_real_level1[2]);
-    isi_real_level2[3:2] = isi_real_level1[4:3];
-    isi_real[1:0] = compress(isi_real_level2[0], isi_real_level2[1], isi_real_level2[2]);
-    isi_real[2] = isi_real_level2[3];
+    isi_real[1:0] = compress(isi_real_level1[0], isi_real_level1[1], isi_real_level1[2]);
+    isi_real[3:2] = isi_real_level1[4:3];
     isi_imag_level1[1:0] = compress(isi_imag_rows[0], isi_imag_rows[1], isi_imag_rows[2]);
     isi_imag_level1[3:2] = compress(isi_imag_rows[3], isi_imag_rows[4], isi_imag_rows[5]);
     isi_imag_level1[4] = isi_imag_rows[6];
-    isi_imag_level2[1:0] = compress(isi_imag_level1[0], isi_imag_level1[1], isi_imag_level1[2]);
-    isi_imag_level2[3:2] = isi_imag_level1[4:3];
-    isi_imag[1:0] = compress(isi_imag_level2[0], isi_imag_level2[1], isi_imag_level2[2]);
-    isi_imag[2] = isi_imag_level2[3];
+    isi_imag[1:0] = compress(isi_imag_level1[0], isi_imag_level1[1], isi_imag_level1[2]);
+    isi_imag[3:2] = isi_imag_level1[4:3];
   end
 
   logic first_s1;
-  logic [11:0][18:0] rows_s1;
+  logic [5:0][18:0] rotated_s1;
+  logic [7:0][18:0] isi_s1;
   logic [11:0] history_s1;
   logic [15:0] accumulator_s1;
   logic [15:0] frequency_s1;
@@ -189,7 +184,8 @@ module survivor_unit #(
 
   always_ff @(posedge clk) begin
     first_s1 <= step_first;
-    rows_s1 <= {isi_imag, isi_real, rotated_imag, rotated_real};
+    rotated_s1 <= {rotated_imag, rotated_real};
+    isi_s1 <= {isi_imag, isi_real};
     history_s1 <= history;
     accumulator_s1 <= accumulator;
     frequency_s1 <= frequency;
@@ -200,30 +196,42 @@ module survivor_unit #(
   // STAGE 2
 
   // window start
-  logic [11:0][18:0] rows;
+  logic [5:0][18:0] rotated;
+  logic [7:0][18:0] isi;
 
-  assign rows = first_s1 ? start_rows : rows_s1;
+  assign {isi, rotated} = first_s1 ? start_rows : {isi_s1, rotated_s1};
 
   // y = z - isi in two rows of weight 128 and the carry of the low seven bits
-  logic [3:0][18:0] clean_real_level1;
-  logic [2:0][18:0] clean_real_level2;
+  logic [4:0][18:0] clean_real_level1;
+  logic [3:0][18:0] clean_real_level2;
+  logic [2:0][18:0] clean_real_level3;
   logic [1:0][18:0] clean_real;
-  logic [3:0][18:0] clean_imag_level1;
-  logic [2:0][18:0] clean_imag_level2;
+  logic [4:0][18:0] clean_imag_level1;
+  logic [3:0][18:0] clean_imag_level2;
+  logic [2:0][18:0] clean_imag_level3;
   logic [1:0][18:0] clean_imag;
   logic [7:0] low_real;
   logic [7:0] low_imag;
 
-  assign clean_real_level1[1:0] = compress(rows[0], rows[1], rows[2]);
-  assign clean_real_level1[3:2] = compress(rows[6], rows[7], rows[8]);
-  assign clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[2]);
-  assign clean_real_level2[2] = clean_real_level1[3];
-  assign clean_real = compress(clean_real_level2[0], clean_real_level2[1], clean_real_level2[2]);
-  assign clean_imag_level1[1:0] = compress(rows[3], rows[4], rows[5]);
-  assign clean_imag_level1[3:2] = compress(rows[9], rows[10], rows[11]);
-  assign clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[2]);
-  assign clean_imag_level2[2] = clean_imag_level1[3];
-  assign clean_imag = compress(clean_imag_level2[0], clean_imag_level2[1], clean_imag_level2[2]);
+  always_comb begin
+    clean_real_level1[1:0] = compress(isi[0], isi[1], isi[2]);
+    clean_real_level1[3:2] = compress(rotated[0], rotated[1], rotated[2]);
+    clean_real_level1[4] = isi[3];
+    clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[4]);
+    clean_real_level2[3:2] = clean_real_level1[3:2];
+    clean_real_level3[1:0] = compress(clean_real_level2[0], clean_real_level2[1], clean_real_level2[2]);
+    clean_real_level3[2] = clean_real_level2[3];
+    clean_real = compress(clean_real_level3[0], clean_real_level3[1], clean_real_level3[2]);
+    clean_imag_level1[1:0] = compress(isi[4], isi[5], isi[6]);
+    clean_imag_level1[3:2] = compress(rotated[3], rotated[4], rotated[5]);
+    clean_imag_level1[4] = isi[7];
+    clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[4]);
+    clean_imag_level2[3:2] = clean_imag_level1[3:2];
+    clean_imag_level3[1:0] = compress(clean_imag_level2[0], clean_imag_level2[1], clean_imag_level2[2]);
+    clean_imag_level3[2] = clean_imag_level2[3];
+    clean_imag = compress(clean_imag_level3[0], clean_imag_level3[1], clean_imag_level3[2]);
+  end
+
   assign low_real = {1'b0, clean_real[0][6:0]} + {1'b0, clean_real[1][6:0]};
   assign low_imag = {1'b0, clean_imag[0][6:0]} + {1'b0, clean_imag[1][6:0]};
 
