@@ -34,6 +34,9 @@ def round_half_away(value):
     return -magnitude if value < 0 else magnitude
 
 
+EVENTS = {"error_clamped": 0, "error_at_minus_256": 0, "metric_saturated": 0, "frequency_saturated": 0,
+          "tied_metrics": 0}
+
 ROTATION = [(round_half_away(127 * math.cos(2 * math.pi * p / 128)),
              round_half_away(127 * math.sin(2 * math.pi * p / 128))) for p in range(128)]
 
@@ -82,8 +85,11 @@ def extensions(survivor, sample, taps):
         di = hr0 * ci + hi0 * cr
         er = saturate(yr - dr, -255, 255)
         ei = saturate(yi - di, -255, 255)
+        EVENTS["error_clamped"] += (er != yr - dr) + (ei != yi - di)
+        EVENTS["error_at_minus_256"] += (yr - dr == -256) + (yi - di == -256)
         branch = (er * er + ei * ei) >> 4
         metric = min(survivor.metric + branch, 4095)
+        EVENTS["metric_saturated"] += survivor.metric + branch > 4095
         pd = ei * cr - er * ci
         result.append((metric, pd))
     return result
@@ -95,6 +101,8 @@ def step(state, sample, taps, gain, arm, pointer_set, readout):
     for m, survivor in enumerate(state):
         scored.extend(extensions(survivor, sample, taps))
     order = sorted(range(4 * survivors), key=lambda x: (scored[x][0], x))
+    kept = [scored[x][0] for x in order[:survivors + 1]]
+    EVENTS["tied_metrics"] += len(kept) - len(set(kept))
     best = scored[order[0]][0]
     kp = gain & 0xF
     kf = (gain >> 4) & 0xF
@@ -107,6 +115,7 @@ def step(state, sample, taps, gain, arm, pointer_set, readout):
         metric, pd = scored[x]
         q = pd * 16
         frequency = saturate(parent.frequency + (q >> kf), -32768, 32767)
+        EVENTS["frequency_saturated"] += frequency != parent.frequency + (q >> kf)
         accumulator = (parent.accumulator + frequency + (q >> kp)) % 65536
         pointers = list(parent.pointers)
         new_state.append(Survivor([code] + parent.history[:5], accumulator, frequency,
@@ -196,6 +205,8 @@ def generate(args):
             gains = [gains[0], applied_gain]
         in_reset = cycle in reset_cycles
         bubble = rng.random() < args.bubble_rate
+        if args.apply_guard < 0 and cycle == apply_at:
+            bubble = False
         word = 0
         if in_reset:
             state = [None] * SLOTS
@@ -219,6 +230,8 @@ def generate(args):
             set_index = rng.getrandbits(1)
             if apply_at - args.apply_guard <= cycle <= apply_at:
                 set_index = 0
+            if args.apply_guard < 0 and cycle == apply_at:
+                set_index = 1
             history_symbols[slot] = [rng.getrandbits(2)] + history_symbols[slot][:6]
             rotation[slot] += offset[slot]
             sample = make_sample(rng, mode[slot], history_symbols[slot], taps[set_index],
@@ -290,6 +303,7 @@ def generate(args):
     counts = (sum(1 for w in expect_pm if w & 1), sum(1 for w in expect_tb if w & 1),
               sum(1 for w in expect_ho if w & 1))
     print(f"vectors M={survivors} cycles={cycles} pm={counts[0]} tb={counts[1]} ho={counts[2]}")
+    print(" ".join(f"{name}={count}" for name, count in EVENTS.items()))
 
 
 def main():

@@ -174,9 +174,9 @@ module survivor_loop_tb #(
     $display("checked %0d path-memory writes, %0d traceback requests, %0d hand-overs", checked_pm, checked_tb,
              checked_ho);
     if (errors == 0 && checked_pm > 0 && checked_tb > 0 && checked_ho > 0) begin
-      $display("UNIT PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("UNIT FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
       $error("survivor loop mismatch");
     end
     $finish;
