@@ -15,10 +15,10 @@ module fakeram7_256x32 (
   int unsigned fault_addr;
   int unsigned fault_bit;
   int unsigned fault_value;
+  string       fault_inst;
+  string       path;
 
   initial begin
-    string fault_inst;
-    string path;
     fault_enabled = 1'b0;
     fault_addr = 0;
     fault_bit = 0;

@@ -18,10 +18,10 @@ module fakeregfile_128x64 (
   int unsigned fault_addr;
   int unsigned fault_bit;
   int unsigned fault_value;
+  string       fault_inst;
+  string       path;
 
   initial begin
-    string fault_inst;
-    string path;
     fault_enabled = 1'b0;
     fault_addr = 0;
     fault_bit = 0;
