@@ -17,7 +17,7 @@ module jtag_tap (
   input  logic [5:0] result_bit
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [3:0] {       // codes of the standard's example controller
     TEST_LOGIC_RESET = 4'hF,
     RUN_TEST_IDLE    = 4'hC,
     SELECT_DR_SCAN   = 4'h7,
@@ -63,7 +63,6 @@ module jtag_tap (
       PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
       UPDATE_IR:        state_next = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
-      default:          state_next = TEST_LOGIC_RESET;
     endcase
   end
 

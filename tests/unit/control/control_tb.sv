@@ -1251,6 +1251,12 @@ module control_tb;
       test_name = "ring";
     end
     reset_all();
+    check(!$isunknown({ring_out_valid, ring_out_data, apply_busy, snapshot_busy, clk_in_reset, clk_running,
+                       snapshot_windows, snapshot_symbols, snapshot_idle, snapshot_stall}), "ring outputs unknown after reset");
+    check(!$isunknown({cfg_taps0, cfg_taps1, cfg_gain0, cfg_gain1, cfg_set, cfg_lead_in, cfg_body, cfg_tail, cfg_run,
+                       snapshot_take}), "clk outputs unknown after reset");
+    check(!$isunknown({tdo, tdo_en, start_request, status_acknowledge, start_acknowledge, status_request, mbist_start}),
+          "TAP and MBIST crossing outputs unknown after reset");
     case (test_name)
       "ring": test_ring();
       "apply": test_apply();
