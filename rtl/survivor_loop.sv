@@ -221,12 +221,12 @@ module survivor_loop #(
     .sine(start_sine)
   );
 
-  logic [4:0][18:0] real_cosine;
-  logic [4:0][18:0] imag_sine;
-  logic [4:0][18:0] imag_cosine;
-  logic [4:0][18:0] real_minus_sine;
-  logic [18:0] rotated_real_extra;
-  logic [18:0] rotated_imag_extra;
+  logic [4:0][18:0] start_real_cosine;
+  logic [4:0][18:0] start_imag_sine;
+  logic [4:0][18:0] start_imag_cosine;
+  logic [4:0][18:0] start_real_minus_sine;
+  logic [18:0] start_rotated_real_extra;
+  logic [18:0] start_rotated_imag_extra;
 
   // the table output arrives after the sample here, so the sample gives the Booth digits
   logic [3:0][2:0] sample_real_digits;
@@ -234,40 +234,40 @@ module survivor_loop #(
 
   assign sample_real_digits = booth_digits(issue_sample[7:0]);
   assign sample_imag_digits = booth_digits(issue_sample[15:8]);
-  assign real_cosine = booth_rows(start_cosine, sample_real_digits, 1'b0);
-  assign imag_sine = booth_rows(start_sine, sample_imag_digits, 1'b0);
-  assign imag_cosine = booth_rows(start_cosine, sample_imag_digits, 1'b0);
-  assign real_minus_sine = booth_rows(start_sine, sample_real_digits, 1'b1);
-  assign rotated_real_extra = extra_row(real_cosine, imag_sine);
-  assign rotated_imag_extra = extra_row(imag_cosine, real_minus_sine);
+  assign start_real_cosine = booth_rows(start_cosine, sample_real_digits, 1'b0);
+  assign start_imag_sine = booth_rows(start_sine, sample_imag_digits, 1'b0);
+  assign start_imag_cosine = booth_rows(start_cosine, sample_imag_digits, 1'b0);
+  assign start_real_minus_sine = booth_rows(start_sine, sample_real_digits, 1'b1);
+  assign start_rotated_real_extra = extra_row(start_real_cosine, start_imag_sine);
+  assign start_rotated_imag_extra = extra_row(start_imag_cosine, start_real_minus_sine);
 
-  logic [1:0][18:0] real_level1_a;
-  logic [1:0][18:0] real_level1_b;
-  logic [1:0][18:0] real_level1_c;
-  logic [1:0][18:0] real_level2_a;
-  logic [1:0][18:0] real_level2_b;
+  logic [1:0][18:0] start_real_level1_a;
+  logic [1:0][18:0] start_real_level1_b;
+  logic [1:0][18:0] start_real_level1_c;
+  logic [1:0][18:0] start_real_level2_a;
+  logic [1:0][18:0] start_real_level2_b;
   logic [2:0][18:0] start_rotated_real;
-  logic [1:0][18:0] imag_level1_a;
-  logic [1:0][18:0] imag_level1_b;
-  logic [1:0][18:0] imag_level1_c;
-  logic [1:0][18:0] imag_level2_a;
-  logic [1:0][18:0] imag_level2_b;
+  logic [1:0][18:0] start_imag_level1_a;
+  logic [1:0][18:0] start_imag_level1_b;
+  logic [1:0][18:0] start_imag_level1_c;
+  logic [1:0][18:0] start_imag_level2_a;
+  logic [1:0][18:0] start_imag_level2_b;
   logic [2:0][18:0] start_rotated_imag;
 
-  assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
-  assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
-  assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
-  assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
-  assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
-  assign start_rotated_real[1:0] = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
-  assign start_rotated_real[2] = real_level2_b[1];
-  assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
-  assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
-  assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
-  assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
-  assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
-  assign start_rotated_imag[1:0] = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
-  assign start_rotated_imag[2] = imag_level2_b[1];
+  assign start_real_level1_a = compress(start_real_cosine[0], start_real_cosine[1], start_real_cosine[2]);
+  assign start_real_level1_b = compress(start_real_cosine[3], start_imag_sine[0], start_imag_sine[1]);
+  assign start_real_level1_c = compress(start_imag_sine[2], start_imag_sine[3], start_rotated_real_extra);
+  assign start_real_level2_a = compress(start_real_level1_a[0], start_real_level1_a[1], start_real_level1_b[0]);
+  assign start_real_level2_b = compress(start_real_level1_b[1], start_real_level1_c[0], start_real_level1_c[1]);
+  assign start_rotated_real[1:0] = compress(start_real_level2_a[0], start_real_level2_a[1], start_real_level2_b[0]);
+  assign start_rotated_real[2] = start_real_level2_b[1];
+  assign start_imag_level1_a = compress(start_imag_cosine[0], start_imag_cosine[1], start_imag_cosine[2]);
+  assign start_imag_level1_b = compress(start_imag_cosine[3], start_real_minus_sine[0], start_real_minus_sine[1]);
+  assign start_imag_level1_c = compress(start_real_minus_sine[2], start_real_minus_sine[3], start_rotated_imag_extra);
+  assign start_imag_level2_a = compress(start_imag_level1_a[0], start_imag_level1_a[1], start_imag_level1_b[0]);
+  assign start_imag_level2_b = compress(start_imag_level1_b[1], start_imag_level1_c[0], start_imag_level1_c[1]);
+  assign start_rotated_imag[1:0] = compress(start_imag_level2_a[0], start_imag_level2_a[1], start_imag_level2_b[0]);
+  assign start_rotated_imag[2] = start_imag_level2_b[1];
 
   logic [13:0][18:0] start_rows_s1;
   logic [15:0] start_accumulator_s1;
