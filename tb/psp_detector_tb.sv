@@ -125,24 +125,24 @@ module psp_detector_tb;
   // RUN CONTROL
   string test_name;
   int unsigned seed;
-  real period_ns;
-  real clk_high_ns;
-  real clk_low_ns;
-  real clk_phase_ns;
-  real ring_phase_ns;
-  real tck_phase_ns;
-  bit clocks_ready;
-  bit tck_enable;
-  int errors;
-  bit finished;
-  bit verbose;
+  real period_ns = 0.0;
+  real clk_high_ns = 0.0;
+  real clk_low_ns = 0.0;
+  real clk_phase_ns = 0.0;
+  real ring_phase_ns = 0.0;
+  real tck_phase_ns = 0.0;
+  bit clocks_ready = 1'b0;
+  bit tck_enable = 1'b0;
+  int errors = 0;
+  bit finished = 1'b0;
+  bit verbose = 1'b0;
 
   // RANDOM STREAMS
-  logic [31:0] random_main;
-  logic [31:0] random_source;
-  logic [31:0] random_sink;
-  logic [31:0] random_bus;
-  logic [31:0] random_ring;
+  logic [31:0] random_main = '0;
+  logic [31:0] random_source = '0;
+  logic [31:0] random_sink = '0;
+  logic [31:0] random_bus = '0;
+  logic [31:0] random_ring = '0;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] x;
@@ -193,11 +193,11 @@ module psp_detector_tb;
   logic [16:0] config_words [0:15];
   logic [16:0] config_b_words [0:15];
   logic [32:0] change_words [0:3];
-  int input_count;
-  int expected_count;
-  logic [175:0] set_a;
-  logic [175:0] set_b;
-  int change_sample;
+  int input_count = 0;
+  int expected_count = 0;
+  logic [175:0] set_a = '0;
+  logic [175:0] set_b = '0;
+  int change_sample = 0;
 
   task automatic load_case(input string name);
     string folder;
@@ -303,18 +303,18 @@ module psp_detector_tb;
 
   // RESET WINDOWS
   // A reset is in effect from the third rising edge after its port falls to the fifth after it rises.
-  realtime clk_rise_time;
-  realtime ring_rise_time;
-  realtime tck_rise_time;
-  realtime trst_fall_time;
-  int clk_fall_edges;
-  int clk_rise_edges;
-  bit clk_reset_active;
-  bit clk_reset_acted;
-  int ring_fall_edges;
-  int ring_rise_edges;
-  bit ring_reset_active;
-  bit ring_reset_acted;
+  realtime clk_rise_time = 0.0;
+  realtime ring_rise_time = 0.0;
+  realtime tck_rise_time = 0.0;
+  realtime trst_fall_time = 0.0;
+  int clk_fall_edges = 0;
+  int clk_rise_edges = 0;
+  bit clk_reset_active = 1'b0;
+  bit clk_reset_acted = 1'b0;
+  int ring_fall_edges = 0;
+  int ring_rise_edges = 0;
+  bit ring_reset_active = 1'b0;
+  bit ring_reset_acted = 1'b0;
 
   always @(posedge clk) begin : clk_reset_window
     clk_rise_time = $realtime;
@@ -340,7 +340,7 @@ module psp_detector_tb;
 
   // PORT TIMING
   // Outputs change only in the time step of a rising edge of their clock (tdo also when trst_n falls).
-  bit edge_checks;
+  bit edge_checks = 1'b0;
 
   always @(smp_ready or dec_valid or dec_data or pt_out) begin
     if (edge_checks && clk_reset_acted && $realtime != clk_rise_time) begin
@@ -361,14 +361,14 @@ module psp_detector_tb;
   end
 
   // SAMPLE SOURCE AND DECISION SINK
-  bit source_on;
-  int source_index;
-  int source_stop;
-  int source_gap;
-  int sink_gap;
-  bit sink_hold;
-  bit smp_fire;
-  bit dec_fire;
+  bit source_on = 1'b0;
+  int source_index = 0;
+  int source_stop = 0;
+  int source_gap = 0;
+  int sink_gap = 0;
+  bit sink_hold = 1'b0;
+  bit smp_fire = 1'b0;
+  bit dec_fire = 1'b0;
 
   always @(posedge clk) begin : stream_driver
     if (smp_fire) begin
@@ -392,25 +392,25 @@ module psp_detector_tb;
   end
 
   // CLK MONITOR
-  int cycle;
-  bit expect_on;
-  bit expect_any;
-  int expect_index;
-  int session_beats;
-  int beats_per_window;
-  int extra_beats;
-  int windows_done;
+  int cycle = 0;
+  bit expect_on = 1'b0;
+  bit expect_any = 1'b0;
+  int expect_index = 0;
+  int session_beats = 0;
+  int beats_per_window = 0;
+  int extra_beats = 0;
+  int windows_done = 0;
   int window_end_cycle [0:MAX_WINDOWS-1];
-  bit expect_idle;
+  bit expect_idle = 1'b0;
   string idle_reason;
-  bit hold_exempt;
-  bit dec_pending;
-  logic [35:0] dec_pending_data;
-  bit counts_valid;
-  logic [31:0] count_windows;
-  logic [31:0] count_symbols;
-  logic [31:0] count_idle;
-  logic [31:0] count_stall;
+  bit hold_exempt = 1'b0;
+  bit dec_pending = 1'b0;
+  logic [35:0] dec_pending_data = '0;
+  bit counts_valid = 1'b0;
+  logic [31:0] count_windows = '0;
+  logic [31:0] count_symbols = '0;
+  logic [31:0] count_idle = '0;
+  logic [31:0] count_stall = '0;
   logic [31:0] history_windows [0:HISTORY-1];
   logic [31:0] history_symbols [0:HISTORY-1];
   logic [31:0] history_idle [0:HISTORY-1];
@@ -512,12 +512,12 @@ module psp_detector_tb;
   logic [15:0] response_data [0:RING_SLOTS-1];
   bit packet_done [0:RING_SLOTS-1];
   bit packet_dropped [0:RING_SLOTS-1];
-  int ring_posted;
-  int ring_driven;
-  int ring_drive_id;
-  bit ring_second_word;
-  bit ring_hold;
-  int ring_gap;
+  int ring_posted = 0;
+  int ring_driven = 0;
+  int ring_drive_id = 0;
+  bit ring_second_word = 1'b0;
+  bit ring_hold = 1'b0;
+  int ring_gap = 0;
 
   always @(posedge ring_clk) begin : ring_driver
     ring_rise_time = $realtime;
@@ -560,18 +560,18 @@ module psp_detector_tb;
   // RING MONITOR
   // A reference node: every word comes out one cycle after it went in, and reads of the registers
   // whose value the bench knows are compared here.
-  int ring_cycle;
+  int ring_cycle = 0;
   logic [15:0] shadow_value [0:255];
   bit shadow_known [0:255];
-  bit ring_model_cleared;
-  bit monitor_second;
-  int monitor_id;
-  logic [15:0] monitor_header;
-  bit expect_valid;
-  bit expect_header;
-  bit expect_known;
-  logic [15:0] expect_data;
-  int expect_id;
+  bit ring_model_cleared = 1'b0;
+  bit monitor_second = 1'b0;
+  int monitor_id = 0;
+  logic [15:0] monitor_header = '0;
+  bit expect_valid = 1'b0;
+  bit expect_header = 1'b0;
+  bit expect_known = 1'b0;
+  logic [15:0] expect_data = '0;
+  int expect_id = 0;
 
   function automatic bit register_writable(input logic [7:0] address);
     return (address >= ADDR_LOOP_GAIN && address <= ADDR_TAIL) || (address >= ADDR_TAP0 && address <= ADDR_TAP0 + 6);
@@ -687,17 +687,17 @@ module psp_detector_tb;
   // TAP MODEL
   // IEEE 1149.1 states and the data registers whose contents the bench knows; every tck cycle
   // the model's tdo_en, and tdo in the shift states, are compared with the port.
-  bit tap_model_on;
-  int tap_state;
-  logic [3:0] tap_ir;
-  logic [3:0] tap_ir_shift;
-  logic [31:0] tap_dr;
-  int tap_dr_length;
-  bit tap_dr_known;
-  bit tap_mbist_known;
-  logic [22:0] tap_status_value;
-  int tap_starts;
-  realtime tap_start_time;
+  bit tap_model_on = 1'b0;
+  int tap_state = 0;
+  logic [3:0] tap_ir = '0;
+  logic [3:0] tap_ir_shift = '0;
+  logic [31:0] tap_dr = '0;
+  int tap_dr_length = 0;
+  bit tap_dr_known = 1'b0;
+  bit tap_mbist_known = 1'b0;
+  logic [22:0] tap_status_value = '0;
+  int tap_starts = 0;
+  realtime tap_start_time = 0.0;
 
   function automatic int tap_next(input int state, input logic mode);
     case (state)
@@ -1620,6 +1620,9 @@ module psp_detector_tb;
       for (int i = 0; i < 24; i++) begin
         command = 2'(pick(4));
         address = (pick(2) == 0) ? set_address(pick(11)) : 8'(pick(48));
+        if (address == ADDR_CONTROL) begin
+          address = ADDR_ID;
+        end
         ring_post({command, (pick(3) == 0 ? 6'(pick(64)) : 6'd0), address},
                   (address == ADDR_LOOP_GAIN) ? 16'(pick(256)) : 16'(pick(1024)), id);
       end
@@ -1672,20 +1675,27 @@ module psp_detector_tb;
     ring_hold = 1'b1;
     ring_offset();
     ring_rst_n = 1'b0;
-    while (!ring_reset_active) begin
+    fork
+      begin
+        #(low_ns);
+        ring_rst_n = 1'b1;
+      end
+      begin
+        while (!ring_reset_active) begin
+          @(negedge ring_clk);
+        end
+        ring_post({CMD_READ, 6'd0, ADDR_ID}, 16'd0, id);
+        ring_hold = 1'b0;
+        ring_wait(id);
+        ring_hold = 1'b1;
+        if (!packet_dropped[id % RING_SLOTS]) begin
+          fail("a ring packet was answered while ring_rst_n was in effect");
+        end
+      end
+    join
+    while (!(ring_rst_n === 1'b1 && ring_reset_active && ring_rise_edges == 4)) begin
       @(negedge ring_clk);
     end
-    ring_post({CMD_READ, 6'd0, ADDR_ID}, 16'd0, id);
-    ring_hold = 1'b0;
-    ring_wait(id);
-    if (!packet_dropped[id % RING_SLOTS]) begin
-      fail("a ring packet was answered while ring_rst_n was in effect");
-    end
-    #(low_ns);
-    ring_hold = 1'b1;
-    ring_rst_n = 1'b1;
-    repeat (4) @(posedge ring_clk);
-    @(negedge ring_clk);
     ring_post({CMD_READ, 6'd0, ADDR_ID}, 16'd0, id);
     ring_hold = 1'b0;
     ring_wait(id);
@@ -1707,7 +1717,7 @@ module psp_detector_tb;
     logic [31:0] assembled;
     int length;
     logic mode;
-    load_case("snr_high");
+    load_case("seams");
     power_up(100.0, 100.0, 40.0);
     tap_mbist_known = 1'b1;
     tap_status_value = 23'd0;
@@ -2116,7 +2126,7 @@ module psp_detector_tb;
   endtask
 
   // TEST: RESETS AGAINST THE RING HANDSHAKES
-  // Each reset is asserted at steps of 7.5 clk cycles across an apply or a snapshot, so that it falls
+  // Each reset is asserted at steps of 3.5 clk cycles across an apply or a snapshot, so that it falls
   // in every ring_clk cycle of the handshake at changing clk phases. Nothing may hang, and nothing
   // may happen again without a new request.
   task automatic test_handshake_ring();
@@ -2124,18 +2134,18 @@ module psp_detector_tb;
     power_up(100.0, 100.0, 40.0);
     write_set(set_a);
     beats_per_window = set_a[32 +: 16] / 4;
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 30; k++) begin
       apply_against_reset(k, 1'b0);
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 30; k++) begin
       apply_against_reset(k, 1'b1);
     end
     write_set(set_a);
     configure(set_a);
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 30; k++) begin
       snapshot_against_reset(k, 1'b0);
     end
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 30; k++) begin
       snapshot_against_reset(k, 1'b1);
     end
     write_set(set_a);
@@ -2151,7 +2161,7 @@ module psp_detector_tb;
     @(negedge ring_clk);
     ring_post({CMD_WRITE, 6'd0, ADDR_CONTROL}, 16'h0003, id);
     @(posedge ring_clk);
-    #(step * 7.5 * period_ns);
+    #(step * 3.5 * period_ns);
     if (ring_side) begin
       pulse_ring_rst(32.0);
     end else begin
@@ -2164,6 +2174,9 @@ module psp_detector_tb;
     control_wait_clear(CLK_IN_RESET, control);
     clk_cycles(300);
     ring_read(ADDR_CONTROL, control);
+    if (verbose) begin
+      note($sformatf("apply against %s at step %0d: CONTROL %h", ring_side ? "ring_rst_n" : "rst_n", step, control));
+    end
     if (control[ABORTED] && control[RUNNING]) begin
       fail($sformatf("CONTROL %h: an aborted apply started the detector", control));
     end
@@ -2183,9 +2196,6 @@ module psp_detector_tb;
       control_wait_set(RUNNING, control);
     end
     expect_ready(200, "after an apply met a reset");
-    if (verbose) begin
-      note($sformatf("apply against %s at step %0d: CONTROL %h", ring_side ? "ring_rst_n" : "rst_n", step, control));
-    end
     ring_write(ADDR_CONTROL, 16'h0008);
     pulse_rst(64.0);
     wait_clk_reset_end();
@@ -2203,7 +2213,7 @@ module psp_detector_tb;
     @(negedge ring_clk);
     ring_post({CMD_WRITE, 6'd0, ADDR_CONTROL}, 16'h0004, id);
     @(posedge ring_clk);
-    #(step * 7.5 * period_ns);
+    #(step * 3.5 * period_ns);
     if (ring_side) begin
       pulse_ring_rst(32.0);
     end else begin
@@ -2338,6 +2348,7 @@ module psp_detector_tb;
     logic [22:0] status;
     logic [15:0] control;
     wait_clk_reset_end();
+    clk_cycles(400);
     tap_to_idle();
     if (tap_side) begin
       clk_cycles(3600);
