@@ -67,7 +67,14 @@ dict for {band limits} $bands {
 }
 
 # CONGESTION
+# The pass-through runs on M6 over the path-memory row, where fewer buses run than over the input buffers.
+# The map shows each layer's share of its tracks by band and the busiest layer of each 5 um tile.
 global_route -allow_congestion -congestion_report_file $build_dir/5_place_congestion.rpt -verbose
+write_global_route_segments $build_dir/5_place.segments
+set die [[block] getDieArea]
+puts [exec python3 $repo_dir/scripts/congestion_map.py $build_dir/5_place.segments \
+  --die [microns [$die dx]] [microns [$die dy]] --bands $south_top $north_bottom \
+  --image $build_dir/5_place_congestion.png]
 
 # IR DROP ESTIMATE
 # Before a workload exists the power is the plan's estimate: each macro at its full-rate figure, and the logic's
