@@ -858,10 +858,10 @@ module control_tb;
     #100;
 
     apply_and_wait(1'b1);
-    for (int offset = 0; offset < 120; offset += 2) begin
+    for (real offset = 0.0; offset < 120.0; offset += 0.7) begin
       taken_before = applies_taken;
       snaps_before = snapshots_taken;
-      ring_write(8'h10, 16'(offset));
+      ring_write(8'h10, 16'($rtoi(offset * 10.0)));
       ring_send({2'b00, 6'd0, 8'h01}, 16'h0007);
       #(offset);
       ring_rst_n = 1'b0;
@@ -875,29 +875,29 @@ module control_tb;
       ring_in_data = {2'b01, 6'd0, 8'h20};
       @(posedge ring_clk);
       #0.5;
-      check(ring_out_valid && ring_out_data == {2'b10, 6'd0, 8'h20}, $sformatf("offset %0d: first packet after ring reset", offset));
+      check(ring_out_valid && ring_out_data == {2'b10, 6'd0, 8'h20}, $sformatf("offset %0.1f: first packet after ring reset", offset));
       ring_in_data = 16'hFFFF;
       @(posedge ring_clk);
       #0.5;
-      check(ring_out_valid && ring_out_data == 16'h0000, $sformatf("offset %0d: counters not cleared by ring reset", offset));
+      check(ring_out_valid && ring_out_data == 16'h0000, $sformatf("offset %0.1f: counters not cleared by ring reset", offset));
       ring_in_valid = 1'b0;
       ring_transfer({2'b00, 6'd0, 8'h01}, 16'h0005, header_back, value);
       ring_read(8'h01, value);
-      check((value & 16'h003A) == 16'h0000, $sformatf("offset %0d: CONTROL reads %h after ring reset", offset, value));
+      check((value & 16'h003A) == 16'h0000, $sformatf("offset %0.1f: CONTROL reads %h after ring reset", offset, value));
       ring_read(8'h10, value);
-      check(value == psp_pkg::DEFAULT_TAPS[15:0], $sformatf("offset %0d: TAP0 not at its default after ring reset", offset));
+      check(value == psp_pkg::DEFAULT_TAPS[15:0], $sformatf("offset %0.1f: TAP0 not at its default after ring reset", offset));
 
       // the transfer in flight ends once and the new ones run once each
       wait_control_clear(0, 50);
       wait_control_clear(2, 50);
       repeat (10) @(posedge ring_clk);
-      check(applies_taken == taken_before + 2, $sformatf("offset %0d: %0d applies taken", offset, applies_taken - taken_before));
-      check(snapshots_taken == snaps_before + 2, $sformatf("offset %0d: %0d snapshots taken", offset, snapshots_taken - snaps_before));
-      check(cfg_run, $sformatf("offset %0d: ring reset stopped the clk side", offset));
+      check(applies_taken == taken_before + 2, $sformatf("offset %0.1f: %0d applies taken", offset, applies_taken - taken_before));
+      check(snapshots_taken == snaps_before + 2, $sformatf("offset %0.1f: %0d snapshots taken", offset, snapshots_taken - snaps_before));
+      check(cfg_run, $sformatf("offset %0.1f: ring reset stopped the clk side", offset));
       read_counters(counters);
-      check(counters_whole(counters) && counters[0] != 0, $sformatf("offset %0d: snapshot after ring reset", offset));
+      check(counters_whole(counters) && counters[0] != 0, $sformatf("offset %0.1f: snapshot after ring reset", offset));
       ring_read(8'h01, value);
-      check(!value[4], $sformatf("offset %0d: ring reset alone gave an abort", offset));
+      check(!value[4], $sformatf("offset %0.1f: ring reset alone gave an abort", offset));
     end
   endtask
 
@@ -924,13 +924,13 @@ module control_tb;
     ring_write(8'h01, 16'h0004);
     wait_control_clear(2, 50);
     aborts_seen = 0;
-    for (int offset = 0; offset < 140; offset += 2) begin
+    for (real offset = 0.0; offset < 140.0; offset += 0.7) begin
       read_counters(earlier);
       taken_before = applies_taken;
       snaps_before = snapshots_taken;
       abort_expected = 1'b0;
       watch_abort = 1'b1;
-      write_taps(tap_pattern(offset), 8'h33);
+      write_taps(tap_pattern($rtoi(offset * 10.0)), 8'h33);
       ring_send({2'b00, 6'd0, 8'h01}, 16'h0007);
       #(offset);
       rst_n = 1'b0;
@@ -941,16 +941,16 @@ module control_tb;
       wait_control_clear(2, 50);
       watch_abort = 1'b0;
       ring_read(8'h01, value);
-      check(value[4] == abort_expected, $sformatf("offset %0d: aborted bit %b, expected %b", offset, value[4], abort_expected));
+      check(value[4] == abort_expected, $sformatf("offset %0.1f: aborted bit %b, expected %b", offset, value[4], abort_expected));
       aborts_seen += value[4];
       check(applies_taken - taken_before <= 1 && snapshots_taken - snaps_before <= 1,
-            $sformatf("offset %0d: transfer taken twice", offset));
+            $sformatf("offset %0.1f: transfer taken twice", offset));
       check(!cfg_run && cfg_taps0 == psp_pkg::DEFAULT_TAPS && cfg_taps1 == psp_pkg::DEFAULT_TAPS && !cfg_set,
-            $sformatf("offset %0d: clk side not at defaults after rst_n", offset));
+            $sformatf("offset %0.1f: clk side not at defaults after rst_n", offset));
       read_counters(later);
-      check(counters_whole(later), $sformatf("offset %0d: counters mixed", offset));
+      check(counters_whole(later), $sformatf("offset %0.1f: counters mixed", offset));
       if (value[4]) begin
-        check(later[0] == earlier[0], $sformatf("offset %0d: aborted snapshot changed the counters", offset));
+        check(later[0] == earlier[0], $sformatf("offset %0.1f: aborted snapshot changed the counters", offset));
       end
       ring_write(8'h01, 16'h0008);
 
@@ -959,13 +959,14 @@ module control_tb;
       wait_control_clear(0, 50);
       wait_control_clear(2, 50);
       ring_read(8'h01, value);
-      check(!value[4] && cfg_run, $sformatf("offset %0d: apply after rst_n", offset));
+      check(!value[4] && cfg_run, $sformatf("offset %0.1f: apply after rst_n", offset));
       rst_n = 1'b0;
       #64;
       rst_n = 1'b1;
       wait_control_clear(5, 50);
     end
-    check(aborts_seen > 5 && aborts_seen < 65, $sformatf("%0d aborts in the sweep", aborts_seen));
+    $display("clk reset sweep: %0d transfers aborted", aborts_seen);
+    check(aborts_seen > 20 && aborts_seen < 180, $sformatf("%0d aborts in the sweep", aborts_seen));
 
     // requests wait while the clk domain is in reset
     taken_before = applies_taken;
@@ -1170,7 +1171,7 @@ module control_tb;
     tap_reset();
 
     // trst_n alone across the start, the run and the status transfer
-    for (int offset = 0; offset < 400; offset += 3) begin
+    for (real offset = 0.0; offset < 400.0; offset += 1.3) begin
       runs_before = runs_started;
       statuses_before = statuses_taken;
       tap_start_run();
@@ -1179,16 +1180,16 @@ module control_tb;
       #10;
       trst_n = 1'b1;
       #1000;
-      check(runs_started - runs_before <= 1, $sformatf("trst offset %0d: %0d runs", offset, runs_started - runs_before));
+      check(runs_started - runs_before <= 1, $sformatf("trst offset %0.1f: %0d runs", offset, runs_started - runs_before));
       check(statuses_taken - statuses_before <= runs_started - runs_before,
-            $sformatf("trst offset %0d: %0d statuses for %0d runs", offset, statuses_taken - statuses_before, runs_started - runs_before));
+            $sformatf("trst offset %0.1f: %0d statuses for %0d runs", offset, statuses_taken - statuses_before, runs_started - runs_before));
       tap_reset();
-      start_and_finish($sformatf("trst offset %0d", offset));
+      start_and_finish($sformatf("trst offset %0.1f", offset));
     end
 
     // rst_n alone across the same
     aborts = 0;
-    for (int offset = 0; offset < 400; offset += 3) begin
+    for (real offset = 0.0; offset < 400.0; offset += 1.3) begin
       runs_before = runs_started;
       statuses_before = statuses_taken;
       run_abort_expected = 1'b0;
@@ -1201,15 +1202,16 @@ module control_tb;
       #1000;
       watch_run = 1'b0;
       tap_status(status);
-      check(!status[0], $sformatf("rst offset %0d: still busy", offset));
-      check(status[3] == run_abort_expected, $sformatf("rst offset %0d: status %h", offset, status));
-      check(runs_started - runs_before <= 1, $sformatf("rst offset %0d: %0d runs", offset, runs_started - runs_before));
+      check(!status[0], $sformatf("rst offset %0.1f: still busy", offset));
+      check(status[3] == run_abort_expected, $sformatf("rst offset %0.1f: status %h", offset, status));
+      check(runs_started - runs_before <= 1, $sformatf("rst offset %0.1f: %0d runs", offset, runs_started - runs_before));
       check(statuses_taken - statuses_before <= runs_started - runs_before,
-            $sformatf("rst offset %0d: %0d statuses for %0d runs", offset, statuses_taken - statuses_before, runs_started - runs_before));
+            $sformatf("rst offset %0.1f: %0d statuses for %0d runs", offset, statuses_taken - statuses_before, runs_started - runs_before));
       aborts += status[3];
-      start_and_finish($sformatf("rst offset %0d", offset));
+      start_and_finish($sformatf("rst offset %0.1f", offset));
     end
-    check(aborts > 10, $sformatf("only %0d aborted runs in the sweep", aborts));
+    $display("clk reset sweep: %0d runs aborted", aborts);
+    check(aborts > 30, $sformatf("only %0d aborted runs in the sweep", aborts));
 
     // after trst_n in a run, a new start is answered by that run and starts nothing
     run_cycles = 3000;
