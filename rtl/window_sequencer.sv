@@ -681,7 +681,7 @@ module window_sequencer (
   assign issue_start_f = start_f;
 
   // START PROJECTION
-  // start_ph = ph + f (B-33) modulo 2^16, by shift and add, most significant bit first.
+  // start_ph = ph + start_f (B-33) modulo 2^16, by shift and add, most significant bit first.
   logic        project_busy;
   logic [3:0]  project_count;
   logic [9:0]  project_factor;
@@ -710,12 +710,18 @@ module window_sequencer (
     end
   end
 
+  // The start frequency is averaged over windows, since one survivor's frequency 32 steps into
+  // its window still carries the pull-in and the loop noise.
+  logic signed [16:0] average_step;
+
+  assign average_step = ($signed({handover_f[15], handover_f}) - $signed({start_f[15], start_f})) >>> 3;
+
   always_ff @(posedge clk) begin
     if (handover_valid) begin
       project_count <= 4'd10;
       project_factor <= projection;
       project_ph <= handover_ph;
-      project_f <= handover_f;
+      project_f <= start_f + average_step[15:0];
       project_sum <= 16'd0;
     end else if (project_busy && (project_count != 4'd0)) begin
       project_count <= project_count - 4'd1;
