@@ -341,6 +341,7 @@ module psp_detector_tb;
   // PORT TIMING
   // Outputs change only in the time step of a rising edge of their clock (tdo also when trst_n falls).
   bit edge_checks = 1'b0;
+  bit tap_model_on = 1'b0;
 
   always @(smp_ready or dec_valid or dec_data or pt_out) begin
     if (edge_checks && clk_reset_acted && $realtime != clk_rise_time) begin
@@ -687,7 +688,6 @@ module psp_detector_tb;
   // TAP MODEL
   // IEEE 1149.1 states and the data registers whose contents the bench knows; every tck cycle
   // the model's tdo_en, and tdo in the shift states, are compared with the port.
-  bit tap_model_on = 1'b0;
   int tap_state = 0;
   logic [3:0] tap_ir = '0;
   logic [3:0] tap_ir_shift = '0;
@@ -2129,21 +2129,32 @@ module psp_detector_tb;
   // Each reset is asserted at steps of 3.5 clk cycles across an apply or a snapshot, so that it falls
   // in every ring_clk cycle of the handshake at changing clk phases. Nothing may hang, and nothing
   // may happen again without a new request.
+  int aborted_count = 0;
+  int done_count = 0;
+
   task automatic test_handshake_ring();
     load_case("short");
     power_up(100.0, 100.0, 40.0);
     write_set(set_a);
     beats_per_window = set_a[32 +: 16] / 4;
+    aborted_count = 0;
     for (int k = 0; k < 30; k++) begin
       apply_against_reset(k, 1'b0);
+    end
+    if (aborted_count == 0) begin
+      fail("no apply ended with the aborted bit, though rst_n fell in every cycle of one");
     end
     for (int k = 0; k < 30; k++) begin
       apply_against_reset(k, 1'b1);
     end
     write_set(set_a);
     configure(set_a);
+    aborted_count = 0;
     for (int k = 0; k < 30; k++) begin
       snapshot_against_reset(k, 1'b0);
+    end
+    if (aborted_count == 0) begin
+      fail("no snapshot ended with the aborted bit, though rst_n fell in every cycle of one");
     end
     for (int k = 0; k < 30; k++) begin
       snapshot_against_reset(k, 1'b1);
@@ -2179,6 +2190,9 @@ module psp_detector_tb;
     end
     if (control[ABORTED] && control[RUNNING]) begin
       fail($sformatf("CONTROL %h: an aborted apply started the detector", control));
+    end
+    if (control[ABORTED]) begin
+      aborted_count++;
     end
     if (!control[RUNNING]) begin
       expect_idle = 1'b1;
@@ -2224,6 +2238,9 @@ module psp_detector_tb;
     wait_clk_reset_end();
     control_wait_clear(SNAPSHOT, control);
     control_wait_clear(CLK_IN_RESET, control);
+    if (control[ABORTED]) begin
+      aborted_count++;
+    end
     if (ring_side) begin
       write_set(set_a);
     end else begin
@@ -2278,6 +2295,7 @@ module psp_detector_tb;
 
     // a reference run gives the time from the start to its end
     mbist_start();
+    #1.0;
     start = tap_start_time;
     for (int guard = 0; guard < 2000 && smp_ready !== 1'b0; guard++) begin
       @(negedge clk);
@@ -2291,17 +2309,22 @@ module psp_detector_tb;
     end
 
     // the start against rst_n and against trst_n
-    for (int k = 0; k < 8; k++) begin
-      starts = tap_starts;
+    // rst_n falls from 60 ns before the start's Update-DR edge to 140 ns after it, and from 150 ns
+    // before the end of a run to 35 ns after it
+    aborted_count = 0;
+    for (int k = 0; k < 12; k++) begin
       fork
         mbist_start();
         begin
-          wait (tap_starts != starts);
-          #(1.0 + k * 23.3);
+          wait (tap_state == SHIFT_DR && tap_ir == IR_MBIST_CTRL);
+          #(1.0 + k * 17.1);
           pulse_rst(64.0);
         end
       join
       mbist_after_reset(1'b0, "the start met rst_n");
+    end
+    if (aborted_count == 0) begin
+      fail("no MBIST run ended aborted, though rst_n fell across its start");
     end
     for (int k = 0; k < 8; k++) begin
       mbist_start();
@@ -2314,15 +2337,20 @@ module psp_detector_tb;
     end
 
     // the end of a run against rst_n and against trst_n
-    for (int k = 0; k < 6; k++) begin
+    aborted_count = 0;
+    done_count = 0;
+    for (int k = 0; k < 20; k++) begin
       mbist_start();
-      #(run_ns - 80.0 + k * 29.1);
+      #(run_ns - 150.0 + k * 9.7);
       pulse_rst(64.0);
       mbist_after_reset(1'b0, "the end met rst_n");
     end
-    for (int k = 0; k < 6; k++) begin
+    if (aborted_count == 0 || done_count == 0) begin
+      fail("rst_n across the end of a run never gave both an aborted and a finished run");
+    end
+    for (int k = 0; k < 12; k++) begin
       mbist_start();
-      #(run_ns - 80.0 + k * 29.1);
+      #(run_ns - 100.0 + k * 13.3);
       tms = 1'b1;
       trst_n = 1'b0;
       #10.0;
@@ -2356,6 +2384,11 @@ module psp_detector_tb;
     mbist_wait_done(1'b0, status);
     if (status[2]) begin
       fail($sformatf("MBIST_STATUS %h reports a fault after %s", status, where));
+    end
+    if (status[3]) begin
+      aborted_count++;
+    end else if (status[1]) begin
+      done_count++;
     end
     ring_read(ADDR_CONTROL, control);
     if (!control[RUNNING]) begin

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds the top-level testbench with Verilator and runs every plusargs entry of design.json.
 # Usage: tests/run_bench.sh [--no-build] [NAME_PATTERN]   (run from the project's root)
+# SIMULATOR=poppy runs each entry in the four-state simulator instead, with seed SEED.
 set -u
 
 root=$(pwd)
@@ -25,8 +26,11 @@ with open(sys.argv[2] + "/period.txt", "w") as handle:
     handle.write(str(design["clocks"][0]["period_ns"]) + "\n")
 EOF
 
+simulator=${SIMULATOR:-verilator}
+seed=${SEED:-1}
+
 # BUILD
-if [ $build -eq 1 ]; then
+if [ "$simulator" = verilator ] && [ $build -eq 1 ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --top-module psp_detector_tb \
     -Mdir "$out/obj" models/*.sv -f "$out/files.f" > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }
@@ -42,11 +46,16 @@ while read -r args; do
   echo "$args" | grep -q -- "$pattern" || continue
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  "$out/obj/Vpsp_detector_tb" $args +period_ns="$period" > "$out/$name.log" 2>&1
+  if [ "$simulator" = poppy ]; then
+    poppy sim -f "$out/files.f" models/*.sv --top psp_detector_tb --seed "$seed" --threads 1 \
+      --build-threads "$threads" $args +period_ns="$period" > "$out/$name.log" 2>&1
+  else
+    "$out/obj/Vpsp_detector_tb" $args +period_ns="$period" > "$out/$name.log" 2>&1
+  fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$out/$name.log" | tail -1)
   total=$((total + 1))
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|assertion failed\|%Error" "$out/$name.log"; then
     printf "PASS %6.2f s  %s\n" "$seconds" "$name"
   else
     printf "FAIL %6.2f s  %s\n" "$seconds" "$name"
