@@ -1,0 +1,309 @@
+Floorplan, clocking and power grid
+==================================
+
+The block is a rectangle of 1.6 to 1, long from west to east, with the twelve input buffers in a row along
+the north edge and the twelve path-memory macros in a row along the south edge. The survivor units, the
+selector and the crossbar fill the band between the rows. Samples enter on the west edge beside buffer slot 0,
+decisions leave on the east edge, and the pass-through bus crosses at the height of the path-memory row. Ring,
+TAP, scan, clocks and resets come in through a gap in the middle of the south row. The scripts are
+``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan_swap.tcl``, ``flow/place.tcl`` and
+``flow/scan_stitch.tcl``, with their settings in ``flow/settings.tcl``. They find the macros by master name
+and generate index, and the ports by name.
+
+.. figure:: images/placement.png
+   :width: 100%
+
+   Placed design of the first synthesis (run placement-1): input buffers at the top, path memory at the
+   bottom, the two pass-through fences above the path-memory row, and the free hold-buffer strips beside each
+   macro's pin edge.
+
+The figures below come from the run recorded in ``runs/placement-1.rst``, made on the netlist of the first
+synthesis. The outline follows the synthesized area and is fixed at RTL freeze.
+
+Outline
+-------
+
+The core is sized for 62% utilization of the synthesized cells, their growth from the scan swap and the
+macros. The scan flop (SDFHx1, 0.365 um2) is 0.073 um2 larger than the plain flop (DFFHQNx1, 0.292 um2), and
+the floorplan counts that growth before the swap happens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells
+     - 12,795 um2
+   * - Scan growth (18,564 + 621 flops)
+     - 1,399 um2
+   * - Macros (12 x 8.36 x 33.6 plus 12 x 8.36 x 42.0)
+     - 7,584 um2
+   * - Core at 62%
+     - 35,156 um2, 237.17 x 148.23 um (549 rows of 0.27 um, 4,392 sites of 0.054 um)
+   * - Core margin
+     - 2.16 um on every side
+   * - Die
+     - 241.49 x 152.55 um
+
+The core width is the square root of 1.6 times the area, rounded to whole sites, and the height is rounded to
+whole rows. The margin of 2.16 um is the macros' placement step (below), so the path-memory row stands flush on
+the core's south edge.
+
+Macro rows
+----------
+
+Every macro keeps its pins on its west edge (orientation R0). A macro origin on a multiple of 2.16 um lies on
+a row boundary (0.27 um) and puts the macro's M4 pins on the M4 tracks (0.048 um), since 2.16 um is the least
+common multiple of the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Macro
+     - Pin channel
+     - Pitch
+     - Width
+   * - North, input buffers, slot 0 at the west
+     - fakeregfile_128x64, 8.36 x 33.6 um
+     - 9.0 um west of each macro
+     - 17.388 um (322 sites)
+     - 208.7 um of 237.2 um
+   * - South, path memory, banks 0 and 1 west, 2 and 3 east
+     - fakeram7_256x32, 8.36 x 42.0 um
+     - 6.0 um west of each macro
+     - 14.364 um (266 sites), 43.09 um a bank
+     - 172.4 um, with a 64.8 um gap between banks 1 and 2
+
+An input buffer's channel holds about 102 um2 of hold buffers, BIST multiplexers, write multiplexers and
+compare logic (design review R5), a third of its 302 um2. A path-memory macro has 43 inputs against the input
+buffer's 146, so its channel is narrower. The 28.5 um east of slot 11 takes the decision output and its read
+multiplexer.
+
+Each macro has a halo of 0.54 um (two rows) in which no rows are made. Beside each pin edge a strip of 2.0 um
+(input buffers) or 1.0 um (path memory) is a placement blockage through global and detailed placement, and
+placement then removes it. The hold buffers that the macro inputs need after the clock tree (about 50 ps at
+every corner) then find room right at the pins: a 2.0 um strip has room for about 1,100 of the smallest delay
+cells (HB1xp67), several for each of the macro's 146 inputs.
+A partial blockage over the whole channel was tried first and failed (``runs/floorplan-trial.rst``).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pitch
+     - Place
+   * - ``smp_*`` (66)
+     - west
+     - M4
+     - 0.192 um
+     - 12.7 um ending 2 um under the input-buffer row, beside slot 0 and the sequencer
+   * - ``pt_in`` (256)
+     - west
+     - M6
+     - 0.128 um
+     - 32.8 um centred on the path-memory row's height
+   * - ``dec_*`` (38)
+     - east
+     - M4
+     - 0.192 um
+     - 7.3 um ending 2 um under the input-buffer row
+   * - ``pt_out`` (256)
+     - east
+     - M6
+     - 0.128 um
+     - the same heights as ``pt_in``, bit for bit
+   * - ring, TAP, clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (78)
+     - south
+     - M5
+     - 0.384 um
+     - 30 um in the gap of the path-memory row, ``clk`` at its middle
+
+The pass-through bus runs on M6 over the path-memory row, where the router counts 32% of the M6 tracks in use,
+against 37% over the input-buffer row, where M6 is the only horizontal layer above the macros (R15).
+
+Pass-through fences
+-------------------
+
+The two stages of ``passthrough_pipe`` are found by connection: stage 1 is the 256 registers fed by
+``pt_in``, stage 2 the 256 that drive ``pt_out``. Each stage is an exclusive region (a fence) of
+6.86 x 27.27 um, sized for its scan flops at 50% so that the inverters behind them fit too. The fences stand
+just above the path-memory row, stage 1 centred at a third of the core width (x = 77.76 um) and stage 2 at two
+thirds (x = 156.87 um), so each stage's wires run about 80 um.
+
+Taps
+----
+
+TAPCELL_ASAP7_75t_R is placed every 25 um in each row and at both ends of every row piece, so each cell lies
+within the kit's 30 um of a tap. The short rows of the pin channels get their taps from the end caps.
+
+Clocking
+--------
+
+``clk``, ``ring_clk`` and ``tck`` enter at the middle of the south gap, ``clk`` at its centre, so the clk
+tree starts halfway between the two banks, and the input buffers along the north edge are its farthest
+macro leaves.
+The first synthesis has 18,564 clk flops, 621 ring_clk flops and the TAP's tck flops with their asynchronous
+clear. The macros' clock pins sit at the top of their west edges, in the pin channels.
+
+Scan
+----
+
+Every plain flop of clk and ring_clk (DFFHQN) is replaced by the scan flop of the same drive and Vt (SDFH)
+after the floorplan, with SE on ``scan_en``. The TAP's flops and the first two stages of the reset
+synchronizers have asynchronous clears, use DFFASRHQN, and stay unscanned.
+
+After the first global placement the scan flops are cut into 16 vertical strips of equal count, west to east,
+chain i in strip i, so that the chains' ports in the south gap keep their order. Within a strip each clock's
+flops are walked up and down in an even number of columns about 7 um wide, so each chain starts and ends near
+the south edge, and a DLLx1 lockup latch, clocked by the clock of the flop before it, goes wherever the chain
+changes clock. A chain never ends on a synchronizer's first stage. ``scan_en`` drives 38 buffers (BUFx8),
+each driving up to 16 leaf buffers (BUFx4f) of up to 32 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Longest
+     - Shortest
+     - Lockup latches
+   * - 16
+     - 19,185
+     - 1,200
+     - 1,199 (0.08% shorter)
+     - 5, in chains 0 to 4 (clk to ring_clk)
+
+Power grid
+----------
+
+The grid is drawn from M1 to M9. M8 and M9 carry only power and take the current from the bumps. Current per
+rail at the plan's 115 mW and 0.7 V is 164 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (every row edge)
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 4.32 um
+     - rails to straps, and the macros' M4 supply pins below
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 4.32 um
+     -
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.0 um
+     - 22% of the M7 tracks
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 10.0 um, VDD and VSS 5 um apart
+     - 40% of the layer
+   * - M9
+     - vertical
+     - 2.0 um
+     - 10.0 um, VDD and VSS 5 um apart
+     - 40% of the layer
+
+The vias between M6 and M7 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, since the
+default arrays break the kit's cut spacing.
+
+The bumps stand on one 50 um grid centred on the die, with VDD and VSS alternating like a checkerboard: 5
+columns (x = 20.744 to 220.744 um) and 3 rows (y = 26.275, 76.275, 126.275 um), 8 VDD and 7 VSS bumps. The
+strap pitch of 10 um is a fifth of the bump pitch, and the straps are offset so that every bump column has a
+VDD strap 2.5 um to its west and a VSS strap 2.5 um to its east on M9, and every bump row the same on M8. Each
+bump's pad (16 um, an assumption stated in :doc:`integration`) therefore covers a strap of its own net.
+``flow/pdn.tcl`` writes the bump positions for the drop analysis and, as five points along that strap under
+each pad, as the sign-off's power sources (``flow/power_sources.toml``).
+
+Expected drop
+-------------
+
+The drop limit is 2.4% at the workload's power (3% at 1.25 times the power, since static drop scales with
+current), 16.8 mV at 0.7 V. A VDD bump carries 164 mA / 8 = 20.5 mA and serves 4,400 um2. Per direction the
+VDD mesh is M9 (0.36 ohm a square over 20% of the width, 1.8 ohm a square) in parallel with M7 (0.40 over 11%,
+3.7), about 1.2 ohm a square, and M8 with M6 give about 1.3 horizontally. A uniformly loaded sheet of
+1.25 ohm a square fed over pads of 8 um radius 70 um apart drops about
+(20.5 mA x 1.25 / 2 pi) x ln(70 / 8) = 8.8 mV, 1.3%, on the top metals, and the vias and rails add the rest.
+
+The analysis of the placed design (``analyze_power_grid`` with the bumps as 16 um sources, the macros at
+2.0 and 3.0 mW and 55 mW of logic spread over the cells by area, 115 mW in all) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Average drop
+     - Limit
+   * - VDD
+     - 12.1 mV (1.72%)
+     - 4.1 mV
+     - 16.8 mV (2.4%)
+   * - VSS
+     - 12.8 mV (1.83%)
+     - 4.9 mV
+     - 16.8 mV (2.4%)
+
+These are estimates: the power is the plan's figure, not the workload's, and the macros have typical views only.
+
+Placement
+---------
+
+Global placement is timing-driven at the 0.851 ns clock with a target density of 0.62, followed by the scan
+stitching, ``repair_design`` and detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y
+     - Cells
+     - Room beside the macros
+     - Utilization
+   * - North (input buffers)
+     - 116.6 to 150.4 um
+     - 1,967 um2
+     - 4,634 um2
+     - 42.5%
+   * - Survivor band
+     - 44.2 to 116.6 um
+     - 10,319 um2
+     - 17,190 um2
+     - 60.0%
+   * - South (path memory)
+     - 2.2 to 44.2 um
+     - 2,802 um2
+     - 5,748 um2
+     - 48.8%
+
+The survivor band stays under the 65% at which the plan would revise the macro arrangement (R5). Overall
+utilization after placement is 64.5% of the core.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed database (or DEF) and the flow's settings to the outline,
+utilization, macro rows and orientation, keep-outs, pin edges and layers, the pass-through fences, the
+routing layers against the limits file, the chain count and balance and the lockup latches.
+``scripts/scan_report.tcl`` lists the chains, and ``scripts/congestion_map.py`` maps the global router's track
+use by band and layer.
