@@ -51,6 +51,7 @@ module config_sync (
   );
 
   // APPLY HOLDING REGISTER
+  // The holding register has no reset, so a ring reset leaves a set in flight stable.
   logic         hold_run;
   logic [7:0]   hold_gain;
   logic [9:0]   hold_lead_in;
