@@ -1,5 +1,4 @@
 #!/bin/bash
-# Builds the control unit benches with Verilator and runs every test.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
