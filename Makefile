@@ -72,7 +72,7 @@ $(BUILD_DIR)/$(2).sha: $(3) FORCE
 $(BUILD_DIR)/$(2).odb $(BUILD_DIR)/$(2).def &: $(BUILD_DIR)/$(2).sha
 	@echo "$(1): flow/$(1).tcl, log in $(BUILD_DIR)/$(2).log"
 	@$(PNR_ENV) $(call pnr_command,flow/$(1).tcl,$(BUILD_DIR)/$(2).log) > /dev/null || { tail -20 $(BUILD_DIR)/$(2).log; exit 1; }
-	test -s $(BUILD_DIR)/$(2).odb -a -s $(BUILD_DIR)/$(2).def
+	@test -s $(BUILD_DIR)/$(2).odb -a -s $(BUILD_DIR)/$(2).def
 endef
 
 $(eval $(call flow_stage,floorplan,2_floorplan,$(BUILD_DIR)/1_synth.v))

@@ -17,12 +17,7 @@ source $constraints/environment.sdc
 source $constraints/stream_ports.sdc
 source $constraints/ring_ports.sdc
 source $constraints/tap_ports.sdc
-
-# SCAN PORTS
-# The chains carry data only while scan_en is high, which the shift mode times.
-set_false_path -from [get_ports scan_in*]
-# The last flop of each chain also reaches scan_out, which the tester reads only in shift mode.
-set_false_path -to [get_ports scan_out*]
+source $constraints/scan_ports.sdc
 
 # RESETS
 # Test mode bypasses the reset synchronizers, so rst_n and ring_rst_n reach the synchronous resets of their

@@ -22,20 +22,16 @@ source $constraints/environment.sdc
 source $constraints/stream_ports.sdc
 source $constraints/ring_ports.sdc
 source $constraints/tap_ports.sdc
-
-# SCAN PORTS
-# The chains carry data only while scan_en is high, which the shift mode times.
-set_false_path -from [get_ports scan_in*]
-# The last flop of each chain also reaches scan_out, which the tester reads only in shift mode.
-set_false_path -to [get_ports scan_out*]
+source $constraints/scan_ports.sdc
 
 # RESETS
-# rst_n reaches only the asynchronous clears of its reset synchronizer here, so it is bounded by one clk period
-# rather than timed.
+# rst_n reaches the asynchronous clears of its reset synchronizer and, through the test-mode bypass that
+# synthesis merges into the reset logic beyond the reach of case analysis, the synchronous resets of the clk
+# domain. It is asynchronous in functional use, so all of it is bounded by one clk period rather than timed.
 set_max_delay 851 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n likewise reaches only its own synchronizer's clears, bounded by one ring_clk period.
+# ring_rst_n is asynchronous in the same way, bounded by one ring_clk period.
 set_max_delay 8000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports ring_rst_n]

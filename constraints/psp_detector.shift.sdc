@@ -40,7 +40,7 @@ set_output_delay {*}$ring_tester -min 0 [get_ports {ring_out_valid ring_out_data
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n likewise.
+# ring_rst_n is held still by the tester in the same way.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports ring_rst_n]
