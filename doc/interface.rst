@@ -327,6 +327,13 @@ Requests that meet
   previous snapshot or the whole of the new one, never a mix.
 - An apply that reaches the clk side while MBIST runs is taken. A first apply with the run bit
   then starts the detector when the run ends.
+- An apply written while one is in progress is ignored whatever its sizes, with no error and
+  no count in ``REFUSED``. An apply that waits for the end of a clk-domain reset reads as in
+  progress.
+- A ``CONTROL`` write that clears the error and aborted bits and is itself refused leaves the
+  error bit set.
+- An aborted snapshot leaves the previous counter values readable.
+- ``LOOP_GAIN`` keeps bits [7:0] and the size registers bits [9:0]. The other bits read 0.
 
 TAP
 ---
@@ -384,7 +391,9 @@ macro i of path-memory bank b (at eight survivors). The first fault is the one f
 earliest read; among reads in one cycle, the lowest macro number, then the lowest bit. The
 macro, address and bit fields are zero when fail is clear.
 
-A run takes about 2,600 clk cycles. A start while busy is ignored. A start while the clk
+A run takes 2,568 clk cycles from start to done. A start while busy is ignored. A run that a
+reset of the clk domain ends reads busy 0, done 1, aborted 1 and fail 0 with the fields at 0.
+If the result of a run and the abort reach the TAP in one tck cycle, the result is shown. A start while the clk
 domain is in reset, as seen from the TAP, waits and begins when the reset ends. While a run
 lasts, the clk datapath is held in reset: ``smp_ready`` and ``dec_valid`` are low, windows in
 flight are lost, and the configuration is kept. At the end the detector starts again with
