@@ -103,30 +103,12 @@ early: $(BUILD_DIR)/5_place.def
 .PHONY: early
 
 # BENCH
-# The testbench is built by Verilator and run once for each plusargs entry of design.json.
-BENCH_DIR := $(BUILD_DIR)/bench
-BENCH_TOP := $(DESIGN)_tb
-
+# The testbench's own script builds it with Verilator and runs each plusargs entry of design.json.
 bench:
-	@test -f tb/$(BENCH_TOP).sv || { echo "tb/$(BENCH_TOP).sv is missing: no bench to run"; exit 1; }
+	@test -f tb/$(DESIGN)_tb.sv || { echo "tb/$(DESIGN)_tb.sv is missing: no bench to run"; exit 1; }
 	@test -f design.json || { echo "design.json is missing: it lists the bench's sources and runs"; exit 1; }
-	mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); \
-	  print("\n".join(d["files"] + d["bench"]["files"]))' > $(BENCH_DIR)/files.f
-	python3 -c 'import json; d = json.load(open("design.json")); \
-	  print("\n".join(d["bench"]["plusargs"]))' > $(BENCH_DIR)/plusargs.txt
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module $(BENCH_TOP) \
-	  -Mdir $(BENCH_DIR)/obj $(wildcard models/*.sv models/*.v) -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/build.log 2>&1 \
-	  || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
-	failed=0; \
-	period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
-	while read -r args; do \
-	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
-	  $(BENCH_DIR)/obj/V$(BENCH_TOP) $$args +period_ns=$$period > "$(BENCH_DIR)/$$name.log" 2>&1 || true; \
-	  if [ "$$(tail -1 "$(BENCH_DIR)/$$name.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
-	    echo "PASS $$name"; else echo "FAIL $$name"; failed=$$((failed + 1)); fi; \
-	done < $(BENCH_DIR)/plusargs.txt; \
-	test $$failed -eq 0
+	@test -f tests/run_bench.sh || { echo "tests/run_bench.sh is missing: nothing runs the bench"; exit 1; }
+	BENCH_OUT=$(abspath $(BUILD_DIR))/bench THREADS=$(THREADS) bash tests/run_bench.sh
 .PHONY: bench
 
 # TRIAL SYNTHESIS
