@@ -6,7 +6,6 @@ set_parasitics
 set_dont_use $dont_use_cells
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set scan_enable [[[block] findBTerm scan_en] getNet]
 
 # GLOBAL PLACEMENT
 set place_density 0.62

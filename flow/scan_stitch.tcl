@@ -149,6 +149,7 @@ proc buffer_group {master loads name} {
   return [$buffer findITerm A]
 }
 
+set scan_enable [[[block] findBTerm scan_en] getNet]
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set branch_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set leaf_inputs {}

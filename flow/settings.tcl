@@ -41,7 +41,6 @@ set fast_libs [corner_libs FF]
 set fast_libs [lsearch -all -inline -not $fast_libs *_250407.lib.gz]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # LAYERS
 # Signals may use M1 to M7. M1 holds only the cells' own pins, so the router starts at M2.
@@ -65,7 +64,6 @@ set fence_density 0.50
 set supply_voltage 0.70
 set bump_pitch 50.0
 set pad_size 16.0
-set ir_limit_pct 2.4
 set buffer_macro_mw 3.0
 set path_macro_mw 2.0
 set logic_estimate_mw 55.0
@@ -101,9 +99,10 @@ proc read_design {file} {
 
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
-  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis. No signal uses them, so their
+  # capacitance is simply M7's.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030e-1
   # Clock nets are estimated on M5 (19 ohm/um) instead of the platform's 51 ohm/um blend.
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $::signal_layers -clock $::clock_layers

@@ -1,5 +1,6 @@
 import argparse
 import collections
+import shutil
 import subprocess
 import sys
 
@@ -85,7 +86,9 @@ def main():
     print("hottest tile: %.0f%% of %s tracks at (%.0f, %.0f) um" % (
         100 * hottest[0], hottest[1], hottest[2] * args.tile, hottest[3] * args.tile))
 
-    if args.image:
+    if args.image and not shutil.which("convert"):
+        print("no picture: ImageMagick's convert is not installed")
+    elif args.image:
         # Grey level by the tile's busiest layer, 0 (black) to 100% and above (white); north is up.
         pixels = []
         for r in reversed(range(rows)):
