@@ -81,4 +81,12 @@ database before placement (the fences and all four scan checks failed)::
    FAIL macro_orientation: pins facing west: {g_buffer\[3\].u_buffer.u_macro MY}
    floorplan check: 14 passed, 1 failed
 
+The sign-off's early run on this placement's DEF passed its tap rule (all 93,424 placed cells within reach of
+a tap) and failed on the constraints alone: the scan ports have no input or output delay in the functional,
+capture and MBIST modes, and nine exceptions lack a reason::
+
+   PASS  placement    2 of 2 items passed, 41 s
+   FAIL  constrained  27 of 33 items passed, 474 s
+   FAIL  exceptions   1 of 3 items passed, 472 s
+
 Not run here: clock tree, timing repair, hold, routing and the sign-off's own drop analysis.
