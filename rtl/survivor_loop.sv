@@ -244,32 +244,24 @@ module survivor_loop #(
   logic [1:0][18:0] start_real_level1_a;
   logic [1:0][18:0] start_real_level1_b;
   logic [1:0][18:0] start_real_level1_c;
-  logic [1:0][18:0] start_real_level2_a;
-  logic [1:0][18:0] start_real_level2_b;
-  logic [2:0][18:0] start_rotated_real;
+  logic [3:0][18:0] start_rotated_real;
   logic [1:0][18:0] start_imag_level1_a;
   logic [1:0][18:0] start_imag_level1_b;
   logic [1:0][18:0] start_imag_level1_c;
-  logic [1:0][18:0] start_imag_level2_a;
-  logic [1:0][18:0] start_imag_level2_b;
-  logic [2:0][18:0] start_rotated_imag;
+  logic [3:0][18:0] start_rotated_imag;
 
   assign start_real_level1_a = compress(start_real_cosine[0], start_real_cosine[1], start_real_cosine[2]);
   assign start_real_level1_b = compress(start_real_cosine[3], start_imag_sine[0], start_imag_sine[1]);
   assign start_real_level1_c = compress(start_imag_sine[2], start_imag_sine[3], start_rotated_real_extra);
-  assign start_real_level2_a = compress(start_real_level1_a[0], start_real_level1_a[1], start_real_level1_b[0]);
-  assign start_real_level2_b = compress(start_real_level1_b[1], start_real_level1_c[0], start_real_level1_c[1]);
-  assign start_rotated_real[1:0] = compress(start_real_level2_a[0], start_real_level2_a[1], start_real_level2_b[0]);
-  assign start_rotated_real[2] = start_real_level2_b[1];
+  assign start_rotated_real[1:0] = compress(start_real_level1_a[0], start_real_level1_a[1], start_real_level1_b[0]);
+  assign start_rotated_real[3:2] = compress(start_real_level1_b[1], start_real_level1_c[0], start_real_level1_c[1]);
   assign start_imag_level1_a = compress(start_imag_cosine[0], start_imag_cosine[1], start_imag_cosine[2]);
   assign start_imag_level1_b = compress(start_imag_cosine[3], start_real_minus_sine[0], start_real_minus_sine[1]);
   assign start_imag_level1_c = compress(start_real_minus_sine[2], start_real_minus_sine[3], start_rotated_imag_extra);
-  assign start_imag_level2_a = compress(start_imag_level1_a[0], start_imag_level1_a[1], start_imag_level1_b[0]);
-  assign start_imag_level2_b = compress(start_imag_level1_b[1], start_imag_level1_c[0], start_imag_level1_c[1]);
-  assign start_rotated_imag[1:0] = compress(start_imag_level2_a[0], start_imag_level2_a[1], start_imag_level2_b[0]);
-  assign start_rotated_imag[2] = start_imag_level2_b[1];
+  assign start_rotated_imag[1:0] = compress(start_imag_level1_a[0], start_imag_level1_a[1], start_imag_level1_b[0]);
+  assign start_rotated_imag[3:2] = compress(start_imag_level1_b[1], start_imag_level1_c[0], start_imag_level1_c[1]);
 
-  logic [13:0][18:0] start_rows_s1;
+  logic [15:0][18:0] start_rows_s1;
   logic [15:0] start_accumulator_s1;
   logic [15:0] start_frequency_s1;
 

@@ -21,7 +21,7 @@ module survivor_unit #(
   input  logic [3:0][2:0] sine,               // Booth digits of S(p)
 
   // stage 2: window start, shared by all survivors
-  input  logic [13:0][18:0] start_rows,       // {isi_imag, isi_real} four rows each, {rotated_imag, rotated_real} three
+  input  logic [15:0][18:0] start_rows,       // four rows each of {isi_imag, isi_real, rotated_imag, rotated_real}
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
 
@@ -101,34 +101,26 @@ module survivor_unit #(
   assign rotated_real_extra = extra_row(real_cosine, imag_sine);
   assign rotated_imag_extra = extra_row(imag_cosine, real_minus_sine);
 
-  // rotation sums, nine rows to three; stage 2 takes them on
+  // rotation sums, nine rows to four; stage 2 takes them on
   logic [1:0][18:0] real_level1_a;
   logic [1:0][18:0] real_level1_b;
   logic [1:0][18:0] real_level1_c;
-  logic [1:0][18:0] real_level2_a;
-  logic [1:0][18:0] real_level2_b;
-  logic [2:0][18:0] rotated_real;
+  logic [3:0][18:0] rotated_real;
   logic [1:0][18:0] imag_level1_a;
   logic [1:0][18:0] imag_level1_b;
   logic [1:0][18:0] imag_level1_c;
-  logic [1:0][18:0] imag_level2_a;
-  logic [1:0][18:0] imag_level2_b;
-  logic [2:0][18:0] rotated_imag;
+  logic [3:0][18:0] rotated_imag;
 
   assign real_level1_a = compress(real_cosine[0], real_cosine[1], real_cosine[2]);
   assign real_level1_b = compress(real_cosine[3], imag_sine[0], imag_sine[1]);
   assign real_level1_c = compress(imag_sine[2], imag_sine[3], rotated_real_extra);
-  assign real_level2_a = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
-  assign real_level2_b = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
-  assign rotated_real[1:0] = compress(real_level2_a[0], real_level2_a[1], real_level2_b[0]);
-  assign rotated_real[2] = real_level2_b[1];
+  assign rotated_real[1:0] = compress(real_level1_a[0], real_level1_a[1], real_level1_b[0]);
+  assign rotated_real[3:2] = compress(real_level1_b[1], real_level1_c[0], real_level1_c[1]);
   assign imag_level1_a = compress(imag_cosine[0], imag_cosine[1], imag_cosine[2]);
   assign imag_level1_b = compress(imag_cosine[3], real_minus_sine[0], real_minus_sine[1]);
   assign imag_level1_c = compress(real_minus_sine[2], real_minus_sine[3], rotated_imag_extra);
-  assign imag_level2_a = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
-  assign imag_level2_b = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
-  assign rotated_imag[1:0] = compress(imag_level2_a[0], imag_level2_a[1], imag_level2_b[0]);
-  assign rotated_imag[2] = imag_level2_b[1];
+  assign rotated_imag[1:0] = compress(imag_level1_a[0], imag_level1_a[1], imag_level1_b[0]);
+  assign rotated_imag[3:2] = compress(imag_level1_b[1], imag_level1_c[0], imag_level1_c[1]);
 
   // Negated ISI terms of weight 128. The term of tap k is +-(hr - hi) or +-(hr + hi) as the symbol picks;
   // -x is taken as (x xor 1..1) + 1 with the ones gathered in a count row.
@@ -174,7 +166,7 @@ module survivor_unit #(
   end
 
   logic first_s1;
-  logic [5:0][18:0] rotated_s1;
+  logic [7:0][18:0] rotated_s1;
   logic [7:0][18:0] isi_s1;
   logic [11:0] history_s1;
   logic [15:0] accumulator_s1;
@@ -196,17 +188,17 @@ module survivor_unit #(
   // STAGE 2
 
   // window start
-  logic [5:0][18:0] rotated;
+  logic [7:0][18:0] rotated;
   logic [7:0][18:0] isi;
 
   assign {isi, rotated} = first_s1 ? start_rows : {isi_s1, rotated_s1};
 
   // y = z - isi in two rows of weight 128 and the carry of the low seven bits
-  logic [4:0][18:0] clean_real_level1;
+  logic [5:0][18:0] clean_real_level1;
   logic [3:0][18:0] clean_real_level2;
   logic [2:0][18:0] clean_real_level3;
   logic [1:0][18:0] clean_real;
-  logic [4:0][18:0] clean_imag_level1;
+  logic [5:0][18:0] clean_imag_level1;
   logic [3:0][18:0] clean_imag_level2;
   logic [2:0][18:0] clean_imag_level3;
   logic [1:0][18:0] clean_imag;
@@ -217,16 +209,18 @@ module survivor_unit #(
     clean_real_level1[1:0] = compress(isi[0], isi[1], isi[2]);
     clean_real_level1[3:2] = compress(rotated[0], rotated[1], rotated[2]);
     clean_real_level1[4] = isi[3];
-    clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[4]);
-    clean_real_level2[3:2] = clean_real_level1[3:2];
+    clean_real_level1[5] = rotated[3];
+    clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[2]);
+    clean_real_level2[3:2] = compress(clean_real_level1[3], clean_real_level1[4], clean_real_level1[5]);
     clean_real_level3[1:0] = compress(clean_real_level2[0], clean_real_level2[1], clean_real_level2[2]);
     clean_real_level3[2] = clean_real_level2[3];
     clean_real = compress(clean_real_level3[0], clean_real_level3[1], clean_real_level3[2]);
     clean_imag_level1[1:0] = compress(isi[4], isi[5], isi[6]);
-    clean_imag_level1[3:2] = compress(rotated[3], rotated[4], rotated[5]);
+    clean_imag_level1[3:2] = compress(rotated[4], rotated[5], rotated[6]);
     clean_imag_level1[4] = isi[7];
-    clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[4]);
-    clean_imag_level2[3:2] = clean_imag_level1[3:2];
+    clean_imag_level1[5] = rotated[7];
+    clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[2]);
+    clean_imag_level2[3:2] = compress(clean_imag_level1[3], clean_imag_level1[4], clean_imag_level1[5]);
     clean_imag_level3[1:0] = compress(clean_imag_level2[0], clean_imag_level2[1], clean_imag_level2[2]);
     clean_imag_level3[2] = clean_imag_level2[3];
     clean_imag = compress(clean_imag_level3[0], clean_imag_level3[1], clean_imag_level3[2]);
