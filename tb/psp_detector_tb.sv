@@ -932,6 +932,9 @@ module psp_detector_tb;
 
   task automatic stream_start(input int gap_in, input int gap_out);
     @(negedge clk);
+    if (source_on && source_index > 0) begin
+      fail("bench: a new run of the case started while the source was still offering beats");
+    end
     stream_restart();
     expect_on = 1'b1;
     source_stop = MAX_BEATS;
@@ -2021,6 +2024,11 @@ module psp_detector_tb;
       wait_decisions(4, 100000);
     end
     wait_stream_end();
+
+    // rst_n once the case has run to its end, and the whole case again
+    clk_cycles(2000);
+    rst_and_restart(64.0);
+    wait_stream_end();
   endtask
 
   // TEST: RESETS AT THEIR MINIMUM LENGTH
@@ -2132,9 +2140,11 @@ module psp_detector_tb;
   int aborted_count = 0;
   int done_count = 0;
 
-  task automatic test_handshake_ring();
-    load_case("short");
-    power_up(100.0, 100.0, 40.0);
+  task automatic test_handshake_ring(input bit from_power_up);
+    if (from_power_up) begin
+      load_case("short");
+      power_up(100.0, 100.0, 40.0);
+    end
     write_set(set_a);
     beats_per_window = set_a[32 +: 16] / 4;
     aborted_count = 0;
@@ -2160,6 +2170,8 @@ module psp_detector_tb;
       snapshot_against_reset(k, 1'b1);
     end
     write_set(set_a);
+    @(negedge clk);
+    source_on = 1'b0;
     rst_and_restart(64.0);
     stream_start(0, 0);
     wait_stream_end();
@@ -2280,14 +2292,15 @@ module psp_detector_tb;
   endtask
 
   // TEST: RESETS AGAINST THE MBIST HANDSHAKES
-  task automatic test_handshake_mbist();
+  task automatic test_handshake_mbist(input bit from_power_up);
     logic [22:0] status;
     logic [15:0] control;
     realtime start;
     real run_ns;
-    int starts;
-    load_case("short");
-    power_up(100.0, 100.0, 40.0);
+    if (from_power_up) begin
+      load_case("short");
+      power_up(100.0, 100.0, 40.0);
+    end
     configure(set_a);
     hold_exempt = 1'b1;
     counts_valid = 1'b0;
@@ -2365,6 +2378,8 @@ module psp_detector_tb;
       fail($sformatf("MBIST_STATUS %h after the resets", status));
     end
     hold_exempt = 1'b0;
+    @(negedge clk);
+    source_on = 1'b0;
     rst_and_restart(64.0);
     stream_start(0, 0);
     wait_stream_end();
@@ -2463,8 +2478,12 @@ module psp_detector_tb;
       "mbist_fault": test_mbist_fault();
       "resets": test_resets();
       "reset_min": test_reset_min();
-      "handshake_ring": test_handshake_ring();
-      "handshake_mbist": test_handshake_mbist();
+      "handshake_ring": test_handshake_ring(1'b1);
+      "handshake_mbist": test_handshake_mbist(1'b1);
+      "handshakes": begin
+        test_handshake_ring(1'b1);
+        test_handshake_mbist(1'b0);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);
@@ -2478,7 +2497,7 @@ module psp_detector_tb;
   // WATCHDOG
   initial begin : watchdog
     real limit_us;
-    limit_us = 400.0;
+    limit_us = 1000.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
