@@ -273,22 +273,14 @@ module survivor_loop #(
 
   // STAGE 2: -h0 c(s) FOR STAGE 3
 
+  // Each survivor unit registers its own copy, which keeps the fan-out to all units out of stage 3.
   logic [11:0] reference_difference;
   logic [11:0] reference_sum;
-  logic [3:0][11:0] reference_s2;  // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
+  logic [3:0][11:0] reference;  // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
 
   assign reference_difference = {{2{set_difference[set_pipe[1]][0][9]}}, set_difference[set_pipe[1]][0]};
   assign reference_sum = {{2{set_sum[set_pipe[1]][0][9]}}, set_sum[set_pipe[1]][0]};
-
-  always_ff @(posedge clk) begin
-    reference_s2 <= {-reference_sum, reference_sum, -reference_difference, reference_difference};
-  end
-
-  logic [3:0][11:0] reference_real;
-  logic [3:0][11:0] reference_imag;
-
-  assign reference_real = {reference_s2[0], reference_s2[3], reference_s2[2], reference_s2[1]};
-  assign reference_imag = {reference_s2[2], reference_s2[0], reference_s2[1], reference_s2[3]};
+  assign reference = {-reference_sum, reference_sum, -reference_difference, reference_difference};
 
   // STAGES 1 TO 4: SURVIVOR UNITS
 
@@ -329,8 +321,7 @@ module survivor_loop #(
       .start_rows(start_rows_s1),
       .start_accumulator(start_accumulator_s1),
       .start_frequency(start_frequency_s1),
-      .reference_real(reference_real),
-      .reference_imag(reference_imag),
+      .reference(reference),
       .valid_s2(valid_pipe[2]),
       .extension_metric(metric_s4[4*m +: 4]),
       .extension_pd(pd_s4[4*m +: 4]),

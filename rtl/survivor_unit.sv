@@ -25,9 +25,8 @@ module survivor_unit #(
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
 
-  // stage 3
-  input  logic [3:0][11:0] reference_real,    // -(h0 c(s)) by symbol code
-  input  logic [3:0][11:0] reference_imag,
+  // stage 2 and 3
+  input  logic [3:0][11:0] reference,         // {-(hr0 + hi0), hr0 + hi0, -(hr0 - hi0), hr0 - hi0}
   input  logic valid_s2,
 
   // stage 4 registers
@@ -229,6 +228,7 @@ module survivor_unit #(
   assign low_real = {1'b0, clean_real[0][6:0]} + {1'b0, clean_real[1][6:0]};
   assign low_imag = {1'b0, clean_imag[0][6:0]} + {1'b0, clean_imag[1][6:0]};
 
+  logic [3:0][11:0] reference_s2;
   logic [1:0][11:0] clean_real_s2;
   logic [1:0][11:0] clean_imag_s2;
   logic carry_real_s2;
@@ -240,6 +240,7 @@ module survivor_unit #(
   logic [2*P-1:0] pointers_s2;
 
   always_ff @(posedge clk) begin
+    reference_s2 <= reference;
     clean_real_s2 <= {clean_real[1][18:7], clean_real[0][18:7]};
     clean_imag_s2 <= {clean_imag[1][18:7], clean_imag[0][18:7]};
     carry_real_s2 <= low_real[7];
@@ -270,6 +271,13 @@ module survivor_unit #(
       clamp = value[8:0];
     end
   endfunction
+
+  // -h0 c(s) by symbol code
+  logic [3:0][11:0] reference_real;
+  logic [3:0][11:0] reference_imag;
+
+  assign reference_real = {reference_s2[0], reference_s2[3], reference_s2[2], reference_s2[1]};
+  assign reference_imag = {reference_s2[2], reference_s2[0], reference_s2[1], reference_s2[3]};
 
   logic [3:0][8:0] error_real;
   logic [3:0][8:0] error_imag;
