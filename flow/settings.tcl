@@ -74,6 +74,23 @@ set scan_balance_pct 2.0
 set scan_domains {clk ring_clk}
 set lockup_master DLLx1_ASAP7_75t_R
 
+# CLOCK TREE TARGETS
+# RVT buffers of the BUFx12 class, since the flops and the clock are RVT. Skew is held to 30 ps, the margin that
+# the port registers may stand from the mean arrival, and the clock-pin slew well under the 60 ps that sign-off
+# allows at the typical corner.
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_leaf_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_slew 60
+set macro_clock_names {clk rclk wclk}
+
+# REPAIR TARGETS
+# Hold repair may use the HB delay cells, which the dont-use list above otherwise bars with the other xp cells.
+set setup_margin 0
+set hold_margin 5
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
 # READING
 proc read_libraries {} {
   define_corners slow fast
@@ -187,6 +204,17 @@ proc source_port {iterm} {
     }
   }
   return ""
+}
+
+proc net_source_port {net_name} {
+  set net [[block] findNet $net_name]
+  if {$net eq "NULL"} { return "" }
+  set driver [net_driver $net]
+  if {$driver eq ""} { return "" }
+  if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+  set inst [$driver getInst]
+  set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  return [source_port [$inst findITerm $input]]
 }
 
 # The register behind a net, traced back through buffers and inverters.
