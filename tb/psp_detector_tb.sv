@@ -1232,15 +1232,31 @@ module psp_detector_tb;
       end
       begin
         #(ring_ns);
+        clear_of_ring_edge();
         ring_rst_n = 1'b1;
       end
       begin
         #(rst_ns);
+        clear_of_clk_edge();
         rst_n = 1'b1;
       end
     join
     wait_ring_reset_end();
     wait_clk_reset_end();
+  endtask
+
+  // A reset port moves only away from the rising edges of its own clock, so that the edge
+  // counts of the specification are unambiguous.
+  task automatic clear_of_clk_edge();
+    while ($realtime - clk_rise_time < 0.02 || clk_rise_time + period_ns - $realtime < 0.02) begin
+      #0.05;
+    end
+  endtask
+
+  task automatic clear_of_ring_edge();
+    while ($realtime - ring_rise_time < 0.02 || ring_rise_time + 8.0 - $realtime < 0.02) begin
+      #0.05;
+    end
   endtask
 
   // A point inside a clk cycle, away from both edges.
@@ -1255,14 +1271,18 @@ module psp_detector_tb;
   endtask
 
   task automatic pulse_rst(input real low_ns);
+    clear_of_clk_edge();
     rst_n = 1'b0;
     #(low_ns);
+    clear_of_clk_edge();
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_ring_rst(input real low_ns);
+    clear_of_ring_edge();
     ring_rst_n = 1'b0;
     #(low_ns);
+    clear_of_ring_edge();
     ring_rst_n = 1'b1;
   endtask
 
@@ -1677,10 +1697,12 @@ module psp_detector_tb;
     ring_idle();
     ring_hold = 1'b1;
     ring_offset();
+    clear_of_ring_edge();
     ring_rst_n = 1'b0;
     fork
       begin
         #(low_ns);
+        clear_of_ring_edge();
         ring_rst_n = 1'b1;
       end
       begin
@@ -1825,12 +1847,14 @@ module psp_detector_tb;
       end
       begin
         #100.0;
+        clear_of_ring_edge();
         ring_rst_n = 1'b1;
       end
     join
     wait_ring_reset_end();
     tap_to_idle();
     mbist_start();
+    clear_of_clk_edge();
     rst_n = 1'b1;
     wait_clk_reset_end();
     first = cycle;
@@ -2101,13 +2125,17 @@ module psp_detector_tb;
     clk_offset();
     fork
       begin
+        clear_of_clk_edge();
         rst_n = 1'b0;
         #64.0;
+        clear_of_clk_edge();
         rst_n = 1'b1;
       end
       begin
+        clear_of_ring_edge();
         ring_rst_n = 1'b0;
         #32.0;
+        clear_of_ring_edge();
         ring_rst_n = 1'b1;
       end
       begin
@@ -2271,7 +2299,7 @@ module psp_detector_tb;
     ring_write(ADDR_CONTROL, 16'h0008);
   endtask
 
-  // smp_ready must come up within a bound and then stay up; the source is off.
+  // smp_ready must come up within a bound and then stay up while no beat is offered.
   task automatic expect_ready(input int steady, input string where);
     int waited;
     waited = 0;
@@ -2322,8 +2350,7 @@ module psp_detector_tb;
     end
 
     // the start against rst_n and against trst_n
-    // rst_n falls from 60 ns before the start's Update-DR edge to 140 ns after it, and from 150 ns
-    // before the end of a run to 35 ns after it
+    // rst_n falls from 60 ns before the start's Update-DR edge to 140 ns after it.
     aborted_count = 0;
     for (int k = 0; k < 12; k++) begin
       fork
@@ -2350,6 +2377,7 @@ module psp_detector_tb;
     end
 
     // the end of a run against rst_n and against trst_n
+    // rst_n falls from 150 ns before the end of a run to 35 ns after it.
     aborted_count = 0;
     done_count = 0;
     for (int k = 0; k < 20; k++) begin
