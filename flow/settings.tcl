@@ -91,6 +91,10 @@ set setup_margin 0
 set hold_margin 5
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
+# ROUTING TARGETS
+set route_layer_adjustment 0.25
+set detail_route_time_limit 5400
+
 # READING
 proc read_libraries {} {
   define_corners slow fast
