@@ -1,4 +1,4 @@
-// Twelve-stage survivor recursion shared by the twelve window slots.
+// Twelve-stage survivor recursion that the twelve window slots take in turn.
 module survivor_loop #(
   parameter int NUM_SURVIVORS = 8,
   localparam int P = psp_pkg::parent_bits(NUM_SURVIVORS),

@@ -20,7 +20,7 @@ module survivor_unit #(
   input  logic [3:0][2:0] cosine,            // Booth digits of C(p)
   input  logic [3:0][2:0] sine,               // Booth digits of S(p)
 
-  // stage 2: window start, shared by all survivors
+  // stage 2: window start, common to all survivors
   input  logic [15:0][18:0] start_rows,       // four rows each of {isi_imag, isi_real, rotated_imag, rotated_real}
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
