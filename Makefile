@@ -99,7 +99,7 @@ eqcheck:
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, with the sign-off's own output folder.
 early: $(BUILD_DIR)/5_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early -j $(THREADS)
 .PHONY: early
 
 # BENCH
