@@ -23,6 +23,7 @@ def main():
     parser.add_argument("--phase", type=float, default=20.0, help="carrier phase at sample 0, degrees")
     parser.add_argument("--frequency", type=float, default=0.05, help="carrier frequency, degrees a symbol")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--survivors", type=int, default=psp_model.NUM_SURVIVORS)
     args = parser.parse_args()
 
     config = psp_model.Config(lead_in=args.lead_in, body=args.body, tail=args.tail)
@@ -32,7 +33,7 @@ def main():
     rng = np.random.default_rng(args.seed)
     codes = channel.symbols(rng, count + channel.HISTORY)
     samples = channel.transmit(codes, [(0, config.taps)], args.esn0, args.phase, args.frequency, rng)
-    result = psp_model.run_stream(samples, [(0, config)])
+    result = psp_model.run_stream(samples, [(0, config)], args.survivors)
 
     os.makedirs(args.out, exist_ok=True)
     psp_model.write_hex(os.path.join(args.out, "input.hex"), psp_model.input_beats(samples), 16)

@@ -1,11 +1,12 @@
 // Stream bench of the whole detector: samples in with gaps, decisions out with stalls, against the model.
-module stream_tb;
+module stream_tb #(
+  parameter int NUM_SURVIVORS = 8
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int MAX_BEATS = 16384;
-  localparam int NUM_SURVIVORS = 8;
 
   // PORTS
   logic         clk = 1'b0;
@@ -50,6 +51,7 @@ module stream_tb;
   int          source_percent = 100;   // chance of a beat offered in a cycle
   int          sink_percent = 100;     // chance of dec_ready in a cycle
   string       case_folder = "build/top/case_default";
+  string       test_name = "stream";              // stream, reset, mbist
   int          errors = 0;
 
   // bit 64 (36) stays set in entries that the file does not fill
@@ -65,6 +67,7 @@ module stream_tb;
     void'($value$plusargs("source=%d", source_percent));
     void'($value$plusargs("sink=%d", sink_percent));
     void'($value$plusargs("case=%s", case_folder));
+    void'($value$plusargs("test=%s", test_name));
     for (int i = 0; i < MAX_BEATS; i++) begin
       input_beats[i] = {1'b1, 64'd0};
       expected_beats[i] = {1'b1, 36'd0};
@@ -85,14 +88,73 @@ module stream_tb;
   end
 
   // RING
+  // Ring words change on falling edges, half a cycle from the node's sampling edge.
   task automatic ring_write(input logic [7:0] address, input logic [15:0] value);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= {2'b00, 6'd0, address};
-    @(posedge ring_clk);
-    ring_in_data <= value;
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b00, 6'd0, address};
+    @(negedge ring_clk);
+    ring_in_data = value;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+  endtask
+
+  logic [15:0] ring_value;
+
+  // The node answers one ring_clk cycle behind each word, so the response header shows at
+  // the falling edge after the request header.
+  task automatic ring_read(input logic [7:0] address);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'b01, 6'd0, address};
+    @(negedge ring_clk);
+    ring_in_data = 16'd0;
+    if (!(ring_out_valid && ring_out_data == {2'b10, 6'd0, address})) begin
+      errors++;
+      $display("ERROR no response to the read of %h", address);
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_value = ring_out_data;
+  endtask
+
+  // TAP
+  task automatic tap_step(input logic mode, input logic data);
+    @(negedge tck);
+    tms <= mode;
+    tdi <= data;
+    @(posedge tck);
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle
+  task automatic tap_instruction(input logic [3:0] code);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i]);
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+  endtask
+
+  logic [31:0] tap_captured;
+
+  task automatic tap_data(input logic [31:0] value, input int length);
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_step(1'b0, 1'b0);
+    tap_captured = '0;
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tms <= (i == length - 1);
+      tdi <= value[i];
+      tap_captured[i] = tdo;
+      @(posedge tck);
+    end
+    tap_step(1'b1, 1'b0);
+    tap_step(1'b0, 1'b0);
   endtask
 
   // SOURCE
@@ -109,36 +171,44 @@ module stream_tb;
     return x;
   endfunction
 
+  // SINK
+  int received = 0;
+  bit traffic_on = 1'b1;     // cleared while a reset or MBIST run cuts the stream
+  bit restart = 1'b0;        // set to start the stream and the decisions again from sample 0
+  bit cut = 1'b0;            // a reset or MBIST run may drop an offered beat
+
+  // Source and sink share one process, so that a restart and the counts it clears never race.
   always @(posedge clk) begin
-    if (smp_valid && smp_ready) begin
-      taken_beats++;
+    if (restart) begin
+      restart = 1'b0;
+      taken_beats = 0;
+      received = 0;
+    end else begin
+      if (smp_valid && smp_ready) begin
+        taken_beats++;
+      end
+      if (dec_valid && dec_ready) begin
+        if (received < expected_count && dec_data !== expected_beats[received][35:0]) begin
+          errors++;
+          if (errors <= 10) begin
+            $display("ERROR beat %0d (window %0d row %0d): got %h expected %h", received,
+                     received / (sizes[1] / 4), received % (sizes[1] / 4), dec_data,
+                     expected_beats[received][35:0]);
+          end
+        end
+        received++;
+      end
     end
     source_random = next_random(source_random);
-    if (taken_beats < input_count && (source_random % 100) < source_percent) begin
+    if (traffic_on && taken_beats < input_count && (source_random % 100) < source_percent) begin
       smp_valid <= 1'b1;
       smp_data <= input_beats[taken_beats][63:0];
     end else begin
       smp_valid <= 1'b0;
       smp_data <= 'x;
     end
-  end
-
-  // SINK
-  int received = 0;
-
-  always @(posedge clk) begin
     sink_random = next_random(sink_random);
-    dec_ready <= (sink_random % 100) < sink_percent;
-    if (dec_valid && dec_ready) begin
-      if (received < expected_count && dec_data !== expected_beats[received][35:0]) begin
-        errors++;
-        if (errors <= 10) begin
-          $display("ERROR beat %0d (window %0d row %0d): got %h expected %h", received,
-                   received / (sizes[1] / 4), received % (sizes[1] / 4), dec_data, expected_beats[received][35:0]);
-        end
-      end
-      received++;
-    end
+    dec_ready <= traffic_on && ((sink_random % 100) < sink_percent);
   end
 
   // held until taken
@@ -147,13 +217,29 @@ module stream_tb;
   logic [35:0] last_data;
 
   always @(posedge clk) begin
-    if (last_valid && !last_ready && (!dec_valid || dec_data !== last_data)) begin
+    if (!cut && last_valid && !last_ready && (!dec_valid || dec_data !== last_data)) begin
       errors++;
       $display("ERROR dec_valid or dec_data changed before the beat was taken");
     end
     last_valid <= dec_valid;
     last_ready <= dec_ready;
     last_data <= dec_data;
+  end
+
+  // COUNTS FOR THE COUNTERS
+  // A window counts once its last beat is taken, so windows follow from the symbols sent
+  // since the stream last started.
+  int count_symbols = 0;
+  int symbols_since_start = 0;
+  int windows_before = 0;
+  int count_idle = 0;
+  int count_stall = 0;
+
+  always @(posedge clk) begin
+    count_symbols += 4 * (dec_valid && dec_ready);
+    symbols_since_start += 4 * (dec_valid && dec_ready);
+    count_idle += (smp_ready && !smp_valid);
+    count_stall += (dec_valid && !dec_ready);
   end
 
   // PASS-THROUGH
@@ -173,6 +259,134 @@ module stream_tb;
       errors++;
       $display("ERROR pt_out %h, expected %h", pt_out, pt_history[1]);
     end
+  end
+
+  // CUTS
+  // A cut comes after a third of the decisions. The stream then starts again from sample 0,
+  // and so do the decisions.
+  task automatic restart_stream(input bit counters_cleared);
+    @(negedge clk);
+    restart = 1'b1;
+    cut = 1'b0;
+    if (counters_cleared) begin
+      count_symbols = 0;
+      count_idle = 0;
+      count_stall = 0;
+      windows_before = 0;
+    end else begin
+      windows_before += symbols_since_start / int'(sizes[1]);
+    end
+    symbols_since_start = 0;
+    traffic_on = 1'b1;
+  endtask
+
+  task automatic cut_by_reset();
+    while (received < expected_count / 3) begin
+      @(posedge clk);
+    end
+    #($urandom_range(999) / 1000.0);
+    traffic_on = 1'b0;
+    cut = 1'b1;
+    rst_n = 1'b0;
+    // 64 ns is 64 clk cycles here
+    for (int edges = 1; edges <= 64; edges++) begin
+      @(posedge clk);
+      #0.1;
+      if (edges >= 3 && (smp_ready !== 1'b0 || dec_valid !== 1'b0)) begin
+        errors++;
+        $display("ERROR smp_ready %b dec_valid %b at edge %0d of the reset", smp_ready, dec_valid, edges);
+      end
+    end
+    rst_n = 1'b1;
+    repeat (20) begin
+      @(posedge clk);
+      #0.1;
+      if (smp_ready !== 1'b0 || dec_valid !== 1'b0) begin
+        errors++;
+        $display("ERROR smp_ready %b dec_valid %b after the reset, before the apply", smp_ready, dec_valid);
+      end
+    end
+    ring_write(8'h01, 16'h0003);
+    restart_stream(1'b1);
+  endtask
+
+  task automatic cut_by_mbist();
+    realtime started;
+    while (received < expected_count / 3) begin
+      @(posedge clk);
+    end
+    tap_step(1'b0, 1'b0);
+    tap_instruction(4'b1000);
+    traffic_on = 1'b0;
+    cut = 1'b1;
+    tap_data(32'd1, 1);
+    started = $realtime;
+    // the run lasts about 2,600 cycles; its middle must show idle ports
+    #500;
+    repeat (1500) begin
+      @(posedge clk);
+      #0.1;
+      if (smp_ready !== 1'b0 || dec_valid !== 1'b0) begin
+        errors++;
+        $display("ERROR smp_ready %b dec_valid %b while MBIST runs", smp_ready, dec_valid);
+        break;
+      end
+    end
+    tap_instruction(4'b1001);
+    do begin
+      tap_data(32'd0, 23);
+    end while (tap_captured[0]);
+    if (tap_captured[2:1] != 2'b01) begin
+      errors++;
+      $display("ERROR MBIST status %h: expected done without fail", tap_captured[22:0]);
+    end
+    $display("MBIST run over after %0.1f ns, status %h", $realtime - started, tap_captured[22:0]);
+    restart_stream(1'b0);
+  endtask
+
+  // COUNTERS
+  // The snapshot is taken somewhere between the request and the end of the transfer, so
+  // the idle count is checked against the counts at those two times.
+  task automatic check_counters();
+    int idle_before;
+    int idle_after;
+    int stall_before;
+    int stall_after;
+    logic [31:0] value [4];
+    int count_windows;
+    // a longer tail may decide more than the model's whole windows: stop taking them first
+    @(negedge clk);
+    traffic_on = 1'b0;
+    repeat (4) @(posedge clk);
+    count_windows = windows_before + symbols_since_start / int'(sizes[1]);
+    idle_before = count_idle;
+    stall_before = count_stall;
+    ring_write(8'h01, 16'h0004);
+    do begin
+      ring_read(8'h01);
+    end while (ring_value[2]);
+    idle_after = count_idle;
+    stall_after = count_stall;
+    for (int i = 0; i < 8; i++) begin
+      ring_read(8'(8'h20 + i));
+      value[i / 2][16 * (i % 2) +: 16] = ring_value;
+    end
+    $display("counters: windows %0d symbols %0d idle %0d stall %0d", value[0], value[1], value[2], value[3]);
+    if (value[0] != count_windows || value[1] != count_symbols || value[2] < idle_before || value[2] > idle_after
+        || value[3] < stall_before || value[3] > stall_after) begin
+      errors++;
+      $display("ERROR counters, expected windows %0d symbols %0d idle %0d to %0d stall %0d to %0d", count_windows,
+               count_symbols, idle_before, idle_after, stall_before, stall_after);
+    end
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(2000000);
+    $display("ERROR watchdog: %0d of %0d decision beats, %0d of %0d beats taken", received, expected_count,
+             taken_beats, input_count);
+    $display("BENCH FAIL");
+    $finish;
   end
 
   // MAIN
@@ -202,18 +416,18 @@ module stream_tb;
     ring_write(8'h04, sizes[1]);
     ring_write(8'h05, sizes[2]);
     ring_write(8'h01, 16'h0003);
-    fork
-      begin
-        wait (received >= expected_count);
-        repeat (20) @(posedge clk);
-      end
-      begin
-        #(2000000);
-        errors++;
-        $display("ERROR watchdog: %0d of %0d decision beats after %0d cycles, %0d of %0d beats taken",
-                 received, expected_count, cycles, taken_beats, input_count);
-      end
-    join_any
+
+    if (test_name == "reset") begin
+      cut_by_reset();
+    end else if (test_name == "mbist") begin
+      cut_by_mbist();
+    end
+
+    while (received < expected_count) begin
+      @(posedge clk);
+    end
+    repeat (20) @(posedge clk);
+    check_counters();
     $display("%0d beats taken, %0d decision beats checked in %0d cycles from the first smp_ready",
              taken_beats, received, cycles - first_ready);
     if (errors == 0) begin
