@@ -345,6 +345,6 @@ module decision_output (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) push |-> (queue_count != 4'(DEPTH)) || pop);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (queue_count != 4'(DEPTH)) || pop);
 
 endmodule

@@ -115,16 +115,16 @@ module window_sequencer (
   logic [15:0]           start_f;
 
   // STREAM POSITION
-  // The next beat to take is row pos_row of window pos_window (modulo 16) in slot pos_slot.
+  // The next beat to take is row pos_row of window pos_window (modulo 16), whose slot is
+  // marked in pos_onehot.
   // The rows and flags of that beat and of the one after it are kept in registers, so that
   // smp_ready sees only look-ups and compares.
   logic [3:0]            pos_window;
-  logic [3:0]            pos_slot;
   logic [SLOTS-1:0]      pos_onehot;
   logic [SLOTS-1:0]      prev_onehot;
   logic [SLOTS-1:0]      next_onehot;
   logic                  pos_later;          // past window 0, so a second window may share the beat
-  logic                  pos_last;           // last row of the window's body part
+  logic                  pos_last;           // row B/4-1, after which the next window opens
   logic [6:0]            pos_row;
   logic [6:0]            pos_row_second;     // the row in the window before, B/4 + pos_row
   logic [6:0]            row_next;
@@ -142,7 +142,6 @@ module window_sequencer (
   always_ff @(posedge clk) begin
     if (rst || !running[1]) begin
       pos_window <= 4'd0;
-      pos_slot <= 4'd0;
       pos_onehot <= SLOTS'(1);
       pos_later <= 1'b0;
       pos_last <= 1'b0;
@@ -157,7 +156,6 @@ module window_sequencer (
     end else if (take) begin
       if (pos_last) begin
         pos_window <= pos_window + 4'd1;
-        pos_slot <= (pos_slot == 4'(SLOTS - 1)) ? 4'd0 : pos_slot + 4'd1;
         pos_onehot <= next_onehot;
         pos_later <= 1'b1;
         pos_last <= 1'b0;
@@ -214,7 +212,7 @@ module window_sequencer (
 
   // state of the slots around the stream position
   logic       live_prev, live_cur, live_next;
-  logic [3:0] window_prev, window_cur, window_next;
+  logic [3:0] window_prev, window_cur, window_after;
   logic [6:0] consumed_prev, consumed_cur, consumed_next;
 
   always_comb begin
@@ -223,7 +221,7 @@ module window_sequencer (
     live_next = 1'b0;
     window_prev = '0;
     window_cur = '0;
-    window_next = '0;
+    window_after = '0;
     consumed_prev = '0;
     consumed_cur = '0;
     consumed_next = '0;
@@ -233,7 +231,7 @@ module window_sequencer (
       live_next |= next_onehot[s] & slot_live[s];
       window_prev |= {4{prev_onehot[s]}} & slot_window[s];
       window_cur |= {4{pos_onehot[s]}} & slot_window[s];
-      window_next |= {4{next_onehot[s]}} & slot_window[s];
+      window_after |= {4{next_onehot[s]}} & slot_window[s];
       consumed_prev |= {7{prev_onehot[s]}} & slot_step[s][8:2];
       consumed_cur |= {7{pos_onehot[s]}} & slot_step[s][8:2];
       consumed_next |= {7{next_onehot[s]}} & slot_step[s][8:2];
@@ -290,7 +288,7 @@ module window_sequencer (
       next_first_row = 7'd0;
       next_first_body = (rows_lead == 7'd0);
       next_first_live = live_next;
-      next_first_window = window_next;
+      next_first_window = window_after;
       next_first_consumed = consumed_next;
       next_first_onehot = next_onehot;
       next_second_old = pos_window + 4'd4;
@@ -740,11 +738,11 @@ module window_sequencer (
   end
 
   // one hand-over for each started window, from that window, after its start state is used
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    handover_valid |-> (handover_slot == last_start_slot) && !start_ready && !project_busy);
 
   // a decision write never meets a sample write
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    !(|(decision_hit & (write_first | write_second))));
 
 endmodule

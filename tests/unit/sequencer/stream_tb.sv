@@ -173,9 +173,9 @@ module stream_tb #(
 
   // SINK
   int received = 0;
-  bit traffic_on = 1'b1;     // cleared while a reset or MBIST run cuts the stream
+  bit traffic_on = 1'b0;     // set once the detector runs, cleared while a reset or MBIST run cuts the stream
   bit restart = 1'b0;        // set to start the stream and the decisions again from sample 0
-  bit cut = 1'b0;            // a reset or MBIST run may drop an offered beat
+  bit cut = 1'b1;            // before the run, or a reset or MBIST run, may drop an offered beat
 
   // Source and sink share one process, so that a restart and the counts it clears never race.
   always @(posedge clk) begin
@@ -240,6 +240,21 @@ module stream_tb #(
     symbols_since_start += 4 * (dec_valid && dec_ready);
     count_idle += (smp_ready && !smp_valid);
     count_stall += (dec_valid && !dec_ready);
+  end
+
+  // KNOWN OUTPUTS
+  // From the tenth clk edge after the first reset, the stream ports are never unknown.
+  int clean_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && clean_edges < 10) begin
+      clean_edges++;
+    end
+    if (clean_edges == 10 && ($isunknown(smp_ready) || $isunknown(dec_valid)
+                              || (dec_valid && $isunknown(dec_data)))) begin
+      errors++;
+      $display("ERROR smp_ready %b dec_valid %b dec_data %h", smp_ready, dec_valid, dec_data);
+    end
   end
 
   // PASS-THROUGH
@@ -416,6 +431,7 @@ module stream_tb #(
     ring_write(8'h04, sizes[1]);
     ring_write(8'h05, sizes[2]);
     ring_write(8'h01, 16'h0003);
+    restart_stream(1'b1);
 
     if (test_name == "reset") begin
       cut_by_reset();
