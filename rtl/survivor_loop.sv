@@ -166,7 +166,7 @@ module survivor_loop #(
     set_sum <= tap_sum;
   end
 
-  set_settled: assert property (@(posedge clk) disable iff (rst)
+  set_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue_valid |-> (issue_set ? (cfg_taps1 == $past(cfg_taps1)) : (cfg_taps0 == $past(cfg_taps0))));
 
   // STAGE 1: STEP INPUTS
