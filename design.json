@@ -81,16 +81,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=geometry",
-      "+test=apply",
-      "+test=ring",
-      "+test=tap",
-      "+test=mbist",
+      "+test=geometry +seed=3",
+      "+test=apply +seed=4",
+      "+test=ring +seed=5",
+      "+test=tap +seed=6",
+      "+test=mbist +seed=7",
       "+test=mbist_fault +fault_inst=g_bank[1].g_macro[2].u_ram.u_macro +fault_addr=150 +fault_bit=7 +fault_value=0",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=handshake_ring",
-      "+test=handshake_mbist"
+      "+test=mbist_fault +fault_inst=g_buffer[10].u_buffer.u_macro +fault_addr=93 +fault_bit=58 +fault_value=1",
+      "+test=resets +seed=10",
+      "+test=reset_min +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=handshakes +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
