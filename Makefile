@@ -156,6 +156,43 @@ synth-report:
 	done
 .PHONY: synth-report
 
+# OWN CHECKS
+# Slack of the last layout stage in each mode (setup at the slow corner, hold at the fast one), held against
+# signoff/pending; the floorplan and scan targets of the placed design.
+SLACK_STAGE = $(basename $(notdir $(lastword $(wildcard $(BUILD_DIR)/[2-9]_*.odb))))
+
+slack:
+	@test -n "$(SLACK_STAGE)" || { echo "no layout database yet: run make place first"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/reports
+	@rm -f $(BUILD_DIR)/reports/slack.txt
+	@for mode in $(MODES); do \
+	  STAGE=$(SLACK_STAGE) MODE=$$mode REPORT=$(BUILD_DIR)/reports/slack.txt \
+	    $(call pnr_command,scripts/stage_slack.tcl,$(BUILD_DIR)/reports/slack_$$mode.log) > /dev/null || exit 1; \
+	done
+	@echo "slack of $(SLACK_STAGE):"
+	python3 scripts/check_slack.py $(BUILD_DIR)/reports/slack.txt signoff/pending
+
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	$(call pnr_command,scripts/check_floorplan.tcl,$(BUILD_DIR)/reports/check_floorplan.log) > /dev/null \
+	  || { grep -E '^(PASS|FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
+
+# FUNCTION CHECKS OF THE SIGN-OFF
+function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)
+
+# CONTINUOUS INTEGRATION
+# The sign-off's function checks, the flow as far as it goes, the early sign-off on the placed design,
+# equivalence of the last netlist, slack against the pending list and the floorplan check.
+ci: function
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) slack
+	$(MAKE) eqcheck
+
+.PHONY: slack check-floorplan function ci
+
 clean:
 	rm -rf $(BUILD_DIR)
 .PHONY: clean
