@@ -242,6 +242,82 @@ module stream_tb #(
     count_stall += (dec_valid && !dec_ready);
   end
 
+  // ISSUE STREAM
+  // Every issued step is checked against the window geometry and the input stream: the slot,
+  // the step order within each window, the sample, the path-memory rows, the checkpoints and
+  // the hand-over.
+  int issue_window [12];
+  int issue_next [12];
+  int issue_started = 0;
+  int issue_errors = 0;
+
+  always @(posedge clk) begin
+    if (dut.datapath_rst !== 1'b0) begin
+      issue_started = 0;
+      for (int s = 0; s < 12; s++) begin
+        issue_next[s] = -1;
+      end
+    end else if (dut.issue_valid) begin
+      int slot;
+      int step;
+      int lead;
+      int body;
+      int sample;
+      int check;
+      int index;
+      bit at_check;
+      logic [15:0] expected_sample;
+      slot = int'(dut.issue_slot);
+      step = int'(dut.issue_step);
+      lead = int'(sizes[0]);
+      body = int'(sizes[1]);
+      if (slot != int'(dut.slot_count)) begin
+        issue_fail($sformatf("step of slot %0d issued with slot_count %0d", slot, dut.slot_count));
+      end
+      if (dut.issue_first) begin
+        if (step != 0 || issue_started % 12 != slot || (issue_next[slot] != -1 && issue_next[slot] != int'(sizes[0] + sizes[1] + sizes[2]))) begin
+          issue_fail($sformatf("window %0d starts in slot %0d at step %0d", issue_started, slot, step));
+        end
+        issue_window[slot] = issue_started;
+        issue_started++;
+      end else if (step != issue_next[slot]) begin
+        issue_fail($sformatf("slot %0d issues step %0d, expected %0d", slot, step, issue_next[slot]));
+      end
+      issue_next[slot] = step + 1;
+      sample = issue_window[slot] * body + step;
+      expected_sample = input_beats[sample / 4][16 * (sample % 4) +: 16];
+      if (dut.issue_sample !== expected_sample) begin
+        issue_fail($sformatf("window %0d step %0d: sample %h, expected %h", issue_window[slot], step,
+                             dut.issue_sample, expected_sample));
+      end
+      if (int'(dut.issue_pm_row) != 85 * (slot / 4) + step % 85 || dut.issue_handover != (step == 32)) begin
+        issue_fail($sformatf("window %0d step %0d: row %0d, hand-over %b", issue_window[slot], step,
+                             dut.issue_pm_row, dut.issue_handover));
+      end
+      at_check = (step + 1 >= lead + 24) && ((step + 1 - lead) % 24 == 0);
+      index = at_check ? (step + 1 - lead) / 24 : 0;
+      check = (at_check && step <= lead + body + 47);
+      if (dut.issue_arm != (check && index <= body / 24) || dut.issue_readout != (check && index >= 3)
+          || (check && dut.issue_ptr_set != index % 2)) begin
+        issue_fail($sformatf("window %0d step %0d: arm %b readout %b set %b", issue_window[slot], step,
+                             dut.issue_arm, dut.issue_readout, dut.issue_ptr_set));
+      end
+      if (dut.issue_readout && (int'(dut.issue_tb_step) != step - 48
+                                || int'(dut.issue_tb_row) != 85 * (slot / 4) + (step - 48) % 85)) begin
+        issue_fail($sformatf("window %0d step %0d: traceback of step %0d at row %0d", issue_window[slot], step,
+                             dut.issue_tb_step, dut.issue_tb_row));
+      end
+    end
+  end
+
+  task automatic issue_fail(input string message);
+    errors++;
+    issue_errors++;
+    if (issue_errors <= 10) begin
+      $display("ERROR issue: %s", message);
+    end
+  endtask
+
   // KNOWN OUTPUTS
   // From the tenth clk edge after the first reset, the stream ports are never unknown.
   int clean_edges = 0;
