@@ -56,7 +56,7 @@ module decision_output (
   end
 
   // COMPLETE ROWS
-  // done_rows[s] counts the rows below the last decided one of the slot's newest window.
+  // done_rows[s] is the first row not yet decided in the newest window of slot s.
   // The drained window is complete as a whole once the next window of its slot has
   // started, because a slot starts a window only with its traceback queue empty.
   logic [6:0]       done_rows [SLOTS];
