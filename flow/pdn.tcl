@@ -52,10 +52,39 @@ set core_bottom [microns [$core yMin]]
 set strap_x_offset [expr {fmod([lindex $bump_columns 0] - $top_pitch / 4.0 - $core_left + 10 * $top_pitch, $top_pitch)}]
 set strap_y_offset [expr {fmod([lindex $bump_rows 0] - $top_pitch / 4.0 - $core_bottom + 10 * $top_pitch, $top_pitch)}]
 
+# M5 STRAP OFFSET
+# Routing keeps M5 out of a strip over each input buffer's pin edge (flow/route.tcl). The offset is chosen so
+# that no M5 strap falls into that strip: the pair nearest to each pin edge lies over the macro, and the one west
+# of it at least 3 um away, which also leaves the pins' escapes clear.
+set fine_width 0.12
+set fine_spacing 0.072
+set fine_pitch 4.32
+set pair_width [expr {2 * $fine_width + $fine_spacing}]
+set pin_edges [lmap inst [macros_of $buffer_master] { expr {[microns [[$inst getBBox] xMin]] - $core_left} }]
+set best_clearance -1.0
+for {set step 0} {$step < round($fine_pitch / 0.012)} {incr step} {
+  set centre [expr {$step * 0.012}]
+  set clearance 1e9
+  foreach edge $pin_edges {
+    # Distance from the edge back to the east end of the nearest pair that ends west of it, and 0 for a pair
+    # that crosses the edge or starts within 0.2 um east of it.
+    set west [expr {$centre - $fine_width / 2.0}]
+    set phase [expr {fmod($edge - $west + 100 * $fine_pitch, $fine_pitch)}]
+    set distance [expr {$phase < $pair_width ? 0.0 : $phase - $pair_width}]
+    if {$phase > $fine_pitch - 0.2} { set distance 0.0 }
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set fine_offset $centre
+  }
+}
+puts [format "GRID M5 straps offset %.3f um, every input buffer pin edge at least %.2f um east of a pair" $fine_offset $best_clearance]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_layer -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $fine_width -spacing $fine_spacing -pitch $fine_pitch -offset $fine_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $strap_y_offset
