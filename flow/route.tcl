@@ -7,6 +7,18 @@ set_parasitics
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
 
+# PIN EDGES OF THE INPUT BUFFERS
+# Each input buffer has 210 signal pins at a 0.144 um pitch on its west edge, with its wide M4 supply stripes
+# ending beside them, and every pin can be reached only along its own M4 track. Vertical M5 wires over that edge
+# took those tracks' escapes, and detailed routing left 821 to 1,710 faults there. M5 is kept out of a strip
+# over the edge, so that each pin leaves westward on M4 and climbs beyond it (runs/routing-1.rst).
+foreach inst [macros_of $buffer_master] {
+  set box [$inst getBBox]
+  set edge [microns [$box xMin]]
+  create_obstruction -layer M5 -region [list [expr {$edge - $pin_edge_keepout_west}] [microns [$box yMin]] \
+    [expr {$edge + $pin_edge_keepout_east}] [microns [$box yMax]]]
+}
+
 # GLOBAL ROUTE
 # A quarter of every signal layer is held back for detailed routing. Less left the gcells at the pin edges of
 # the input buffers, where M6 is the only horizontal layer over the macros, well past what detailed routing can

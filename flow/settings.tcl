@@ -84,6 +84,7 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_names {clk rclk wclk}
+set clock_gate_master ICGx4_ASAP7_75t_R
 
 # REPAIR TARGETS
 # Hold repair may use the HB delay cells, which the dont-use list above otherwise bars with the other xp cells.
@@ -93,7 +94,12 @@ set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # ROUTING TARGETS
 set route_layer_adjustment 0.25
+set pin_edge_keepout_west 0.45
+set pin_edge_keepout_east 0.2
 set detail_route_time_limit 5400
+
+# FINISHING
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # READING
 proc read_libraries {} {
