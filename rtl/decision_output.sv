@@ -344,7 +344,4 @@ module decision_output (
     end
   end
 
-  // CHECKS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> (queue_count != 4'(DEPTH)) || pop);
-
 endmodule

@@ -291,7 +291,6 @@ module psp_detector #(
     .issue_tb_row(issue_tb_row),
     .issue_handover(issue_handover),
     .handover_valid(handover_valid),
-    .handover_slot(handover_slot),
     .handover_ph(handover_ph),
     .handover_f(handover_f),
     .tb_busy(tb_busy),

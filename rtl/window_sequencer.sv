@@ -36,7 +36,6 @@ module window_sequencer (
 
   // WINDOW HAND-OVER
   input  logic         handover_valid,
-  input  logic [3:0]   handover_slot,
   input  logic [15:0]  handover_ph,
   input  logic [15:0]  handover_f,
 
@@ -727,22 +726,5 @@ module window_sequencer (
       project_sum <= {project_sum[14:0], 1'b0} + (project_factor[9] ? project_f : 16'd0);
     end
   end
-
-  // CHECKS
-  logic [3:0] last_start_slot;
-
-  always_ff @(posedge clk) begin
-    if (go_start) begin
-      last_start_slot <= decide_slot;
-    end
-  end
-
-  // one hand-over for each started window, from that window, after its start state is used
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   handover_valid |-> (handover_slot == last_start_slot) && !start_ready && !project_busy);
-
-  // a decision write never meets a sample write
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   !(|(decision_hit & (write_first | write_second))));
 
 endmodule

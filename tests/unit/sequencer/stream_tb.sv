@@ -250,9 +250,16 @@ module stream_tb #(
   int issue_next [12];
   int issue_started = 0;
   int issue_errors = 0;
+  bit reset_acted = 1'b0;    // nothing inside is judged before the first reset has acted
 
   always @(posedge clk) begin
-    if (dut.datapath_rst !== 1'b0) begin
+    if (dut.datapath_rst === 1'b1) begin
+      reset_acted = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dut.datapath_rst !== 1'b0 || !reset_acted) begin
       issue_started = 0;
       for (int s = 0; s < 12; s++) begin
         issue_next[s] = -1;
@@ -307,6 +314,29 @@ module stream_tb #(
         issue_fail($sformatf("window %0d step %0d: traceback of step %0d at row %0d", issue_window[slot], step,
                              dut.issue_tb_step, dut.issue_tb_row));
       end
+    end
+  end
+
+  // inner rules of the sequencer and the output, once the reset has acted
+  int last_start_slot = -1;
+
+  always @(posedge clk) begin
+    if (dut.datapath_rst === 1'b0 && reset_acted) begin
+      if (dut.issue_valid && dut.issue_first) begin
+        last_start_slot = int'(dut.issue_slot);
+      end
+      if (dut.handover_valid && (int'(dut.handover_slot) != last_start_slot || dut.u_sequencer.start_ready
+                                 || dut.u_sequencer.project_busy)) begin
+        issue_fail($sformatf("hand-over from slot %0d, last start in slot %0d", dut.handover_slot, last_start_slot));
+      end
+      if (|(dut.u_sequencer.decision_hit & (dut.u_sequencer.write_first | dut.u_sequencer.write_second))) begin
+        issue_fail("a decision write meets a sample write");
+      end
+      if (dut.u_output.queue_count > 8) begin
+        issue_fail("the decision queue overflows");
+      end
+    end else begin
+      last_start_slot = -1;
     end
   end
 
