@@ -99,7 +99,7 @@ set pin_edge_keepout_east 0.2
 set detail_route_time_limit 5400
 
 # FINISHING
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # READING
 proc read_libraries {} {
