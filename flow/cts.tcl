@@ -21,15 +21,6 @@ foreach inst [concat [macros_of $buffer_master] [macros_of $path_master]] {
 }
 puts "CTS [llength $macro_clock_pins] macro clock pins taken off their clock nets"
 
-# CLOCK GATE
-# The BIST clock gate drives a subtree of about 1,800 registers; the synthesized ICGx1 gave its first buffer a
-# 99 ps edge at the typical corner, so it takes a stronger cell of the same function.
-foreach inst [[block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
-  }
-}
-
 # TREES
 # One tree for each of clk, ring_clk and tck, of buffers only, with the skew bounded so that the builder does
 # not spend it on data paths: the port registers must arrive within 30 ps of the mean.

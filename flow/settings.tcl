@@ -84,7 +84,6 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_slew 60
 set macro_clock_names {clk rclk wclk}
-set clock_gate_master ICGx4_ASAP7_75t_R
 
 # REPAIR TARGETS
 # Hold repair may use the HB delay cells, which the dont-use list above otherwise bars with the other xp cells.
