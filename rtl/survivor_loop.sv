@@ -422,8 +422,13 @@ module survivor_loop #(
   always_comb begin
     for (int r = 0; r < M; r++) begin
       pointers_armed[r] = pointers_s8[r];
-      if (valid_pipe[8] && arm_pipe[8]) begin
-        pointers_armed[r][P*pointer_set_pipe[8] +: P] = P'(r);
+      // Each set is written by a fixed part-select. A select at a variable offset is written out by
+      // the netlist writer with a negative index, which one simulator reads wrongly.
+      if (valid_pipe[8] && arm_pipe[8] && pointer_set_pipe[8]) begin
+        pointers_armed[r][2*P-1:P] = P'(r);
+      end
+      if (valid_pipe[8] && arm_pipe[8] && !pointer_set_pipe[8]) begin
+        pointers_armed[r][P-1:0] = P'(r);
       end
       history_shifted[r] = valid_pipe[8] ? {history_s8[r][9:0], symbol_s8[r]} : history_s8[r];
       decision_row[F*r +: F] = {accumulator_s8[r][15:9], symbol_s8[r], parent_s8[r]};
