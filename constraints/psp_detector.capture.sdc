@@ -32,3 +32,4 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS
 source $constraints/crossings.sdc
+source $constraints/scan_lockup.sdc
