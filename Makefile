@@ -9,14 +9,14 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := final
 
 # SOURCES
 RTL := rtl/psp_pkg.sv $(sort $(filter-out rtl/psp_pkg.sv,$(wildcard rtl/*.sv)))
 MODES := func shift capture mbist
 SDC := $(foreach mode,$(MODES),constraints/$(DESIGN).$(mode).sdc)
 SDC_PARTS := $(filter-out $(SDC),$(wildcard constraints/*.sdc))
-FLOW_STAGES := floorplan pdn scan_swap place
+FLOW_STAGES := floorplan pdn scan_swap place cts route eco finish views
 FLOW_SHARED := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 # KIT
@@ -80,11 +80,30 @@ $(eval $(call flow_stage,pdn,3_pdn,$(BUILD_DIR)/2_floorplan.odb))
 $(eval $(call flow_stage,scan_swap,4_scan,$(BUILD_DIR)/3_pdn.odb))
 $(eval $(call flow_stage,place,5_place,$(BUILD_DIR)/4_scan.odb))
 
+$(eval $(call flow_stage,cts,6_cts,$(BUILD_DIR)/5_place.odb))
+$(eval $(call flow_stage,route,7_route,$(BUILD_DIR)/6_cts.odb))
+$(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_route.odb))
+
+# The last stage writes the final database, DEF, netlist and GDS.
+FINAL := $(addprefix $(BUILD_DIR)/final.,odb def v gds)
+
+$(BUILD_DIR)/final.sha: $(BUILD_DIR)/8_eco.odb FORCE
+	$(call stamp,$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/final.log) $(PNR_VERSION),flow/finish.tcl flow/stream_gds.py $(FLOW_SHARED) $(BUILD_DIR)/8_eco.odb)
+
+$(FINAL) &: $(BUILD_DIR)/final.sha
+	@echo "finish: flow/finish.tcl, log in $(BUILD_DIR)/final.log"
+	@$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/final.log) > /dev/null || { tail -20 $(BUILD_DIR)/final.log; exit 1; }
+	@for file in $(FINAL); do test -s $$file || { echo "$$file was not written"; exit 1; }; done
+
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan: $(BUILD_DIR)/4_scan.odb
 place: $(BUILD_DIR)/5_place.odb
-.PHONY: floorplan pdn scan place
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
+final: $(FINAL)
+.PHONY: floorplan pdn scan place cts route eco final
 
 # EQUIVALENCE
 # The latest netlist of the flow (the last stage's database, else the synthesized netlist) is proved against
@@ -155,6 +174,33 @@ synth-report:
 	  grep -E '^(MODE|wns|tns|worst)' $(BUILD_DIR)/reports/synth/timing_$$mode.txt; \
 	done
 .PHONY: synth-report
+
+# HAND-OFF VIEWS
+# LEF abstract, a timing model and parasitics for each corner, the final netlist, GDS and the SDC of each mode.
+VIEWS_DIR := $(BUILD_DIR)/views
+
+views: $(FINAL)
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in slow fast; do \
+	  echo "views: $$corner corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
+	  CORNER=$$corner $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	@for mode in $(MODES); do cp $(BUILD_DIR)/1_synth.$$mode.sdc $(VIEWS_DIR)/$(DESIGN).$$mode.sdc; done
+	@ls $(VIEWS_DIR)
+
+# SIGN-OFF
+# The whole sign-off command on the final layout, then the project's own checks.
+# Its verdict is kept while the own checks run, and make fails if either failed.
+signoff: views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) || status=1; \
+	$(MAKE) slack check-floorplan || status=1; \
+	exit $$status
+
+.PHONY: views signoff
 
 # OWN CHECKS
 # Slack of the last layout stage in each mode (setup at the slow corner, hold at the fast one), held against
