@@ -1,4 +1,4 @@
-include = "signoff/psp_detector.limits.toml"
+include = ["signoff/psp_detector.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -42,3 +42,9 @@ reason = "scan flops, chains and lockup latches are inserted in the layout flow 
 # POWER
 [power]
 workload = "test=workload"
+
+# GENERATED FILES
+# The bump sources in flow/power_sources.toml are written by the power-grid stage from the outline.
+[[rebuilt]]
+committed = "flow/power_sources.toml"
+built = "build/psp_detector/power_sources.toml"
