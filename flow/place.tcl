@@ -14,6 +14,11 @@ global_placement -timing_driven -density $place_density
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that its load and drive are the cell's and not the
+# logic's behind it. This comes after the stitching, which connects the scan outputs.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
