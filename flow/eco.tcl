@@ -25,42 +25,48 @@ report_checks -path_delay max -scenes slow -format end -slack_max 0 -group_path_
 report_checks -path_delay min -scenes fast -format end -slack_max 0 -group_path_count 20
 
 # REPAIR
-# On the extracted wires: setup first, then hold with the delay cells. Cells that the repair leaves as they
-# were are locked while the new and resized ones are legalized, so the routed neighbourhood stays put.
-set masters [dict create]
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} { continue }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only a routed design with misses is edited; one that meets setup and hold passes through unchanged, since
+# padding ends that already meet would cost cells and a new detailed route for nothing.
+if {$setup_misses > 0 || $hold_misses > 0} {
+  # On the extracted wires: setup first, then hold with the delay cells. Cells that the repair leaves as they
+  # were are locked while the new and resized ones are legalized, so the routed neighbourhood stays put.
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-set changed [expr {[llength [[block] getInsts]] - [dict size $masters]}]
-puts "ECO [llength $locked] cells locked, $changed new cells"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-global_route -end_incremental
 
-# INCREMENTAL DETAILED ROUTE
-detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
-  -output_drc $build_dir/8_eco_drc.rpt \
-  -droute_time_limit $detail_route_time_limit \
-  -verbose 1
-set antenna_count [check_antennas]
-puts "ANTENNA $antenna_count nets over the rules after the ECO"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set changed [expr {[llength [[block] getInsts]] - [dict size $masters]}]
+  puts "ECO [llength $locked] cells locked, $changed new cells"
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement
+  global_route -end_incremental
+
+  # INCREMENTAL DETAILED ROUTE
+  detailed_route \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -output_drc $build_dir/8_eco_drc.rpt \
+    -droute_time_limit $detail_route_time_limit \
+    -verbose 1
+  set antenna_count [check_antennas]
+  puts "ANTENNA $antenna_count nets over the rules after the ECO"
+} else {
+  puts "ECO nothing to mend"
+}
 
 write_stage 8_eco
 
