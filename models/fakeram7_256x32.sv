@@ -11,27 +11,35 @@ module fakeram7_256x32 (
   logic [31:0] memory [256];
 
   // FAULT SELECTION
-  logic        fault_enabled;
-  int unsigned fault_addr;
-  int unsigned fault_bit;
-  int unsigned fault_value;
+  // Up to two stuck-at cells, from +fault_inst= and +fault_inst2=, each with its fault_addr,
+  // fault_bit and fault_value of the same suffix.
+  localparam int FAULTS = 2;
+
+  logic        fault_enabled [FAULTS];
+  int unsigned fault_addr [FAULTS];
+  int unsigned fault_bit [FAULTS];
+  int unsigned fault_value [FAULTS];
   string       fault_inst;
+  string       suffix;
   string       path;
 
   initial begin
-    fault_enabled = 1'b0;
-    fault_addr = 0;
-    fault_bit = 0;
-    fault_value = 0;
     path = $sformatf("%m");
-    if ($value$plusargs("fault_inst=%s", fault_inst)) begin
-      if (fault_inst.len() > 0 && fault_inst.len() <= path.len()
-          && path.substr(path.len() - fault_inst.len(), path.len() - 1) == fault_inst) begin
-        fault_enabled = 1'b1;
-        void'($value$plusargs("fault_addr=%d", fault_addr));
-        void'($value$plusargs("fault_bit=%d", fault_bit));
-        void'($value$plusargs("fault_value=%d", fault_value));
-        $display("%m: stuck-at-%0d at row %0d bit %0d", fault_value, fault_addr, fault_bit);
+    for (int f = 0; f < FAULTS; f++) begin
+      fault_enabled[f] = 1'b0;
+      fault_addr[f] = 0;
+      fault_bit[f] = 0;
+      fault_value[f] = 0;
+      suffix = (f == 0) ? "" : $sformatf("%0d", f + 1);
+      if ($value$plusargs({"fault_inst", suffix, "=%s"}, fault_inst)) begin
+        if (fault_inst.len() > 0 && fault_inst.len() <= path.len()
+            && path.substr(path.len() - fault_inst.len(), path.len() - 1) == fault_inst) begin
+          fault_enabled[f] = 1'b1;
+          void'($value$plusargs({"fault_addr", suffix, "=%d"}, fault_addr[f]));
+          void'($value$plusargs({"fault_bit", suffix, "=%d"}, fault_bit[f]));
+          void'($value$plusargs({"fault_value", suffix, "=%d"}, fault_value[f]));
+          $display("%m: stuck-at-%0d at row %0d bit %0d", fault_value[f], fault_addr[f], fault_bit[f]);
+        end
       end
     end
   end
@@ -44,8 +52,10 @@ module fakeram7_256x32 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
-      if (fault_enabled && 32'(addr_in) == fault_addr) begin
-        rd_out[fault_bit[4:0]] <= fault_value[0];
+      for (int f = 0; f < FAULTS; f++) begin
+        if (fault_enabled[f] && 32'(addr_in) == fault_addr[f]) begin
+          rd_out[fault_bit[f][4:0]] <= fault_value[f][0];
+        end
       end
     end
   end

@@ -8,6 +8,7 @@ module psp_detector_tb;
   localparam int RING_SLOTS = 512;
   localparam int MAX_WINDOWS = 1024;
   localparam int ERROR_LIMIT = 5;
+  localparam int MBIST_HOLD = 2570;      // the run's 2,568 cycles and two of the restart
 
   // REGISTERS
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -1915,6 +1916,79 @@ module psp_detector_tb;
       fail($sformatf("MBIST_STATUS %h after rst_n during a run, expected aborted", status));
     end
     wait_stream_end();
+
+    // a passing run with the detector idle holds smp_ready low for exactly the run and the restart
+    @(negedge clk);
+    source_on = 1'b0;
+    load_case("workload");
+    clk_cycles(200);
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready not high with the detector idle before a run");
+    end
+    mbist_hold_exact(length);
+    note($sformatf("MBIST run from idle held smp_ready low for %0d cycles", length));
+    if (length != MBIST_HOLD) begin
+      fail($sformatf("MBIST run from idle held smp_ready low for %0d cycles, expected %0d", length, MBIST_HOLD));
+    end
+    mbist_wait_done(1'b0, status);
+    if (status !== 23'h000002) begin
+      fail($sformatf("MBIST_STATUS %h after a passing run from idle", status));
+    end
+
+    // the workload case after the run, so that all twelve buffers and every path-memory field come
+    // back from the MBIST channels; with windows of 512 steps, the slots of windows 7 and 9 are
+    // reused with their last step count wrapped to 0
+    stream_start(0, 0);
+    burst_after_pause(19 * beats_per_window, 4, "at the start of window 19");
+    burst_after_pause(21 * beats_per_window - 1, 4, "at the end of window 20's body");
+    source_stop = MAX_BEATS;
+    wait_stream_end();
+  endtask
+
+  // Stop the source before the given beat, let the trellis catch up and the older windows drain,
+  // then offer beats back to back. Every row that they need is then free and no decision write is
+  // pending, so each beat must be taken in its own cycle.
+  task automatic burst_after_pause(input int beat, input int count, input string where);
+    int waited;
+    source_stop = beat;
+    waited = 0;
+    while (source_index < beat && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (source_index < beat) begin
+      fail($sformatf("the input did not reach beat %0d %s", beat, where));
+    end
+    clk_cycles(7500);
+    @(negedge clk);
+    source_stop = beat + count;
+    @(posedge clk);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      if (!smp_fire) begin
+        fail($sformatf("beat %0d %s, offered after a pause, was not taken at once", beat + i, where));
+      end
+    end
+  endtask
+
+  // Cycles of smp_ready low for a run started with smp_ready high.
+  task automatic mbist_hold_exact(output int length);
+    int waited;
+    length = 0;
+    fork
+      mbist_start();
+      begin
+        waited = 0;
+        while (smp_ready !== 1'b0 && waited < 20000) begin
+          @(negedge clk);
+          waited++;
+        end
+        while (smp_ready === 1'b0 && length < 20000) begin
+          @(negedge clk);
+          length++;
+        end
+      end
+    join
   endtask
 
   task automatic check_run_length(input int length, input string where);
@@ -1925,26 +1999,63 @@ module psp_detector_tb;
   endtask
 
   // TEST: MBIST FAULT
+  // One or two stuck-at cells (+fault_inst, +fault_inst2). A stuck-at-1 cell is
+  // first read wrong by up(r0, w1) and a stuck-at-0 cell by up(r1, w0), both at its own row, and
+  // every macro reads the same row in the same cycle. The expected report is the earliest of these
+  // reads, then the lowest macro number, then the lowest bit.
   task automatic test_mbist_fault();
     string fault_inst;
+    string suffix;
     int fault_addr;
     int fault_bit;
+    int fault_value;
     int macro;
+    int order;
+    int best_order;
+    int best_macro;
+    int best_addr;
+    int best_bit;
+    int faults;
     logic [22:0] status;
     logic [22:0] expected;
     logic busy;
-    fault_inst = "";
-    fault_addr = 0;
-    fault_bit = 0;
-    void'($value$plusargs("fault_inst=%s", fault_inst));
-    void'($value$plusargs("fault_addr=%d", fault_addr));
-    void'($value$plusargs("fault_bit=%d", fault_bit));
-    macro = expected_macro(fault_inst);
-    if (macro < 0) begin
-      fail($sformatf("+fault_inst=%s names no macro of the detector", fault_inst));
+    faults = 0;
+    best_order = 0;
+    best_macro = 0;
+    best_addr = 0;
+    best_bit = 0;
+    for (int f = 0; f < 2; f++) begin
+      suffix = (f == 0) ? "" : $sformatf("%0d", f + 1);
+      fault_inst = "";
+      fault_addr = 0;
+      fault_bit = 0;
+      fault_value = 0;
+      if (!$value$plusargs({"fault_inst", suffix, "=%s"}, fault_inst)) begin
+        continue;
+      end
+      void'($value$plusargs({"fault_addr", suffix, "=%d"}, fault_addr));
+      void'($value$plusargs({"fault_bit", suffix, "=%d"}, fault_bit));
+      void'($value$plusargs({"fault_value", suffix, "=%d"}, fault_value));
+      macro = expected_macro(fault_inst);
+      if (macro < 0) begin
+        fail($sformatf("+fault_inst%s=%s names no macro of the detector", suffix, fault_inst));
+        return;
+      end
+      order = (fault_value != 0) ? fault_addr : 256 + fault_addr;
+      if (faults == 0 || order < best_order || (order == best_order && macro < best_macro)
+          || (order == best_order && macro == best_macro && fault_bit < best_bit)) begin
+        best_order = order;
+        best_macro = macro;
+        best_addr = fault_addr;
+        best_bit = fault_bit;
+      end
+      faults++;
+    end
+    if (faults == 0) begin
+      fail("test mbist_fault needs +fault_inst");
       return;
     end
-    expected = {6'(fault_bit), 8'(fault_addr), 5'(macro), 4'b0110};
+    expected = {6'(best_bit), 8'(best_addr), 5'(best_macro), 4'b0110};
     power_up(100.0, 100.0, 40.0);
     tap_to_idle();
     mbist_start();
@@ -1955,8 +2066,8 @@ module psp_detector_tb;
     mbist_wait_done(1'b0, status);
     if (status !== expected) begin
       fail($sformatf("MBIST_STATUS %h (macro %0d row %0d bit %0d, fail %b), expected %h (macro %0d row %0d bit %0d)",
-                     status, status[8:4], status[16:9], status[22:17], status[2], expected, macro, fault_addr,
-                     fault_bit));
+                     status, status[8:4], status[16:9], status[22:17], status[2], expected, best_macro, best_addr,
+                     best_bit));
     end
   endtask
 
