@@ -245,8 +245,10 @@ proc register_clock {inst} {
 }
 
 # A synchronizer's first stage takes its D from a register of another clock. A scan chain must not end on one,
-# or its scan output would carry an unsynchronized value.
+# or its scan output would carry an unsynchronized value. It is found by its D pin's source clock, and by name
+# where the source is logic that the trace does not pass, such as the reset bypass of the clk domain.
 proc is_first_stage {inst clock} {
+  if {[string match {*_sync.meta*} [string map {\\ {}} [$inst getName]]]} { return 1 }
   set register [source_register [[$inst findITerm D] getNet]]
   return [expr {$register ne "" && [register_clock $register] ne $clock}]
 }

@@ -48,3 +48,67 @@ workload = "test=workload"
 [[rebuilt]]
 committed = "flow/power_sources.toml"
 built = "build/psp_detector/power_sources.toml"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from clk to ring_clk flops"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_apply_sender.request", "u_config.u_apply_receiver.acknowledge", "u_config.u_snapshot_sender.request", "u_config.u_snapshot_receiver.acknowledge", "u_config.cfg_run", "u_mbist_sync.u_start_receiver.acknowledge", "u_mbist_sync.u_status_sender.request", "u_tap.start_request", "u_tap.status_acknowledge"]
+reason = "requests and acknowledges of the four-phase handshakes, and the running flag shown to the ring side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.delay"]
+reason = "the clk domain's reset state, shown to the ring side and the TAP"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.sync"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through the synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.sync"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, release through the synchronizer of the ring_clk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets as data"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the TAP's flops take trst_n directly as their asynchronous reset, as IEEE 1149.1 requires, and tms is high while it rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.hold_taps", "u_config.hold_gain", "u_config.hold_lead_in", "u_config.hold_body", "u_config.hold_tail", "u_config.hold_run"]
+reason = "the apply's holding registers are still while the request is up; the clk side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output.cnt_windows", "u_output.cnt_symbols", "u_output.cnt_idle", "u_output.cnt_stall"]
+reason = "the counters' snapshot copy is still until the next snapshot; the ring side stages it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_fail", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
+reason = "the MBIST result is held from the end of a run to the next start; the TAP loads it on the synchronized status request"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "scan outputs carry data only in shift mode, where clk and ring_clk are one waveform"
