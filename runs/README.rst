@@ -48,3 +48,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - 85,354 + scan
      - 15,088
+   * - placement-2
+     - 99f3199
+     - placement, scan stitched
+     - -96.2
+     - -3,020
+     - -
+     - -
+     - -
+     - -
+     - -
