@@ -58,3 +58,23 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - layout-1
+     - c95cfc2 (flow 360ed35)
+     - routed, extracted, GDS
+     - +10.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 112,599
+     - -
+   * - signoff-1
+     - 3c02c0d (layout of an earlier netlist, see its record)
+     - whole sign-off
+     - slack passed
+     - -
+     - slack passed
+     - -
+     - 164 (M4.S.2)
+     - -
+     - -
