@@ -72,10 +72,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size as
-far as it goes, the sign-off's early check on the placed design, equivalence of the last
-netlist with the RTL, and the floorplan and scan check. `make` alone builds the layout up to
-the last stage from the committed files; `make bench` runs the twelve bench runs.
+It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size
+through placement, the sign-off's early check on the placed design, the floorplan and scan
+check, the slack of the placed design in each mode against `signoff/pending`, and equivalence
+of the last netlist with the RTL. `make` alone builds the layout through routing to
+the GDS from the committed files, `make views` the hand-off views (GDS, LEF, Liberty for the
+slow and fast corners, netlist, SPEF and the SDC of each mode) and `make signoff` runs the
+whole sign-off with the own checks; `make bench` runs the twelve bench runs.
 
 The machine's `signoff` command is the project's sign-off and is needed, with the kit and the
 flow's tools that `tools/README.rst` lists (synthesis, place and route, the simulator and the
