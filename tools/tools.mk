@@ -25,8 +25,21 @@ EQCHECK := eqcheck
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null | head -1)
 EQCHECK_WALL_S := 3600
 
-# eqcheck_command: top, parameters, netlist or database, folder, synthesis stages
-eqcheck_command = DESIGN=$(1) PARAMETERS="$(2)" SOURCE=$(3) EQCHECK_DIR=$(4) STAGES=$(5) \
+# equivalence_command: top, parameters, netlist or database, folder, synthesis stages
+equivalence_command = DESIGN=$(1) PARAMETERS="$(2)" SOURCE=$(3) EQCHECK_DIR=$(4) STAGES=$(5) \
   RTL="$(RTL)" LIBS="$(LAYOUT_SEQ_LIBS) $(SLOW_LOGIC_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
   CLOCKS="$(or $(EQ_CLOCKS),clk ring_clk tck)" SCAN_ENABLE=scan_en SCAN_OUTPUTS=scan_out WALL_S=$(EQCHECK_WALL_S) \
   SYNTH=$(SYNTH) PNR=$(PNR) EQCHECK=$(EQCHECK) THREADS=$(THREADS) bash tools/eqcheck.sh
+
+# SIMULATOR
+# The four-state simulator runs the bench on request (tests/run_bench.sh with SIMULATOR=four-state).
+SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null | head -1)
+
+# TOOL CHECK
+# CI fails here first when a tool of the flow is missing.
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(EQCHECK) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: $(SYNTH_VERSION); $(PNR_VERSION); $(EQCHECK_VERSION); $(SIMULATOR_VERSION)"
+.PHONY: tools-check
