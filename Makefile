@@ -110,10 +110,10 @@ final: $(FINAL)
 # the RTL with scan held off.
 LAST_STAGE = $(lastword $(BUILD_DIR)/1_synth.v $(wildcard $(BUILD_DIR)/[2-9]_*.odb))
 
-eqcheck:
+equivalence:
 	@test -f $(BUILD_DIR)/1_synth.v || { echo "no netlist yet: run make synth first"; exit 1; }
-	@$(call eqcheck_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),$(LAST_STAGE),$(BUILD_DIR)/eqcheck,$(BUILD_DIR)/synth_stages)
-.PHONY: eqcheck
+	@$(call equivalence_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),$(LAST_STAGE),$(BUILD_DIR)/equivalence,$(BUILD_DIR)/synth_stages)
+.PHONY: equivalence
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, with the sign-off's own output folder.
@@ -230,12 +230,12 @@ function:
 # CONTINUOUS INTEGRATION
 # The sign-off's function checks, the flow as far as it goes, the early sign-off on the placed design,
 # equivalence of the last netlist, slack against the pending list and the floorplan check.
-ci: function
+ci: tools-check function
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) slack
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 .PHONY: slack check-floorplan function ci
 

@@ -8,7 +8,7 @@ synthesis figures of the first run after the survivor loop's rework.
 Commands, in a clean export of the commit (``git archive 071e8c1``)::
 
    make
-   make eqcheck
+   make equivalence
    make early
    make synth-report
 
@@ -54,7 +54,7 @@ ran again, since its database came out the same and the later stages' stamps did
 Equivalence
 -----------
 
-``make eqcheck`` proved the placed netlist, scan chains stitched, against the RTL in one minute, with
+``make equivalence`` proved the placed netlist, scan chains stitched, against the RTL in one minute, with
 ``scan_en`` held at 0 and the scan outputs left out of both::
 
    Verdict: EQUIVALENT (exit 0)

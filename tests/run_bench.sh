@@ -1,7 +1,7 @@
 #!/bin/bash
 # Builds the top-level testbench with Verilator and runs every plusargs entry of design.json.
 # Usage: tests/run_bench.sh [--no-build] [NAME_PATTERN]   (run from the project's root)
-# SIMULATOR=poppy runs each entry in the four-state simulator instead, with seed SEED.
+# SIMULATOR=four-state runs each entry in the four-state simulator instead (tools/simulate.sh), with seed SEED.
 set -u
 
 root=$(pwd)
@@ -46,9 +46,9 @@ while read -r args; do
   echo "$args" | grep -q -- "$pattern" || continue
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   start=$(date +%s.%N)
-  if [ "$simulator" = poppy ]; then
-    poppy sim -f "$out/files.f" models/*.sv --top psp_detector_tb --seed "$seed" --threads 1 \
-      --build-threads "$threads" $args +period_ns="$period" > "$out/$name.log" 2>&1
+  if [ "$simulator" = four-state ]; then
+    bash tools/simulate.sh "$out/files.f" psp_detector_tb "$seed" "$threads" $args +period_ns="$period" \
+      > "$out/$name.log" 2>&1
   else
     "$out/obj/Vpsp_detector_tb" $args +period_ns="$period" > "$out/$name.log" 2>&1
   fi
