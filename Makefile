@@ -16,7 +16,7 @@ RTL := rtl/psp_pkg.sv $(sort $(filter-out rtl/psp_pkg.sv,$(wildcard rtl/*.sv)))
 MODES := func shift capture mbist
 SDC := $(foreach mode,$(MODES),constraints/$(DESIGN).$(mode).sdc)
 SDC_PARTS := $(filter-out $(SDC),$(wildcard constraints/*.sdc))
-FLOW_STAGES := floorplan pdn scan_swap place cts route eco finish views
+FLOW_STAGES := floorplan pdn scan_swap place cts route eco finish final views
 FLOW_SHARED := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 
 # KIT
@@ -84,15 +84,20 @@ $(eval $(call flow_stage,cts,6_cts,$(BUILD_DIR)/5_place.odb))
 $(eval $(call flow_stage,route,7_route,$(BUILD_DIR)/6_cts.odb))
 $(eval $(call flow_stage,eco,8_eco,$(BUILD_DIR)/7_route.odb))
 
-# The last stage writes the final database, DEF, netlist and GDS.
+# The last stage fills the rows, trims the wire ends beside the macros' supply rails in the DEF, and writes the
+# final database, netlist and GDS from that DEF.
 FINAL := $(addprefix $(BUILD_DIR)/final.,odb def v gds)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 
 $(BUILD_DIR)/final.sha: $(BUILD_DIR)/8_eco.odb FORCE
-	$(call stamp,$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/final.log) $(PNR_VERSION),flow/finish.tcl flow/stream_gds.py $(FLOW_SHARED) $(BUILD_DIR)/8_eco.odb)
+	$(call stamp,$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/final.log) $(PNR_VERSION),flow/finish.tcl flow/final.tcl flow/trim_pin_ends.py flow/stream_gds.py $(FLOW_SHARED) $(BUILD_DIR)/8_eco.odb)
 
 $(FINAL) &: $(BUILD_DIR)/final.sha
-	@echo "finish: flow/finish.tcl, log in $(BUILD_DIR)/final.log"
-	@$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/final.log) > /dev/null || { tail -20 $(BUILD_DIR)/final.log; exit 1; }
+	@echo "finish: flow/finish.tcl, flow/trim_pin_ends.py and flow/final.tcl, logs in $(BUILD_DIR)/final*.log"
+	@$(PNR_ENV) $(call pnr_command,flow/finish.tcl,$(BUILD_DIR)/finish.log) > /dev/null || { tail -20 $(BUILD_DIR)/finish.log; exit 1; }
+	@python3 flow/trim_pin_ends.py --def $(BUILD_DIR)/9_finish.def --out $(BUILD_DIR)/final.def --lef $(MACRO_LEFS) \
+	  | tee $(BUILD_DIR)/final_trim.log
+	@$(PNR_ENV) $(call pnr_command,flow/final.tcl,$(BUILD_DIR)/final.log) > /dev/null || { tail -20 $(BUILD_DIR)/final.log; exit 1; }
 	@for file in $(FINAL); do test -s $$file || { echo "$$file was not written"; exit 1; }; done
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb

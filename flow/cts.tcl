@@ -129,7 +129,10 @@ report_clock_skew
 report_clock_latency
 
 # SETUP REPAIR
+# Rebuffering for setup may hang far loads on a small cell, as it did on the scan enable tree. A design
+# repair after it holds every net to Liberty's slew and capacitance limits again.
 repair_timing -setup -setup_margin $setup_margin
+repair_design
 detailed_placement
 
 # HOLD REPAIR

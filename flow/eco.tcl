@@ -20,14 +20,16 @@ proc extracted_timing {title} {
 extracted_timing "routed, extracted wires"
 set setup_misses [llength [get_pins -quiet -hierarchical * -filter "slack_max < 0"]]
 set hold_misses [llength [get_pins -quiet -hierarchical * -filter "slack_min < 0"]]
-puts "ECO $setup_misses pins with negative setup slack, $hold_misses with negative hold slack"
+set slew_misses [sta::max_slew_violation_count]
+puts "ECO $setup_misses pins with negative setup slack, $hold_misses with negative hold slack, $slew_misses over the slew limit"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -scenes slow -format end -slack_max 0 -group_path_count 20
 report_checks -path_delay min -scenes fast -format end -slack_max 0 -group_path_count 20
 
 # REPAIR
-# Only a routed design with misses is edited; one that meets setup and hold passes through unchanged, since
-# padding ends that already meet would cost cells and a new detailed route for nothing.
-if {$setup_misses > 0 || $hold_misses > 0} {
+# Only a routed design with misses is edited; one that meets setup, hold and slew passes through unchanged,
+# since padding ends that already meet would cost cells and a new detailed route for nothing.
+if {$setup_misses > 0 || $hold_misses > 0 || $slew_misses > 0} {
   # On the extracted wires: setup first, then hold with the delay cells. Cells that the repair leaves as they
   # were are locked while the new and resized ones are legalized, so the routed neighbourhood stays put.
   set masters [dict create]
@@ -37,6 +39,7 @@ if {$setup_misses > 0 || $hold_misses > 0} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
+  repair_design
   repair_timing -hold -hold_margin $hold_margin
 
   set locked {}
@@ -73,5 +76,6 @@ write_stage 8_eco
 extracted_timing "after the ECO, extracted wires"
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
 report_design_area
 report_cell_usage

@@ -17,21 +17,7 @@ foreach obstruction [[block] getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
-# DATABASE AND NETLIST
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-# Fillers and taps have no logic and stay out of the netlist.
-write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build_dir/final.v
-
-# GDS
-# Standard cells come from the kit's layouts. The macros have none: their cells carry the abstract of their LEF.
-set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
-set cell_gds [lmap vt {R L SL} { format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform_dir $vt }]
-puts [exec $python $repo_dir/flow/stream_gds.py \
-  --def $build_dir/final.def \
-  --out $build_dir/final.gds \
-  --tech $platform_dir/KLayout/asap7.lyt \
-  --lef $tech_lef {*}$cell_lefs {*}$macro_lefs \
-  --gds {*}$cell_gds \
-  --abstract $buffer_master $path_master \
-  --top $design_top 2>@1]
+# DATABASE
+# The last step of the flow (flow/final.tcl) reads this DEF after the wire ends at the macro pins are trimmed.
+write_db $build_dir/9_finish.odb
+write_def $build_dir/9_finish.def

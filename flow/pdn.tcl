@@ -41,16 +41,17 @@ for {set column 0} {$column < [llength $bump_columns]} {incr column} {
 puts "BUMPS [llength $bump_columns] columns x [llength $bump_rows] rows at $bump_pitch um: x $bump_columns, y $bump_rows"
 
 # CORE GRID
-# Rails on M1 and M2, fine straps on M5 and M6 for the cells and the macros' M4 pins, M7 straps between them,
-# and 2 um straps on M8 and M9 at a 10 um pitch, one fifth of the bump pitch.
-set top_pitch 10.0
+# Rails on M1 and M2, fine straps on M5 and M6 for the cells, M7 straps at their widest with a pair every 2 um,
+# and on M8 and M9, which carry no signal, 2 um straps (their widest) 1 um apart (the wide-metal spacing), so
+# that each rail covers a third of both layers.
 set top_width 2.0
-set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
+set top_spacing 1.0
+set top_pitch [expr {2 * ($top_width + $top_spacing)}]
 set core [[block] getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
-set strap_x_offset [expr {fmod([lindex $bump_columns 0] - $top_pitch / 4.0 - $core_left + 10 * $top_pitch, $top_pitch)}]
-set strap_y_offset [expr {fmod([lindex $bump_rows 0] - $top_pitch / 4.0 - $core_bottom + 10 * $top_pitch, $top_pitch)}]
+set strap_x_offset [expr {fmod([lindex $bump_columns 0] - $top_width - $top_spacing / 2.0 - $core_left + 10 * $top_pitch, $top_pitch)}]
+set strap_y_offset [expr {fmod([lindex $bump_rows 0] - $top_width - $top_spacing / 2.0 - $core_bottom + 10 * $top_pitch, $top_pitch)}]
 
 # M5 STRAP OFFSET
 # Routing keeps M5 out of a strip over each input buffer's pin edge (flow/route.tcl). The offset is chosen so
@@ -86,7 +87,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $fine_width -spacing $fine_spacing -pitch $fine_pitch -offset $fine_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.456 -pitch 2.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $strap_y_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $strap_x_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -98,36 +99,79 @@ add_pdn_connect -grid core -layers {M7 M8}
 # Default V8 arrays on 2 um straps break the wide-metal rules; a wider cut pitch keeps them legal.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
-# The macros bring VDD and VSS on M4 across their whole width; the core's M5 straps cross them and take vias down.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $buffer_master $path_master] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M5}
+# MACRO GRIDS
+# The macros bring VDD and VSS on M4 rails across their whole width. An input buffer draws about three times
+# the current per area of the logic around it, so M5 straps at 1.08 um cross its rails, and M6 straps at twice
+# the core's density take the current up to M7. Over the path memory the M6 straps keep the core's pitch, since
+# the pass-through runs on M6 there. The grids reach the macros' edges in y, so that the rails of the rows just
+# below and above a macro keep their vias to the core's M5 straps.
+define_pdn_grid -name buffer_macros -voltage_domains CORE -macro -cells [list $buffer_master] \
+  -halo [list $macro_halo 0 $macro_halo 0] -grid_over_boundary
+add_pdn_stripe -grid buffer_macros -layer M5 -width 0.216 -spacing 0.3 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid buffer_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.2
+add_pdn_connect -grid buffer_macros -layers {M4 M5}
+add_pdn_connect -grid buffer_macros -layers {M5 M6}
+add_pdn_connect -grid buffer_macros -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name path_macros -voltage_domains CORE -macro -cells [list $path_master] \
+  -halo [list $macro_halo 0 $macro_halo 0] -grid_over_boundary
+add_pdn_stripe -grid path_macros -layer M5 -width 0.216 -spacing 0.3 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid path_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
+add_pdn_connect -grid path_macros -layers {M4 M5}
+add_pdn_connect -grid path_macros -layers {M5 M6}
+add_pdn_connect -grid path_macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # POWER SOURCES
-# Written for the sign-off's power.sources and for the drop analysis after placement: five points a bump along the
-# M9 strap of its own net under the pad.
-set strap_offset [expr {$top_pitch / 4.0}]
+# Written for the sign-off's power.sources and for the drop estimate after placement. Each bump's pad feeds
+# every M9 strap of its own net that it covers, at points 2 um apart along the strap inside the pad.
+set source_step 2.0
+set m9 [[ord::get_db_tech] findLayer M9]
+proc net_straps {net_name layer} {
+  set boxes {}
+  foreach wire [[[block] findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} { continue }
+      lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  return $boxes
+}
 set sources_file [open $build_dir/power_sources.toml w]
-puts $sources_file "# Generated by flow/pdn.tcl from the floorplan's bump grid."
+puts $sources_file "# Generated by flow/pdn.tcl from the floorplan's bump grid and the M9 straps under each pad."
 puts $sources_file "\[power\]"
 foreach net {VDD VSS} {
+  set straps [net_straps $net $m9]
   set points {}
   set vsrc [open $build_dir/bumps_$net.vsrc w]
   foreach bump $bumps {
     lassign $bump bump_net x y
     if {$bump_net ne $net} { continue }
-    set strap_x [expr {$net eq "VDD" ? $x - $strap_offset : $x + $strap_offset}]
-    foreach dy {-6.0 -3.0 0.0 3.0 6.0} {
-      lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+    set pad_left [expr {$x - $pad_size / 2.0}]
+    set pad_right [expr {$x + $pad_size / 2.0}]
+    set pad_bottom [expr {max($y - $pad_size / 2.0, [microns [$die yMin]])}]
+    set pad_top [expr {min($y + $pad_size / 2.0, [microns [$die yMax]])}]
+    set covered 0
+    foreach strap $straps {
+      lassign $strap left bottom right top
+      if {$left < $pad_left || $right > $pad_right} { continue }
+      set strap_x [expr {($left + $right) / 2.0}]
+      set first [expr {max($bottom, $pad_bottom) + $source_step / 2.0}]
+      set last [expr {min($top, $pad_top) - $source_step / 2.0}]
+      for {set point_y $first} {$point_y <= $last + 1e-6} {set point_y [expr {$point_y + $source_step}]} {
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $strap_x $point_y $source_step \
+          [expr {$net eq "VDD" ? $supply_voltage : 0.0}]]
+      }
+      incr covered
     }
-    puts $vsrc [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size [expr {$net eq "VDD" ? $supply_voltage : 0.0}]]
+    if {$covered == 0} { error "the $net bump at ($x, $y) covers no whole M9 strap of its net" }
   }
   close $vsrc
+  puts "SOURCES $net: [llength $points] points under [llength [lsearch -all -index 0 $bumps $net]] bumps"
   puts $sources_file "sources.$net = \[\n  [join $points ",\n  "],\n\]"
 }
 close $sources_file

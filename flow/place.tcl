@@ -81,8 +81,8 @@ puts [exec python3 $repo_dir/scripts/congestion_map.py $build_dir/5_place.segmen
   --image $build_dir/5_place_congestion.png]
 
 # IR DROP ESTIMATE
-# Before a workload exists the power is the plan's estimate: each macro at its full-rate figure, and the logic's
-# share spread over the cells by area. The bumps feed each net over their pads.
+# Each macro at its full-rate figure and the logic's share spread over the cells by area. The sources are the
+# sign-off's, points along the M9 straps under each bump's pad.
 set logic_area 0.0
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} {

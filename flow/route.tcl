@@ -36,6 +36,7 @@ report_tns -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -48,6 +49,7 @@ report_wns -min
 report_tns -min
 report_checks -path_delay max -scenes slow -format end -group_path_count 5
 report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
 
 # ANTENNAS
 # The kit's LEF states no antenna rules, so this finds nothing on ASAP7; it stays for the router's own checks.
