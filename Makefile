@@ -228,6 +228,44 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 	  || { grep -E '^(PASS|FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
 
+# Scan shift of the final netlist in the simulator, with cell models made from the kit's Liberty. It prints
+# PASS or FAIL.
+include tools/simulation.mk
+
+CHECKS_DIR = $(BUILD_DIR)/checks
+CHECK_THREADS := 3
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+MODEL_LIBS := $(LAYOUT_SEQ_LIBS) $(SLOW_LOGIC_LIBS)
+BLOCK_MODELS := $(wildcard models/*.sv)
+
+# The models are remade only when the netlist or the generator changes. They leave out the macros and the
+# cells that have a model of their own in models/.
+$(CHECKS_DIR)/cells.sha: FORCE
+	@test -s $(BUILD_DIR)/final.v || { echo "FAIL $(CHECK): no final netlist $(BUILD_DIR)/final.v"; exit 1; }
+	$(call stamp,liberty_models $(MODEL_LIBS),$(BUILD_DIR)/final.v scripts/liberty_models.py)
+
+$(CELL_MODELS): $(CHECKS_DIR)/cells.sha
+	@python3 scripts/liberty_models.py --netlist $(BUILD_DIR)/final.v --skip $(notdir $(basename $(BLOCK_MODELS))) \
+	  --out $@ $(MODEL_LIBS) \
+	  || { echo "FAIL $(CHECK): no cell models for the final netlist"; exit 1; }
+
+scan-sim: CHECK = scan-sim
+scan-sim: SCAN_DIR = $(CHECKS_DIR)/scan
+scan-sim: SHIFT_PLUSARGS = +pattern=$(SCAN_DIR)/pattern.hex +cycles=$$cycles
+scan-sim: $(CELL_MODELS)
+	@mkdir -p $(SCAN_DIR)
+	@python3 scripts/scan_shift.py prepare --netlist $(BUILD_DIR)/final.v --models $(CELL_MODELS) $(BLOCK_MODELS) \
+	  --chains $(SCAN_DIR)/chains.txt --pattern $(SCAN_DIR)/pattern.hex
+	@printf '%s\n' tb/scan_shift_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(SCAN_DIR)/files.f
+	@cycles=$$(awk '$$1 == "cycles" { print $$2 }' $(SCAN_DIR)/chains.txt); \
+	  $(call sim_command,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log,$(SHIFT_PLUSARGS),$(CHECK_THREADS)) \
+	  || { tail -5 $(SCAN_DIR)/shift.log || true; \
+	       echo "FAIL scan-sim: the shift simulation did not run, see $(SCAN_DIR)/shift.log"; exit 1; }
+	@python3 scripts/scan_shift.py check --chains $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/shift.log \
+	  --report $(SCAN_DIR)/report.txt
+
+.PHONY: scan-sim
+
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)

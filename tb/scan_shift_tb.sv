@@ -71,7 +71,7 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       scan_in = pattern[cycle];
       #(HALF_PERIOD - 1.0);
-      $display("OUT %0d %04h", cycle, scan_out);
+      $display("OUT %0d %b", cycle, scan_out);
       #1.0;
       clk = 1'b1;
       ring_clk = 1'b1;
