@@ -228,8 +228,8 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 	  || { grep -E '^(PASS|FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
 
-# Scan shift of the final netlist in the simulator, with cell models made from the kit's Liberty. It prints
-# PASS or FAIL.
+# Scan shift and reset state of the final netlist in the simulator, with cell models made from the kit's
+# Liberty. Each prints PASS or FAIL.
 include tools/simulation.mk
 
 CHECKS_DIR = $(BUILD_DIR)/checks
@@ -264,7 +264,19 @@ scan-sim: $(CELL_MODELS)
 	@python3 scripts/scan_shift.py check --chains $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/shift.log \
 	  --report $(SCAN_DIR)/report.txt
 
-.PHONY: scan-sim
+four-state: CHECK = four-state
+four-state: RESET_DIR = $(CHECKS_DIR)/reset
+four-state: $(CELL_MODELS)
+	@mkdir -p $(RESET_DIR)
+	@printf '%s\n' tb/reset_state_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(RESET_DIR)/files.f
+	@$(call sim_command,reset_state_tb,$(RESET_DIR)/files.f,$(RESET_DIR)/reset.log,,$(CHECK_THREADS)) \
+	  || { tail -5 $(RESET_DIR)/reset.log || true; \
+	       echo "FAIL four-state: the reset simulation did not run, see $(RESET_DIR)/reset.log"; exit 1; }
+	@grep -E '^(OUTPUT|DATA|FAIL|PASS)' $(RESET_DIR)/reset.log | head -40 || true
+	@grep -q '^PASS four-state' $(RESET_DIR)/reset.log && ! grep -q '^FAIL' $(RESET_DIR)/reset.log \
+	  || { echo "FAIL four-state: a control output was x, z or high, or the run gave no verdict"; exit 1; }
+
+.PHONY: scan-sim four-state
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
