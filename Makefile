@@ -229,7 +229,7 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
 
 # Scan shift and reset state of the final netlist in the simulator, with cell models made from the kit's
-# Liberty. Each prints PASS or FAIL.
+# Liberty; the SLVT share of the final netlist. Each prints PASS or FAIL.
 include tools/simulation.mk
 
 CHECKS_DIR = $(BUILD_DIR)/checks
@@ -237,6 +237,7 @@ CHECK_THREADS := 3
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MODEL_LIBS := $(LAYOUT_SEQ_LIBS) $(SLOW_LOGIC_LIBS)
 BLOCK_MODELS := $(wildcard models/*.sv)
+SLVT_LIMIT := 25
 
 # The models are remade only when the netlist or the generator changes. They leave out the macros and the
 # cells that have a model of their own in models/.
@@ -276,7 +277,11 @@ four-state: $(CELL_MODELS)
 	@grep -q '^PASS four-state' $(RESET_DIR)/reset.log && ! grep -q '^FAIL' $(RESET_DIR)/reset.log \
 	  || { echo "FAIL four-state: a control output was x, z or high, or the run gave no verdict"; exit 1; }
 
-.PHONY: scan-sim four-state
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) --report $(CHECKS_DIR)/vt_share.txt $(BUILD_DIR)/final.v
+
+.PHONY: scan-sim four-state slvt-share
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
