@@ -202,7 +202,7 @@ views: $(FINAL)
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) || status=1; \
-	$(MAKE) slack check-floorplan || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report || status=1; \
 	exit $$status
 
 .PHONY: views signoff
@@ -229,7 +229,7 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
 
 # Scan shift and reset state of the final netlist in the simulator, with cell models made from the kit's
-# Liberty; the SLVT share of the final netlist. Each prints PASS or FAIL.
+# Liberty; the SLVT share of the final netlist; clock trees of the final database. Each prints PASS or FAIL.
 include tools/simulation.mk
 
 CHECKS_DIR = $(BUILD_DIR)/checks
@@ -281,7 +281,21 @@ slvt-share:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) --report $(CHECKS_DIR)/vt_share.txt $(BUILD_DIR)/final.v
 
-.PHONY: scan-sim four-state slvt-share
+# The report times every mode at every corner in sessions of their own, on the extracted wires.
+clock-report: THREADS := $(CHECK_THREADS)
+clock-report: CLOCK_DIR = $(CHECKS_DIR)/clock
+clock-report:
+	@test -s $(BUILD_DIR)/final.odb || { echo "FAIL clock-report: no final database $(BUILD_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(CLOCK_DIR)
+	@LAYOUT=$(BUILD_DIR)/final.odb REPORT=$(CLOCK_DIR)/clock_report.txt ROUTED_ONLY=1 \
+	  $(call pnr_command,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_report.log) > /dev/null \
+	  || { grep -i -E 'failed|error|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	       echo "FAIL clock-report: see $(CLOCK_DIR)/clock_report.log"; exit 1; }
+	@grep -E '^\S+ +\S+ +\S+ +(sinks|setup skew)' $(CLOCK_DIR)/clock_report.txt
+	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
+	  || { echo "FAIL clock-report: the report has no summary"; exit 1; }
+
+.PHONY: scan-sim four-state slvt-share clock-report
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:

@@ -83,17 +83,23 @@ if {[info exists ::env(CLOCK_MODE)]} {
   lassign [clock_tree_pins] pins sinks
   set out [open $::env(CLOCK_OUT) w]
 
-  # Insertion delay and spread at the sinks, and the skew between registers that share a path.
+  # Insertion delay and spread at the sinks, and the skew between registers that share a path. A clock of the
+  # SDC whose sinks have no arrival is marked UNREAD, which fails the report.
   foreach clock {clk ring_clk tck} {
     if {[llength [get_clocks -quiet $clock]] == 0} { continue }
     set latencies {}
+    set count 0
     foreach entry $sinks {
       lassign $entry port name
       if {$port ne $clock} { continue }
+      incr count
       set arrival [get_property [get_pins $name] arrival_max_rise]
       if {$arrival ne "" && abs($arrival) < 1e20} { lappend latencies $arrival }
     }
-    if {[llength $latencies] == 0} { continue }
+    if {[llength $latencies] == 0} {
+      puts $out [format "%-8s %-8s %-8s UNREAD: no arrival at any of its %d clock pins" $mode $corner $clock $count]
+      continue
+    }
     set low [tcl::mathfunc::min {*}$latencies]
     set high [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
@@ -160,16 +166,28 @@ foreach net [[block] getNets] {
     break
   }
 }
+set lines {}
+set failed 0
 if {$routed} {
   # A layout with router faults is still timed, so that the report shows what it would give.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
   write_spef $spef_file
+  set wires "extracted wires"
 } else {
   file delete -force $spef_file
+  set wires "wires estimated from placement"
+  if {[info exists ::env(ROUTED_ONLY)] && $::env(ROUTED_ONLY)} {
+    set channel [open $report_file w]
+    puts $channel "FAIL clock-report: UNREAD: $layout_file has no routed wires"
+    close $channel
+    error "clock report not made: $layout_file has no routed wires"
+  }
 }
 
-set lines {}
-set failed 0
+# Insertion range and worst setup skew of each clock over all modes and corners, for the summary.
+set insertion {}
+set skew {}
+set sessions 0
 foreach mode $modes {
   foreach corner $corners {
     set out $work_dir/$mode.$corner.txt
@@ -185,23 +203,74 @@ foreach mode $modes {
       set failed 1
       continue
     }
+    incr sessions
     set channel [open $out]
-    lappend lines [string trimright [read $channel]]
+    set text [string trimright [read $channel]]
     close $channel
+    lappend lines $text
+    set timed {}
+    foreach line [split $text \n] {
+      if {[regexp {UNREAD} $line]} { set failed 1 }
+      if {[regexp {^\S+\s+\S+\s+(\S+)\s+sinks\s+\d+\s+insertion\s+(\S+) to\s+(\S+) ps} $line -> clock low high]} {
+        lappend timed $clock
+        if {[dict exists $insertion $clock]} {
+          lassign [dict get $insertion $clock] old_low old_high
+          set low [expr {min($low, $old_low)}]
+          set high [expr {max($high, $old_high)}]
+        }
+        dict set insertion $clock [list $low $high]
+      }
+    }
+
+    # Every clock that was timed must have its skew in the skew report.
+    set skewed {}
     if {[file exists $out.skew]} {
       set channel [open $out.skew]
+      set clock ""
       foreach line [split [read $channel] \n] {
-        if {[regexp {^Clock|skew$} [string trim $line]]} { lappend lines "$mode $corner $line" }
+        set line [string trim $line]
+        regexp {^Clock (\S+)} $line -> clock
+        if {[regexp {^(\S+) setup skew$} $line -> value] && $clock ne ""} {
+          lappend lines [format "%-8s %-8s %-8s setup skew %6.1f ps" $mode $corner $clock $value]
+          lappend skewed $clock
+          if {![dict exists $skew $clock] || $value > [lindex [dict get $skew $clock] 0]} {
+            dict set skew $clock [list $value "$mode $corner"]
+          }
+        }
       }
       close $channel
     }
+    foreach clock $timed {
+      if {$clock ni $skewed} {
+        lappend lines "$mode $corner $clock UNREAD: no setup skew in the skew report"
+        set failed 1
+      }
+    }
   }
+}
+
+set summary {}
+foreach clock [dict keys $insertion] {
+  lassign [dict get $insertion $clock] low high
+  set part [format "%s insertion %.1f to %.1f ps" $clock $low $high]
+  if {[dict exists $skew $clock]} {
+    lassign [dict get $skew $clock] value where
+    append part [format ", setup skew up to %.1f ps (%s)" $value $where]
+  }
+  lappend summary $part
+}
+set expected [expr {[llength $modes] * [llength $corners]}]
+set over [llength [lsearch -all -regexp $lines { OVER }]]
+if {$failed || [dict size $insertion] == 0} {
+  lappend lines "FAIL clock-report: $sessions of $expected mode and corner sessions read, with something unread"
+} elseif {$over > 0} {
+  lappend lines "FAIL clock-report: $over clock-tree pins over the SDC's clock-path slew limit"
+} else {
+  lappend lines "PASS clock-report: $sessions of $expected mode and corner sessions on $wires; [join $summary {; }]"
 }
 set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-if {$failed} { error "clock report incomplete: a mode or corner could not be timed" }
-foreach line $lines {
-  if {[regexp { OVER } $line]} { error "clock-path slew over the SDC's limit, see $report_file" }
-}
+if {$failed || [dict size $insertion] == 0} { error "clock report incomplete: something could not be read, see $report_file" }
+if {$over > 0} { error "clock-path slew over the SDC's limit, see $report_file" }
