@@ -78,3 +78,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 164 (M4.S.2)
      - -
      - -
+   * - own-checks-1
+     - 9fb2103 (the final layout then in the build folder, see its record)
+     - scan shift, four-state reset, SLVT share, clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 103,740
+     - -
