@@ -258,7 +258,7 @@ def check(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser(description='Scan chains of a netlist: trace and pattern, or check of a shift run')
+    parser = argparse.ArgumentParser(description='Scan chain trace and pattern, or check of a shift run')
     commands = parser.add_subparsers(dest='command', required=True)
     trace_command = commands.add_parser('prepare')
     trace_command.add_argument('--netlist', required=True)

@@ -49,7 +49,8 @@ def main():
         with open(arguments.report, 'w') as file:
             file.write(report + '\n')
     if share > arguments.limit:
-        print(f'FAIL slvt-share: SLVT is {share:.2f}% of {cells} standard cells, over the limit of {arguments.limit:g}%')
+        print(f'FAIL slvt-share: SLVT is {share:.2f}% of {cells} standard cells, '
+              f'over the limit of {arguments.limit:g}%')
         sys.exit(1)
     print(f'PASS slvt-share: SLVT is {share:.2f}% of {cells} standard cells, limit {arguments.limit:g}%')
 
