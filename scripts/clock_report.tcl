@@ -272,5 +272,7 @@ set channel [open $report_file w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
-if {$failed || [dict size $insertion] == 0} { error "clock report incomplete: something could not be read, see $report_file" }
+if {$failed || [dict size $insertion] == 0} {
+  error "clock report incomplete: something could not be read, see $report_file"
+}
 if {$over > 0} { error "clock-path slew over the SDC's limit, see $report_file" }
