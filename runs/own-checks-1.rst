@@ -20,7 +20,7 @@ Results
      - PASS, 16 chains of 1,330 to 1,331 flops shift their pattern through in 2,726 cycles
      - 36 s, of which 25 s make the cell models
    * - ``make four-state``
-     - PASS, the four control outputs low in reset and after it in 755 samples
+     - PASS, the four control outputs low in 4,001 samples through the joint reset from x and each reset alone
      - 8 s once the models exist
    * - ``make slvt-share``
      - PASS, SLVT is 8.71% of 103,740 standard cells (limit 25%)
@@ -78,24 +78,40 @@ Reset state
 
 The bench starts with every input and register at x. After 5 ns it drives ``rst_n``, ``ring_rst_n`` and
 ``trst_n`` low with all three clocks running at their functional rates, holds them for 200 ns, and releases
-them a few nanoseconds apart and off every clock edge. The control outputs are ``smp_ready`` and ``dec_valid``
-(clk), ``ring_out_valid`` (ring_clk) and ``tdo_en`` (tck). Each is sampled at every falling edge of its clock,
-from the third rising edge after its reset falls (the first for ``tdo_en``, which goes low at once) until 64
-cycles after the reset ends, and it must be low in every sample. ``tdo`` is a data output and is only shown.
+them a few nanoseconds apart and off every clock edge. It then applies each reset alone, 300 ns apart:
+``rst_n`` for 100 ns, ``ring_rst_n`` for 50 ns and ``trst_n`` for 30 ns, each over its minimum low time. The
+control outputs are ``smp_ready`` and ``dec_valid`` (clk), ``ring_out_valid`` (ring_clk) and ``tdo_en`` (tck).
+Each is sampled at every falling edge of its clock from the third rising edge after its reset first falls (the
+first for ``tdo_en``, which goes low at once) to the end of the run. Since nothing is offered and ``tms`` stays
+high, it must be low in every sample, in reset and out of it. ``tdo`` is a data output and is only shown.
 
 .. list-table::
    :header-rows: 1
 
    * - Output
-     - After reset
-   * - ``smp_ready``, ``dec_valid``, ``ring_out_valid``, ``tdo_en``
-     - 0, with no wrong sample
-   * - ``tdo``, ``ring_out_data``, ``pt_out``
-     - known in every bit
-   * - ``dec_data``
-     - x in all 36 bits, with no decision offered and ``dec_valid`` low
-   * - ``scan_out``
-     - x in 11 of 16 bits, whose chains end on flops that hold no reset value
+     - Samples in reset
+     - Samples out of reset
+     - Wrong
+   * - ``smp_ready``
+     - 350
+     - 1,513
+     - 0
+   * - ``dec_valid``
+     - 350
+     - 1,513
+     - 0
+   * - ``ring_out_valid``
+     - 29
+     - 167
+     - 0
+   * - ``tdo_en``
+     - 12
+     - 67
+     - 0
+
+At the end of the run ``tdo``, ``ring_out_data`` and ``pt_out`` are known in every bit. ``dec_data`` is x in
+all 36 bits, with no decision offered and ``dec_valid`` low, and ``scan_out`` is x in 11 of 16 bits, whose
+chains end on flops that hold no reset value.
 
 SLVT share
 ----------
@@ -162,7 +178,7 @@ Failures seen
      - FAIL, 669 of 1,395 bits differ, the pattern appears after 1,330 cycles
    * - ``make four-state``
      - netlist copy with the D input of the ``smp_ready`` flop taken from its own output
-     - FAIL, ``smp_ready`` x in 297 of its samples
+     - FAIL, ``smp_ready`` x in all 1,863 of its samples
    * - ``make four-state``
      - time limit of 2 s
      - FAIL, the simulation did not run
@@ -175,6 +191,9 @@ Failures seen
    * - ``make clock-report``
      - the clock-tree stage's database, which has no routed wires
      - FAIL, no routed wires
+   * - ``scripts/clock_report.tcl``
+     - a copy of the constraints whose MBIST mode ends in a command that does not exist
+     - FAIL, 9 of 12 mode and corner sessions read
    * - all four
      - a build folder without a final netlist or database
      - FAIL, each naming the missing file
@@ -182,6 +201,7 @@ Failures seen
 Not done
 --------
 
-The clock report's per-session failures (a mode whose clock has no arrival, or no skew) were not provoked,
-since that needs a database with a broken clock network. The four-state bench applies the resets once,
-together, and does not apply each reset alone while the others' domains run.
+The clock report's checks for a clock without arrivals at its sinks and for a clock missing from the skew
+report were not provoked, since that needs a database with a broken clock network. The four-state bench offers
+no traffic, so it does not apply a reset in the middle of a transfer; the unit benches sweep each reset across
+the handshakes, in RTL only.

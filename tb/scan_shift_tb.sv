@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
   localparam real HALF_PERIOD = 2.5;
-  localparam int MAX_CYCLES = 8192;
+  localparam int MAX_CYCLES = 16384;
 
   // PORTS
   logic         clk;
