@@ -82,7 +82,7 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=geometry +seed=3",
-      "+test=apply +seed=4",
+      "+test=apply +seed=4 +then=full_scale",
       "+test=ring +seed=5",
       "+test=tap +seed=6",
       "+test=mbist +seed=7",

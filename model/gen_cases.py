@@ -23,6 +23,7 @@ LARGEST_FREQUENCY = 0.1  # degrees per symbol
 
 COMPLEX_TAPS = ((38, 9), (12, -5), (-7, 3), (4, 1), (-2, -1), (1, 0), (0, 0))
 TILTED_TAPS = ((41, -6), (14, 4), (-9, -2), (3, 1), (-1, 0), (0, 0), (0, 0))
+LOUD_TAPS = ((60, 0), (20, 0), (-12, 0), (5, 0), (-2, 0), (0, 0), (0, 0))
 
 
 @dataclass(frozen=True)
@@ -58,6 +59,9 @@ CASE_LIST = (
     Case("seams", 6, HIGHEST_ESN0, 0.3, 100.0, 107,
          purpose="0.3 degree per symbol, beyond the range, so that the start frequency is still converging and "
                  "windows lock in other quadrants: every quadrant offset q occurs"),
+    Case("full_scale", 5, HIGHEST_ESN0, 0.05, 45.0, 320, psp_model.Config(taps=LOUD_TAPS),
+         purpose="taps at 1.5 times the defaults, so that samples reach the clamp at +-127; the seed puts the "
+                 "first sample of windows 0, 1 and 3 at I from 96 to 127"),
 )
 
 

@@ -2166,6 +2166,26 @@ module psp_detector_tb;
     wait_stream_end();
   endtask
 
+  // A further case after the run's own, from a reset of the clk domain and with gaps on both streams.
+  task automatic run_next_case(input string name);
+    @(negedge clk);
+    source_on = 1'b0;
+    hold_exempt = 1'b0;
+    load_case(name);
+    ring_idle();
+    fork
+      pulse_rst(64.0);
+      begin
+        wait_clk_reset_acts();
+        stream_restart();
+      end
+    join
+    wait_clk_reset_end();
+    configure(set_a);
+    stream_start(15, 15);
+    wait_stream_end();
+  endtask
+
   // TEST: RESETS AT THEIR MINIMUM LENGTH
   task automatic test_reset_min();
     logic [3:0] captured;
@@ -2557,6 +2577,7 @@ module psp_detector_tb;
   // DISPATCH
   initial begin : bench_main
     int unsigned phase;
+    string next_case;
     errors = 0;
     finished = 1'b0;
     edge_checks = 1'b0;
@@ -2625,6 +2646,9 @@ module psp_detector_tb;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if ($value$plusargs("then=%s", next_case)) begin
+      run_next_case(next_case);
+    end
     clk_cycles(20);
     if (extra_beats > 0) begin
       note($sformatf("%0d decision beats beyond expected.hex (a window past the case's last)", extra_beats));
