@@ -34,10 +34,14 @@ module extension_selector #(
     end
   end
 
-  logic [PAIRS-1:0] lower_wins_s6;
+  // Each compare is registered twice, once beside the rank count of either extension. With one register for
+  // both counts, the wires to the far count missed stage 7 once placed.
+  logic [PAIRS-1:0] lower_wins_s6;  // read by the count of the upper extension
+  logic [PAIRS-1:0] upper_wins_s6;  // read by the count of the lower extension
 
   always_ff @(posedge clk) begin
     lower_wins_s6 <= lower_wins;
+    upper_wins_s6 <= ~lower_wins;
   end
 
   // STAGE 7: RANK COUNTS
@@ -51,7 +55,7 @@ module extension_selector #(
         rank[x] = rank[x] + RANK_BITS'(lower_wins_s6[pair_index(y, x)]);
       end
       for (int y = x + 1; y < EXTENSIONS; y++) begin
-        rank[x] = rank[x] + RANK_BITS'(!lower_wins_s6[pair_index(x, y)]);
+        rank[x] = rank[x] + RANK_BITS'(upper_wins_s6[pair_index(x, y)]);
       end
     end
   end

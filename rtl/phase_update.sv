@@ -40,7 +40,27 @@ module phase_update (
   logic [15:0] frequency_next;
   logic [15:0] accumulator_partial;
 
-  assign frequency_sum = {frequency_s9[15], frequency_s9} + {{2{frequency_step_s9[14]}}, frequency_step_s9};
+  // Kogge-Stone carry network, since the ripple carry that synthesis chose for the plain sum misses the stage
+  // once placed
+  always_comb begin
+    logic [16:0] first;
+    logic [16:0] second;
+    logic [16:0] propagate;
+    logic [16:0] group_generate;
+    logic [16:0] group_propagate;
+    first = {frequency_s9[15], frequency_s9};
+    second = {{2{frequency_step_s9[14]}}, frequency_step_s9};
+    propagate = first ^ second;
+    group_generate = first & second;
+    group_propagate = propagate;
+    for (int span = 1; span < 17; span = 2 * span) begin
+      for (int i = 16; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    frequency_sum = propagate ^ {group_generate[15:0], 1'b0};
+  end
 
   always_comb begin
     if (frequency_sum[16:15] == 2'b01) begin

@@ -55,7 +55,12 @@ module survivor_loop #(
 
   // STEP CONTROL PIPE
 
+  logic step_first;
+
+  assign step_first = issue_valid & issue_first;
+
   logic [10:1] valid_pipe;
+  logic [4:1] first_pipe;
   logic [8:1] set_pipe;
   logic [11:1][3:0] slot_pipe;
   logic [9:1][7:0] row_pipe;
@@ -75,6 +80,7 @@ module survivor_loop #(
   end
 
   always_ff @(posedge clk) begin
+    first_pipe <= {first_pipe[3:1], step_first};
     set_pipe <= {set_pipe[7:1], issue_set};
     slot_pipe <= {slot_pipe[10:1], issue_slot};
     row_pipe <= {row_pipe[8:1], issue_pm_row};
@@ -171,11 +177,8 @@ module survivor_loop #(
 
   // STAGE 1: STEP INPUTS
 
-  logic step_first;
   logic [5:0][9:0] isi_difference;
   logic [5:0][9:0] isi_sum;
-
-  assign step_first = issue_valid & issue_first;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -282,7 +285,200 @@ module survivor_loop #(
   assign reference_sum = {{2{set_sum[set_pipe[1]][0][9]}}, set_sum[set_pipe[1]][0]};
   assign reference = {-reference_sum, reference_sum, -reference_difference, reference_difference};
 
+  // STAGES 2 TO 4: WINDOW START SCORES
+
+  // The first step of a window starts every survivor from the same state, so the loop scores it once here and
+  // takes these scores in place of the units' at stage 5. This keeps the start rows out of the units' stage 2.
+
+  // sums, error code and energy, as in the survivor units
+  function automatic logic [24:0] clean_sum(input logic [3:0][18:0] isi, input logic [3:0][18:0] rotated);
+    logic [5:0][18:0] level1;
+    logic [3:0][18:0] level2;
+    logic [2:0][18:0] level3;
+    logic [1:0][18:0] level4;
+    logic [7:0] low;
+    level1[1:0] = compress(isi[0], isi[1], isi[2]);
+    level1[3:2] = compress(rotated[0], rotated[1], rotated[2]);
+    level1[4] = isi[3];
+    level1[5] = rotated[3];
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    level4 = compress(level3[0], level3[1], level3[2]);
+    low = {1'b0, level4[0][6:0]} + {1'b0, level4[1][6:0]};
+    clean_sum = {low[7], level4[1][18:7], level4[0][18:7]};
+  endfunction
+
+  function automatic logic [9:0] error_code(input logic [11:0] value, input logic valid);
+    logic over;
+    logic under;
+    over = ~value[11] & (|value[10:8]);
+    under = value[11] & ((~&value[10:8]) | (value[7:0] == 8'd0));
+    error_code[9] = valid & (over | under);
+    error_code[8] = valid & value[11];
+    error_code[7:0] = {8{valid}} & (value[7:0] ^ {8{value[8]}});
+  endfunction
+
+  function automatic logic [18:0] prefix_sum(input logic [18:0] first, input logic [18:0] second);
+    logic [18:0] propagate;
+    logic [18:0] group_generate;
+    logic [18:0] group_propagate;
+    propagate = first ^ second;
+    group_generate = first & second;
+    group_propagate = propagate;
+    for (int span = 1; span < 19; span = 2 * span) begin
+      for (int i = 18; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
+    end
+    prefix_sum = propagate ^ {group_generate[17:0], 1'b0};
+  endfunction
+
+  function automatic logic [11:0] error_sum(input logic [11:0] first, input logic [11:0] second,
+                                            input logic [11:0] third, input logic carry);
+    logic [1:0][18:0] rows;
+    logic [18:0] sum;
+    rows = compress({7'd0, first}, {7'd0, second}, {7'd0, third});
+    rows[1][0] = carry;
+    sum = prefix_sum(rows[0], rows[1]);
+    error_sum = sum[11:0];
+  endfunction
+
+  function automatic logic [8:0] error_folded(input logic [9:0] code);
+    error_folded = {code[8], code[7:1] | {7{code[9]}}, code[9] ? ~code[8] : code[0]};
+  endfunction
+
+  function automatic logic [18:0] energy_sum(input logic [8:0] folded_real, input logic [8:0] folded_imag,
+                                             input logic [11:0] metric);
+    logic [1:0][8:0] folded;
+    logic sign;
+    logic [7:0] magnitude;
+    logic [18:0][18:0] rows;
+    logic [12:0][18:0] level1;
+    logic [8:0][18:0] level2;
+    logic [5:0][18:0] level3;
+    logic [3:0][18:0] level4;
+    logic [2:0][18:0] level5;
+    logic [1:0][18:0] level6;
+    folded = {folded_imag, folded_real};
+    for (int part = 0; part < 2; part++) begin
+      sign = folded[part][8];
+      magnitude = folded[part][7:0];
+      for (int i = 0; i < 8; i++) begin
+        rows[9*part+i] = magnitude[i] ? ((19'(magnitude >> (i + 1)) << (2 * i + 2)) | (19'd1 << (2 * i))) : 19'd0;
+      end
+      rows[9*part+8] = sign ? {10'd0, magnitude, 1'b1} : 19'd0;
+    end
+    rows[18] = {3'd0, metric, 4'd0};
+    for (int k = 0; k < 6; k++) begin
+      level1[2*k +: 2] = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
+    end
+    level1[12] = rows[18];
+    for (int k = 0; k < 4; k++) begin
+      level2[2*k +: 2] = compress(level1[3*k], level1[3*k+1], level1[3*k+2]);
+    end
+    level2[8] = level1[12];
+    for (int k = 0; k < 3; k++) begin
+      level3[2*k +: 2] = compress(level2[3*k], level2[3*k+1], level2[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      level4[2*k +: 2] = compress(level3[3*k], level3[3*k+1], level3[3*k+2]);
+    end
+    level5[1:0] = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level6 = compress(level5[0], level5[1], level5[2]);
+    energy_sum = prefix_sum(level6[0], level6[1]);
+  endfunction
+
+  // stage 2
+  logic [3:0][11:0] start_reference_s2;
+  logic [1:0][11:0] start_clean_real_s2;
+  logic [1:0][11:0] start_clean_imag_s2;
+  logic start_carry_real_s2;
+  logic start_carry_imag_s2;
+
+  always_ff @(posedge clk) begin
+    start_reference_s2 <= reference;
+    {start_carry_real_s2, start_clean_real_s2} <= clean_sum(start_rows_s1[11:8], start_rows_s1[3:0]);
+    {start_carry_imag_s2, start_clean_imag_s2} <= clean_sum(start_rows_s1[15:12], start_rows_s1[7:4]);
+  end
+
+  // stage 3
+  logic [3:0][11:0] start_reference_real;
+  logic [3:0][11:0] start_reference_imag;
+  logic [3:0][9:0] start_error_real;
+  logic [3:0][9:0] start_error_imag;
+
+  assign start_reference_real = {start_reference_s2[0], start_reference_s2[3], start_reference_s2[2],
+                                 start_reference_s2[1]};
+  assign start_reference_imag = {start_reference_s2[2], start_reference_s2[0], start_reference_s2[1],
+                                 start_reference_s2[3]};
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      start_error_real[s] = error_code(error_sum(start_clean_real_s2[0], start_clean_real_s2[1],
+                                                 start_reference_real[s], start_carry_real_s2), valid_pipe[2]);
+      start_error_imag[s] = error_code(error_sum(start_clean_imag_s2[0], start_clean_imag_s2[1],
+                                                 start_reference_imag[s], start_carry_imag_s2), valid_pipe[2]);
+    end
+  end
+
+  logic [3:0][9:0] start_error_real_s3;
+  logic [3:0][9:0] start_error_imag_s3;
+
+  always_ff @(posedge clk) begin
+    start_error_real_s3 <= start_error_real;
+    start_error_imag_s3 <= start_error_imag;
+  end
+
+  // stage 4: survivor 0 starts at metric 0
+  logic [3:0][13:0] start_energy;
+  logic [3:0][10:0] start_pd;
+
+  always_comb begin
+    logic [8:0] real_folded;
+    logic [8:0] imag_folded;
+    logic [18:0] energy;
+    logic [10:0] real_part;
+    logic [10:0] imag_part;
+    logic [10:0] pd_real;
+    logic [10:0] pd_imag;
+    for (int s = 0; s < 4; s++) begin
+      real_folded = error_folded(start_error_real_s3[s]);
+      imag_folded = error_folded(start_error_imag_s3[s]);
+      energy = energy_sum(real_folded, imag_folded, 12'd0);
+      start_energy[s] = energy[17:4];
+      real_part = {{3{real_folded[8]}}, real_folded[7:0] ^ {8{real_folded[8]}}};
+      imag_part = {{3{imag_folded[8]}}, imag_folded[7:0] ^ {8{imag_folded[8]}}};
+      pd_imag = s[0] ? -imag_part : imag_part;
+      pd_real = s[1] ? -real_part : real_part;
+      start_pd[s] = pd_imag - pd_real;
+    end
+  end
+
+  logic [3:0][13:0] start_energy_s4;
+  logic [3:0][10:0] start_pd_s4;
+
+  always_ff @(posedge clk) begin
+    start_energy_s4 <= start_energy;
+    start_pd_s4 <= start_pd;
+  end
+
   // STAGES 1 TO 4: SURVIVOR UNITS
+
+  // Each unit takes its own copy of the stage 2 valid bit, which gates the unit's 80 error code bits. One bit for
+  // all units came late through a long buffer chain.
+  logic [M-1:0] unit_valid_s2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unit_valid_s2 <= '0;
+    end else begin
+      unit_valid_s2 <= {M{valid_pipe[1]}};
+    end
+  end
 
   logic [M-1:0][11:0] history_s12;
   logic [M-1:0][5:0] mixed_s12;
@@ -293,7 +489,7 @@ module survivor_loop #(
   logic [M-1:0][3:0][2:0] cosine_s12;
   logic [M-1:0][3:0][2:0] sine_s12;
 
-  logic [EXTENSIONS-1:0][11:0] metric_s4;
+  logic [EXTENSIONS-1:0][13:0] energy_s4;
   logic [EXTENSIONS-1:0][10:0] pd_s4;
   logic [M-1:0][11:0] history_s4;
   logic [M-1:0][15:0] accumulator_s4;
@@ -318,18 +514,36 @@ module survivor_loop #(
       .pointers(pointers_s12[m]),
       .cosine(cosine_s12[m]),
       .sine(sine_s12[m]),
-      .start_rows(start_rows_s1),
       .start_accumulator(start_accumulator_s1),
       .start_frequency(start_frequency_s1),
       .reference(reference),
-      .valid_s2(valid_pipe[2]),
-      .extension_metric(metric_s4[4*m +: 4]),
+      .valid_s2(unit_valid_s2[m]),
+      .extension_energy(energy_s4[4*m +: 4]),
       .extension_pd(pd_s4[4*m +: 4]),
       .history_s4(history_s4[m]),
       .accumulator_s4(accumulator_s4[m]),
       .frequency_s4(frequency_s4[m]),
       .pointers_s4(pointers_s4[m])
     );
+  end
+
+  // STAGE 5: WINDOW START SCORES, METRIC SATURATION
+
+  // Survivors 1 to M-1 start at metric 4095, which their units' energies already saturate to.
+  logic [EXTENSIONS-1:0][13:0] energy_scored;
+  logic [EXTENSIONS-1:0][11:0] metric_scored;
+  logic [EXTENSIONS-1:0][10:0] pd_scored;
+
+  always_comb begin
+    energy_scored = energy_s4;
+    pd_scored = pd_s4;
+    if (first_pipe[4]) begin
+      energy_scored[3:0] = start_energy_s4;
+      pd_scored = {M{start_pd_s4}};
+    end
+    for (int x = 0; x < EXTENSIONS; x++) begin
+      metric_scored[x] = (energy_scored[x][13:12] != 2'd0) ? 12'd4095 : energy_scored[x][11:0];
+    end
   end
 
   // STAGES 5 TO 8: SELECTION
@@ -341,7 +555,7 @@ module survivor_loop #(
     .NUM_SURVIVORS(M)
   ) u_selector (
     .clk(clk),
-    .metric(metric_s4),
+    .metric(metric_scored),
     .valid_s7(valid_pipe[7]),
     .metric_s5(metric_s5),
     .select(select)
@@ -361,7 +575,7 @@ module survivor_loop #(
     frequency_wait <= {frequency_wait[6:5], frequency_s4};
     pointers_wait <= {pointers_wait[6:5], pointers_s4};
     metric_wait <= {metric_wait[6], metric_s5};
-    pd_wait <= {pd_wait[6:5], pd_s4};
+    pd_wait <= {pd_wait[6:5], pd_scored};
   end
 
   logic [M-1:0][P-1:0] parent;

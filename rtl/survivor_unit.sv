@@ -20,8 +20,7 @@ module survivor_unit #(
   input  logic [3:0][2:0] cosine,            // Booth digits of C(p)
   input  logic [3:0][2:0] sine,               // Booth digits of S(p)
 
-  // stage 2: window start, common to all survivors
-  input  logic [15:0][18:0] start_rows,       // four rows each of {isi_imag, isi_real, rotated_imag, rotated_real}
+  // stage 2: window start state, common to all survivors
   input  logic [15:0] start_accumulator,
   input  logic [15:0] start_frequency,
 
@@ -30,7 +29,7 @@ module survivor_unit #(
   input  logic valid_s2,
 
   // stage 4 registers
-  output logic [3:0][11:0] extension_metric,
+  output logic [3:0][13:0] extension_energy,    // bits 17 to 4 of 16 pm + er^2 + ei^2
   output logic [3:0][10:0] extension_pd,
   output logic [11:0] history_s4,
   output logic [15:0] accumulator_s4,
@@ -186,47 +185,33 @@ module survivor_unit #(
 
   // STAGE 2
 
-  // window start
-  logic [7:0][18:0] rotated;
-  logic [7:0][18:0] isi;
+  // y = z - isi of one part: eight rows to two, their bits of weight 128 and up, and the carry of the low
+  // seven bits on top. The first step of a window is scored by the loop's own copy of stages 2 to 4, so these
+  // rows come straight from the registers.
+  function automatic logic [24:0] clean_sum(input logic [3:0][18:0] isi, input logic [3:0][18:0] rotated);
+    logic [5:0][18:0] level1;
+    logic [3:0][18:0] level2;
+    logic [2:0][18:0] level3;
+    logic [1:0][18:0] level4;
+    logic [7:0] low;
+    level1[1:0] = compress(isi[0], isi[1], isi[2]);
+    level1[3:2] = compress(rotated[0], rotated[1], rotated[2]);
+    level1[4] = isi[3];
+    level1[5] = rotated[3];
+    level2[1:0] = compress(level1[0], level1[1], level1[2]);
+    level2[3:2] = compress(level1[3], level1[4], level1[5]);
+    level3[1:0] = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    level4 = compress(level3[0], level3[1], level3[2]);
+    low = {1'b0, level4[0][6:0]} + {1'b0, level4[1][6:0]};
+    clean_sum = {low[7], level4[1][18:7], level4[0][18:7]};
+  endfunction
 
-  assign {isi, rotated} = first_s1 ? start_rows : {isi_s1, rotated_s1};
+  logic [24:0] clean_real;
+  logic [24:0] clean_imag;
 
-  // y = z - isi in two rows of weight 128 and the carry of the low seven bits
-  logic [5:0][18:0] clean_real_level1;
-  logic [3:0][18:0] clean_real_level2;
-  logic [2:0][18:0] clean_real_level3;
-  logic [1:0][18:0] clean_real;
-  logic [5:0][18:0] clean_imag_level1;
-  logic [3:0][18:0] clean_imag_level2;
-  logic [2:0][18:0] clean_imag_level3;
-  logic [1:0][18:0] clean_imag;
-  logic [7:0] low_real;
-  logic [7:0] low_imag;
-
-  always_comb begin
-    clean_real_level1[1:0] = compress(isi[0], isi[1], isi[2]);
-    clean_real_level1[3:2] = compress(rotated[0], rotated[1], rotated[2]);
-    clean_real_level1[4] = isi[3];
-    clean_real_level1[5] = rotated[3];
-    clean_real_level2[1:0] = compress(clean_real_level1[0], clean_real_level1[1], clean_real_level1[2]);
-    clean_real_level2[3:2] = compress(clean_real_level1[3], clean_real_level1[4], clean_real_level1[5]);
-    clean_real_level3[1:0] = compress(clean_real_level2[0], clean_real_level2[1], clean_real_level2[2]);
-    clean_real_level3[2] = clean_real_level2[3];
-    clean_real = compress(clean_real_level3[0], clean_real_level3[1], clean_real_level3[2]);
-    clean_imag_level1[1:0] = compress(isi[4], isi[5], isi[6]);
-    clean_imag_level1[3:2] = compress(rotated[4], rotated[5], rotated[6]);
-    clean_imag_level1[4] = isi[7];
-    clean_imag_level1[5] = rotated[7];
-    clean_imag_level2[1:0] = compress(clean_imag_level1[0], clean_imag_level1[1], clean_imag_level1[2]);
-    clean_imag_level2[3:2] = compress(clean_imag_level1[3], clean_imag_level1[4], clean_imag_level1[5]);
-    clean_imag_level3[1:0] = compress(clean_imag_level2[0], clean_imag_level2[1], clean_imag_level2[2]);
-    clean_imag_level3[2] = clean_imag_level2[3];
-    clean_imag = compress(clean_imag_level3[0], clean_imag_level3[1], clean_imag_level3[2]);
-  end
-
-  assign low_real = {1'b0, clean_real[0][6:0]} + {1'b0, clean_real[1][6:0]};
-  assign low_imag = {1'b0, clean_imag[0][6:0]} + {1'b0, clean_imag[1][6:0]};
+  assign clean_real = clean_sum(isi_s1[3:0], rotated_s1[3:0]);
+  assign clean_imag = clean_sum(isi_s1[7:4], rotated_s1[7:4]);
 
   logic [3:0][11:0] reference_s2;
   logic [1:0][11:0] clean_real_s2;
@@ -241,10 +226,8 @@ module survivor_unit #(
 
   always_ff @(posedge clk) begin
     reference_s2 <= reference;
-    clean_real_s2 <= {clean_real[1][18:7], clean_real[0][18:7]};
-    clean_imag_s2 <= {clean_imag[1][18:7], clean_imag[0][18:7]};
-    carry_real_s2 <= low_real[7];
-    carry_imag_s2 <= low_imag[7];
+    {carry_real_s2, clean_real_s2} <= clean_real;
+    {carry_imag_s2, clean_imag_s2} <= clean_imag;
     history_s2 <= first_s1 ? 12'd0 : history_s1;
     accumulator_s2 <= first_s1 ? start_accumulator : accumulator_s1;
     frequency_s2 <= first_s1 ? start_frequency : frequency_s1;
@@ -254,22 +237,46 @@ module survivor_unit #(
 
   // STAGE 3
 
-  // extension errors y - h0 c(s), clamped to +-255; a bubble scores no error, so extension 4m keeps the path
-  // metric for the identity select
-  function automatic logic [8:0] clamp(input logic [11:0] value, input logic valid);
+  // Extension error e = y - h0 c(s), clamped to +-255, as the code {clamped, sign, u} for stage 4. Where e is
+  // not clamped, u = e[7:0] xor sign. A bubble scores no error, so extension 4m keeps the path metric for the
+  // identity select.
+  function automatic logic [9:0] error_code(input logic [11:0] value, input logic valid);
     logic over;
     logic under;
     over = ~value[11] & (|value[10:8]);
     under = value[11] & ((~&value[10:8]) | (value[7:0] == 8'd0));
-    if (!valid) begin
-      clamp = 9'd0;
-    end else if (over) begin
-      clamp = 9'd255;
-    end else if (under) begin
-      clamp = 9'h101;
-    end else begin
-      clamp = value[8:0];
+    error_code[9] = valid & (over | under);
+    error_code[8] = valid & value[11];
+    error_code[7:0] = {8{valid}} & (value[7:0] ^ {8{value[8]}});
+  endfunction
+
+  // Two words added through a Kogge-Stone carry network. Synthesis chose ripple carries for the plain sums of
+  // stages 3 and 4, which miss the stage once placed.
+  function automatic logic [18:0] prefix_sum(input logic [18:0] first, input logic [18:0] second);
+    logic [18:0] propagate;
+    logic [18:0] group_generate;
+    logic [18:0] group_propagate;
+    propagate = first ^ second;
+    group_generate = first & second;
+    group_propagate = propagate;
+    for (int span = 1; span < 19; span = 2 * span) begin
+      for (int i = 18; i >= span; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      end
     end
+    prefix_sum = propagate ^ {group_generate[17:0], 1'b0};
+  endfunction
+
+  // y - h0 c(s) from the two words of y, -h0 c(s) and the carry of y's low bits
+  function automatic logic [11:0] error_sum(input logic [11:0] first, input logic [11:0] second,
+                                            input logic [11:0] third, input logic carry);
+    logic [1:0][18:0] rows;
+    logic [18:0] sum;
+    rows = compress({7'd0, first}, {7'd0, second}, {7'd0, third});
+    rows[1][0] = carry;
+    sum = prefix_sum(rows[0], rows[1]);
+    error_sum = sum[11:0];
   endfunction
 
   // -h0 c(s) by symbol code
@@ -279,22 +286,20 @@ module survivor_unit #(
   assign reference_real = {reference_s2[0], reference_s2[3], reference_s2[2], reference_s2[1]};
   assign reference_imag = {reference_s2[2], reference_s2[0], reference_s2[1], reference_s2[3]};
 
-  logic [3:0][8:0] error_real;
-  logic [3:0][8:0] error_imag;
+  logic [3:0][9:0] error_real;
+  logic [3:0][9:0] error_imag;
 
   always_comb begin
-    logic [11:0] difference_real;
-    logic [11:0] difference_imag;
     for (int s = 0; s < 4; s++) begin
-      difference_real = clean_real_s2[0] + clean_real_s2[1] + reference_real[s] + {11'd0, carry_real_s2};
-      difference_imag = clean_imag_s2[0] + clean_imag_s2[1] + reference_imag[s] + {11'd0, carry_imag_s2};
-      error_real[s] = clamp(difference_real, valid_s2);
-      error_imag[s] = clamp(difference_imag, valid_s2);
+      error_real[s] = error_code(error_sum(clean_real_s2[0], clean_real_s2[1], reference_real[s], carry_real_s2),
+                                 valid_s2);
+      error_imag[s] = error_code(error_sum(clean_imag_s2[0], clean_imag_s2[1], reference_imag[s], carry_imag_s2),
+                                 valid_s2);
     end
   end
 
-  logic [3:0][8:0] error_real_s3;
-  logic [3:0][8:0] error_imag_s3;
+  logic [3:0][9:0] error_real_s3;
+  logic [3:0][9:0] error_imag_s3;
   logic [11:0] history_s3;
   logic [15:0] accumulator_s3;
   logic [15:0] frequency_s3;
@@ -313,32 +318,82 @@ module survivor_unit #(
 
   // STAGE 4
 
-  logic [3:0][11:0] metric_next;
+  // {sign, u} of an error code, with u = |e| - sign
+  function automatic logic [8:0] error_folded(input logic [9:0] code);
+    error_folded = {code[8], code[7:1] | {7{code[9]}}, code[9] ? ~code[8] : code[0]};
+  endfunction
+
+  // er^2 + ei^2 + 16 pm. With e^2 = u^2 + sign (2u + 1), u^2 is a folded square of eight rows. The nineteen
+  // rows go through six 3:2 levels to the carry network.
+  function automatic logic [18:0] energy_sum(input logic [8:0] folded_real, input logic [8:0] folded_imag,
+                                             input logic [11:0] metric);
+    logic [1:0][8:0] folded;
+    logic sign;
+    logic [7:0] magnitude;
+    logic [18:0][18:0] rows;
+    logic [12:0][18:0] level1;
+    logic [8:0][18:0] level2;
+    logic [5:0][18:0] level3;
+    logic [3:0][18:0] level4;
+    logic [2:0][18:0] level5;
+    logic [1:0][18:0] level6;
+    folded = {folded_imag, folded_real};
+    for (int part = 0; part < 2; part++) begin
+      sign = folded[part][8];
+      magnitude = folded[part][7:0];
+      for (int i = 0; i < 8; i++) begin
+        rows[9*part+i] = magnitude[i] ? ((19'(magnitude >> (i + 1)) << (2 * i + 2)) | (19'd1 << (2 * i))) : 19'd0;
+      end
+      rows[9*part+8] = sign ? {10'd0, magnitude, 1'b1} : 19'd0;
+    end
+    rows[18] = {3'd0, metric, 4'd0};
+    for (int k = 0; k < 6; k++) begin
+      level1[2*k +: 2] = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
+    end
+    level1[12] = rows[18];
+    for (int k = 0; k < 4; k++) begin
+      level2[2*k +: 2] = compress(level1[3*k], level1[3*k+1], level1[3*k+2]);
+    end
+    level2[8] = level1[12];
+    for (int k = 0; k < 3; k++) begin
+      level3[2*k +: 2] = compress(level2[3*k], level2[3*k+1], level2[3*k+2]);
+    end
+    for (int k = 0; k < 2; k++) begin
+      level4[2*k +: 2] = compress(level3[3*k], level3[3*k+1], level3[3*k+2]);
+    end
+    level5[1:0] = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level6 = compress(level5[0], level5[1], level5[2]);
+    energy_sum = prefix_sum(level6[0], level6[1]);
+  endfunction
+
+  // The loop saturates the metric in stage 5, from bits 17 to 4 of the energy.
+  logic [3:0][13:0] energy_next;
   logic [3:0][10:0] pd_next;
 
   always_comb begin
-    logic signed [17:0] real_part;
-    logic signed [17:0] imag_part;
-    logic [17:0] real_square;
-    logic [17:0] imag_square;
-    logic [17:0] energy;
+    logic [8:0] real_folded;
+    logic [8:0] imag_folded;
+    logic [18:0] energy;
+    logic [10:0] real_part;
+    logic [10:0] imag_part;
     logic [10:0] pd_real;
     logic [10:0] pd_imag;
     for (int s = 0; s < 4; s++) begin
-      real_part = {{9{error_real_s3[s][8]}}, error_real_s3[s]};
-      imag_part = {{9{error_imag_s3[s][8]}}, error_imag_s3[s]};
-      real_square = real_part * real_part;
-      imag_square = imag_part * imag_part;
-      energy = real_square + imag_square + {2'd0, metric_s3, 4'd0};
-      metric_next[s] = (energy[17:16] != 2'd0) ? 12'd4095 : energy[15:4];
-      pd_imag = s[0] ? -imag_part[10:0] : imag_part[10:0];
-      pd_real = s[1] ? -real_part[10:0] : real_part[10:0];
+      real_folded = error_folded(error_real_s3[s]);
+      imag_folded = error_folded(error_imag_s3[s]);
+      energy = energy_sum(real_folded, imag_folded, metric_s3);
+      energy_next[s] = energy[17:4];
+      real_part = {{3{real_folded[8]}}, real_folded[7:0] ^ {8{real_folded[8]}}};
+      imag_part = {{3{imag_folded[8]}}, imag_folded[7:0] ^ {8{imag_folded[8]}}};
+      pd_imag = s[0] ? -imag_part : imag_part;
+      pd_real = s[1] ? -real_part : real_part;
       pd_next[s] = pd_imag - pd_real;
     end
   end
 
   always_ff @(posedge clk) begin
-    extension_metric <= metric_next;
+    extension_energy <= energy_next;
     extension_pd <= pd_next;
     history_s4 <= history_s3;
     accumulator_s4 <= accumulator_s3;
