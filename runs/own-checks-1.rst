@@ -194,6 +194,9 @@ Failures seen
    * - ``scripts/clock_report.tcl``
      - a copy of the constraints whose MBIST mode ends in a command that does not exist
      - FAIL, 9 of 12 mode and corner sessions read
+   * - ``scripts/clock_report.tcl``
+     - a copy of the constraints whose MBIST mode defines tck with no port
+     - FAIL, tck has no setup skew in the MBIST mode at any corner
    * - all four
      - a build folder without a final netlist or database
      - FAIL, each naming the missing file
@@ -201,7 +204,7 @@ Failures seen
 Not done
 --------
 
-The clock report's checks for a clock without arrivals at its sinks and for a clock missing from the skew
-report were not provoked, since that needs a database with a broken clock network. The four-state bench offers
+The clock report's check for a clock without arrivals at its sinks was not provoked: a tck defined with no
+port still gave arrivals, and a database with a broken clock network was not made. The four-state bench offers
 no traffic, so it does not apply a reset in the middle of a transfer; the unit benches sweep each reset across
 the handshakes, in RTL only.
