@@ -304,6 +304,8 @@ module psp_detector_tb;
 
   // RESET WINDOWS
   // A reset is in effect from the third rising edge after its port falls to the fifth after it rises.
+  // In test mode the synchronizers are bypassed: a reset is in effect at every rising edge that finds
+  // its port low.
   realtime clk_rise_time = 0.0;
   realtime ring_rise_time = 0.0;
   realtime tck_rise_time = 0.0;
@@ -319,7 +321,12 @@ module psp_detector_tb;
 
   always @(posedge clk) begin : clk_reset_window
     clk_rise_time = $realtime;
-    if (rst_n !== 1'b1) begin
+    if (test_mode === 1'b1) begin
+      clk_fall_edges = 0;
+      clk_rise_edges = 0;
+      clk_reset_active = rst_n !== 1'b1;
+      clk_reset_acted = clk_reset_acted | clk_reset_active;
+    end else if (rst_n !== 1'b1) begin
       clk_rise_edges = 0;
       if (clk_fall_edges < 3) begin
         clk_fall_edges++;
@@ -341,23 +348,26 @@ module psp_detector_tb;
 
   // PORT TIMING
   // Outputs change only in the time step of a rising edge of their clock (tdo also when trst_n falls).
+  // Scan shift moves every scanned flop of the netlist, so no port is judged from its start until the
+  // resets after it have acted.
   bit edge_checks = 1'b0;
   bit tap_model_on = 1'b0;
+  bit scan_shift = 1'b0;
 
   always @(smp_ready or dec_valid or dec_data or pt_out) begin
-    if (edge_checks && clk_reset_acted && $realtime != clk_rise_time) begin
+    if (edge_checks && !scan_shift && clk_reset_acted && $realtime != clk_rise_time) begin
       fail("a clk-domain output changed away from a rising edge of clk");
     end
   end
 
   always @(ring_out_valid or ring_out_data) begin
-    if (edge_checks && ring_reset_acted && $realtime != ring_rise_time) begin
+    if (edge_checks && !scan_shift && ring_reset_acted && $realtime != ring_rise_time) begin
       fail("a ring output changed away from a rising edge of ring_clk");
     end
   end
 
   always @(tdo or tdo_en) begin
-    if (edge_checks && tap_model_on && $realtime != tck_rise_time && $realtime != trst_fall_time) begin
+    if (edge_checks && !scan_shift && tap_model_on && $realtime != tck_rise_time && $realtime != trst_fall_time) begin
       fail("tdo or tdo_en changed away from a rising edge of tck");
     end
   end
@@ -458,7 +468,9 @@ module psp_detector_tb;
     cycle++;
     smp_fire = 1'b0;
     dec_fire = 1'b0;
-    if (clk_reset_active) begin
+    if (scan_shift) begin
+      dec_pending = 1'b0;
+    end else if (clk_reset_active) begin
       if (smp_ready !== 1'b0 || dec_valid !== 1'b0) begin
         fail("smp_ready or dec_valid not low while rst_n is in effect");
       end
@@ -501,7 +513,7 @@ module psp_detector_tb;
 
     // pass-through
     pt_history[cycle % 4] = pt_in;
-    if (clk_reset_acted && cycle >= 3 && pt_out !== pt_history[(cycle - 2) % 4]) begin
+    if (clk_reset_acted && !scan_shift && cycle >= 3 && pt_out !== pt_history[(cycle - 2) % 4]) begin
       fail("pt_out is not pt_in of two cycles before");
     end
   end
@@ -523,7 +535,12 @@ module psp_detector_tb;
 
   always @(posedge ring_clk) begin : ring_driver
     ring_rise_time = $realtime;
-    if (ring_rst_n !== 1'b1) begin
+    if (test_mode === 1'b1) begin
+      ring_fall_edges = 0;
+      ring_rise_edges = 0;
+      ring_reset_active = ring_rst_n !== 1'b1;
+      ring_reset_acted = ring_reset_acted | ring_reset_active;
+    end else if (ring_rst_n !== 1'b1) begin
       ring_rise_edges = 0;
       if (ring_fall_edges < 3) begin
         ring_fall_edges++;
@@ -606,7 +623,9 @@ module psp_detector_tb;
 
   always @(negedge ring_clk) begin : ring_monitor
     ring_cycle++;
-    if (ring_reset_active) begin
+    if (scan_shift) begin
+      expect_valid = 1'b0;
+    end else if (ring_reset_active) begin
       if (ring_out_valid !== 1'b0) begin
         fail("ring_out_valid not low while ring_rst_n is in effect");
       end
@@ -775,7 +794,7 @@ module psp_detector_tb;
   end
 
   always @(negedge tck) begin : tap_checker
-    if (tap_model_on && trst_n === 1'b1) begin
+    if (tap_model_on && trst_n === 1'b1 && !scan_shift) begin
       if (tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR)) begin
         fail($sformatf("tdo_en is %b in TAP state %0d", tdo_en, tap_state));
       end else if (tap_state == SHIFT_IR && tdo !== tap_ir_shift[0]) begin
@@ -789,7 +808,7 @@ module psp_detector_tb;
   always @(negedge trst_n) begin : tap_reset_check
     trst_fall_time = $realtime;
     #0.001;
-    if (edge_checks && tdo_en !== 1'b0) begin
+    if (edge_checks && !scan_shift && tdo_en !== 1'b0) begin
       fail("tdo_en not low at once when trst_n falls");
     end
   end
@@ -2163,6 +2182,120 @@ module psp_detector_tb;
     // rst_n once the case has run to its end, and the whole case again
     clk_cycles(2000);
     rst_and_restart(64.0);
+    wait_stream_end();
+
+    test_mode_resets();
+    scan_shift_recovery();
+  endtask
+
+  // TEST MODE
+  // With test_mode high and scan_en low the detector works as in functional mode, except that the
+  // reset synchronizers are bypassed: rst_n and ring_rst_n act at the first rising edge of their clock
+  // after they fall, and end at the first after they rise.
+  task automatic test_mode_resets();
+    int id;
+    @(negedge clk);
+    source_on = 1'b0;
+    ring_idle();
+    ring_hold = 1'b1;
+    clk_cycles(100);
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready not high with the detector idle before test mode");
+    end
+    @(negedge clk);
+    test_mode = 1'b1;
+    clk_cycles(4);
+
+    // ring_rst_n falls between the header and the data word of a packet: the data word is lost
+    ring_post({CMD_READ, 6'd0, ADDR_ID}, 16'd0, id);
+    @(negedge ring_clk);
+    ring_hold = 1'b0;
+    @(posedge ring_clk);
+    #1.0;
+    ring_hold = 1'b1;
+    @(posedge ring_clk);
+    #2.0;
+    ring_rst_n = 1'b0;
+    ring_wait(id);
+    if (!packet_dropped[id % RING_SLOTS]) begin
+      fail("in test mode, a packet was answered though ring_rst_n fell before its data word");
+    end
+
+    // a packet that starts at the first edge after ring_rst_n rises is answered
+    ring_cycles(3);
+    ring_post({CMD_READ, 6'd0, ADDR_ID}, 16'd0, id);
+    ring_offset();
+    ring_rst_n = 1'b1;
+    ring_hold = 1'b0;
+    ring_wait(id);
+    if (packet_dropped[id % RING_SLOTS] || response_data[id % RING_SLOTS] !== 16'h5053) begin
+      fail("in test mode, no answer to a packet that starts at the first edge after ring_rst_n");
+    end
+
+    // rst_n: smp_ready is low after the first rising edge
+    clk_offset();
+    fork
+      begin
+        rst_n = 1'b0;
+        @(posedge clk);
+        @(negedge clk);
+        if (smp_ready !== 1'b0) begin
+          fail("in test mode, smp_ready still high after the first rising edge with rst_n low");
+        end
+        clk_cycles(8);
+        clear_of_clk_edge();
+        rst_n = 1'b1;
+      end
+      begin
+        wait_clk_reset_acts();
+        stream_restart();
+      end
+    join
+    wait_clk_reset_end();
+
+    // the case in test mode
+    configure(set_a);
+    stream_start(15, 15);
+    wait_stream_end();
+    ring_idle();
+    ring_hold = 1'b1;
+  endtask
+
+  // SCAN SHIFT
+  // Random data through the chains, then all three resets in functional mode, after which the
+  // detector must run the case as after power-up.
+  task automatic scan_shift_recovery();
+    @(negedge clk);
+    source_on = 1'b0;
+    sink_hold = 1'b1;
+    scan_shift = 1'b1;
+    counts_valid = 1'b0;
+    @(negedge clk);
+    scan_en = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      @(negedge clk);
+      scan_in = 16'(pick(65536));
+    end
+    scan_en = 1'b0;
+    scan_in = 16'd0;
+    @(negedge clk);
+    test_mode = 1'b0;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    clear_of_ring_edge();
+    ring_rst_n = 1'b0;
+    clear_of_clk_edge();
+    rst_n = 1'b0;
+    wait_clk_reset_acts();
+    stream_restart();
+    while (!ring_reset_active) begin
+      @(negedge ring_clk);
+    end
+    scan_shift = 1'b0;
+    power_up(100.0, 100.0, 40.0);
+    ring_hold = 1'b0;
+    configure(set_a);
+    stream_start(0, 0);
     wait_stream_end();
   endtask
 
