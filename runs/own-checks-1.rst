@@ -158,6 +158,26 @@ The clk skew is the enable check of the BIST clock gate near the root, as layout
 fails when the database cannot be read or has no routed wires, when a session fails, when a clock of a mode
 has no arrival at its sinks, and when a timed clock is missing from the skew report.
 
+A later layout
+--------------
+
+A later layout, built outside this build folder with the reset bypass of one kit cell, was checked the same
+way through a folder that links its final netlist and database. All four targets passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make scan-sim``
+     - PASS, 16 chains of 1,330 to 1,331 flops, 2 lockup latches
+   * - ``make four-state``
+     - PASS, 4,001 samples
+   * - ``make slvt-share``
+     - PASS, SLVT is 6.49% of 103,937 standard cells
+   * - ``make clock-report``
+     - PASS, clk insertion 191.1 to 385.1 ps, setup skew up to 284.1 ps
+
 Failures seen
 -------------
 
