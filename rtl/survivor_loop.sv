@@ -310,11 +310,21 @@ module survivor_loop #(
     clean_sum = {low[7], level4[1][18:7], level4[0][18:7]};
   endfunction
 
-  function automatic logic [9:0] error_code(input logic [11:0] value, input logic valid);
+  function automatic logic [9:0] error_code(input logic [11:0] first, input logic [11:0] second,
+                                           input logic [11:0] third, input logic carry, input logic valid);
+    logic [1:0][18:0] rows;
+    logic [18:0] value;
+    logic low_zero;
     logic over;
     logic under;
+    rows = compress({7'd0, first}, {7'd0, second}, {7'd0, third});
+    rows[1][0] = carry;
+    value = prefix_sum(rows[0], rows[1]);
+    // The low byte of a + b is zero where each bit's half sum equals the carry a | b of the bit below, which
+    // needs no carry network.
+    low_zero = &(~(rows[0][7:0] ^ rows[1][7:0] ^ {rows[0][6:0] | rows[1][6:0], 1'b0}));
     over = ~value[11] & (|value[10:8]);
-    under = value[11] & ((~&value[10:8]) | (value[7:0] == 8'd0));
+    under = value[11] & ((~&value[10:8]) | low_zero);
     error_code[9] = valid & (over | under);
     error_code[8] = valid & value[11];
     error_code[7:0] = {8{valid}} & (value[7:0] ^ {8{value[8]}});
@@ -336,16 +346,6 @@ module survivor_loop #(
     prefix_sum = propagate ^ {group_generate[17:0], 1'b0};
   endfunction
 
-  function automatic logic [11:0] error_sum(input logic [11:0] first, input logic [11:0] second,
-                                            input logic [11:0] third, input logic carry);
-    logic [1:0][18:0] rows;
-    logic [18:0] sum;
-    rows = compress({7'd0, first}, {7'd0, second}, {7'd0, third});
-    rows[1][0] = carry;
-    sum = prefix_sum(rows[0], rows[1]);
-    error_sum = sum[11:0];
-  endfunction
-
   function automatic logic [8:0] error_folded(input logic [9:0] code);
     error_folded = {code[8], code[7:1] | {7{code[9]}}, code[9] ? ~code[8] : code[0]};
   endfunction
@@ -355,41 +355,42 @@ module survivor_loop #(
     logic [1:0][8:0] folded;
     logic sign;
     logic [7:0] magnitude;
-    logic [18:0][18:0] rows;
-    logic [12:0][18:0] level1;
-    logic [8:0][18:0] level2;
-    logic [5:0][18:0] level3;
-    logic [3:0][18:0] level4;
-    logic [2:0][18:0] level5;
-    logic [1:0][18:0] level6;
+    logic [7:0][18:0] square_rows;
+    logic [12:0][18:0] rows;
+    logic [8:0][18:0] level1;
+    logic [5:0][18:0] level2;
+    logic [3:0][18:0] level3;
+    logic [2:0][18:0] level4;
+    logic [1:0][18:0] level5;
     folded = {folded_imag, folded_real};
     for (int part = 0; part < 2; part++) begin
       sign = folded[part][8];
       magnitude = folded[part][7:0];
       for (int i = 0; i < 8; i++) begin
-        rows[9*part+i] = magnitude[i] ? ((19'(magnitude >> (i + 1)) << (2 * i + 2)) | (19'd1 << (2 * i))) : 19'd0;
+        square_rows[i] = magnitude[i] ? ((19'(magnitude >> (i + 1)) << (2 * i + 2)) | (19'd1 << (2 * i))) : 19'd0;
       end
-      rows[9*part+8] = sign ? {10'd0, magnitude, 1'b1} : 19'd0;
+      rows[6*part] = square_rows[0] | square_rows[7];
+      rows[6*part+1] = square_rows[1] | square_rows[6];
+      rows[6*part+2] = square_rows[2];
+      rows[6*part+3] = square_rows[3];
+      rows[6*part+4] = square_rows[4];
+      rows[6*part+5] = square_rows[5] | (sign ? {10'd0, magnitude, 1'b1} : 19'd0);
     end
-    rows[18] = {3'd0, metric, 4'd0};
-    for (int k = 0; k < 6; k++) begin
+    rows[12] = {3'd0, metric, 4'd0};
+    for (int k = 0; k < 4; k++) begin
       level1[2*k +: 2] = compress(rows[3*k], rows[3*k+1], rows[3*k+2]);
     end
-    level1[12] = rows[18];
-    for (int k = 0; k < 4; k++) begin
+    level1[8] = rows[12];
+    for (int k = 0; k < 3; k++) begin
       level2[2*k +: 2] = compress(level1[3*k], level1[3*k+1], level1[3*k+2]);
     end
-    level2[8] = level1[12];
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 2; k++) begin
       level3[2*k +: 2] = compress(level2[3*k], level2[3*k+1], level2[3*k+2]);
     end
-    for (int k = 0; k < 2; k++) begin
-      level4[2*k +: 2] = compress(level3[3*k], level3[3*k+1], level3[3*k+2]);
-    end
-    level5[1:0] = compress(level4[0], level4[1], level4[2]);
-    level5[2] = level4[3];
-    level6 = compress(level5[0], level5[1], level5[2]);
-    energy_sum = prefix_sum(level6[0], level6[1]);
+    level4[1:0] = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    level5 = compress(level4[0], level4[1], level4[2]);
+    energy_sum = prefix_sum(level5[0], level5[1]);
   endfunction
 
   // stage 2
@@ -418,10 +419,10 @@ module survivor_loop #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      start_error_real[s] = error_code(error_sum(start_clean_real_s2[0], start_clean_real_s2[1],
-                                                 start_reference_real[s], start_carry_real_s2), valid_pipe[2]);
-      start_error_imag[s] = error_code(error_sum(start_clean_imag_s2[0], start_clean_imag_s2[1],
-                                                 start_reference_imag[s], start_carry_imag_s2), valid_pipe[2]);
+      start_error_real[s] = error_code(start_clean_real_s2[0], start_clean_real_s2[1],
+                                                 start_reference_real[s], start_carry_real_s2, valid_pipe[2]);
+      start_error_imag[s] = error_code(start_clean_imag_s2[0], start_clean_imag_s2[1],
+                                                 start_reference_imag[s], start_carry_imag_s2, valid_pipe[2]);
     end
   end
 
