@@ -202,7 +202,7 @@ views: $(FINAL)
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) || status=1; \
-	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing || status=1; \
 	exit $$status
 
 .PHONY: views signoff
@@ -281,6 +281,14 @@ slvt-share:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) --report $(CHECKS_DIR)/vt_share.txt $(BUILD_DIR)/final.v
 
+# Our M4 wire ends against the macros' M4 supply rails, at the layer's end-to-end spacing. The sign-off's deck
+# also counts the macros' own signal pins, which stand 24 nm from those rails inside the kit's abstract.
+macro-spacing:
+	@test -s $(BUILD_DIR)/final.gds || { echo "FAIL macro-spacing: no final GDS $(BUILD_DIR)/final.gds"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$${PYTHON_EXE:-python3} scripts/macro_pin_spacing.py $(BUILD_DIR)/final.gds --macros fakeregfile_128x64 fakeram7_256x32 \
+	  --report $(CHECKS_DIR)/macro_spacing.txt
+
 # The report times every mode at every corner in sessions of their own, on the extracted wires.
 clock-report: THREADS := $(CHECK_THREADS)
 clock-report: CLOCK_DIR = $(CHECKS_DIR)/clock
@@ -295,7 +303,7 @@ clock-report:
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
 	  || { echo "FAIL clock-report: the report has no summary"; exit 1; }
 
-.PHONY: scan-sim four-state slvt-share clock-report
+.PHONY: scan-sim four-state slvt-share clock-report macro-spacing
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
