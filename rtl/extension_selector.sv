@@ -6,7 +6,7 @@ module extension_selector #(
   localparam int PAIRS = EXTENSIONS * (EXTENSIONS - 1) / 2
 ) (
   input  logic clk,
-  input  logic [EXTENSIONS-1:0][11:0] metric,                // stage 4 registers
+  input  logic [EXTENSIONS-1:0][11:0] metric,                // saturated from the stage 4 registers
   input  logic valid_s7,
   output logic [EXTENSIONS-1:0][11:0] metric_s5,
   output logic [NUM_SURVIVORS-1:0][EXTENSIONS-1:0] select   // one-hot parent extension of each new survivor

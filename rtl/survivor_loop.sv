@@ -419,10 +419,10 @@ module survivor_loop #(
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      start_error_real[s] = error_code(start_clean_real_s2[0], start_clean_real_s2[1],
-                                                 start_reference_real[s], start_carry_real_s2, valid_pipe[2]);
-      start_error_imag[s] = error_code(start_clean_imag_s2[0], start_clean_imag_s2[1],
-                                                 start_reference_imag[s], start_carry_imag_s2, valid_pipe[2]);
+      start_error_real[s] = error_code(start_clean_real_s2[0], start_clean_real_s2[1], start_reference_real[s],
+                                       start_carry_real_s2, valid_pipe[2]);
+      start_error_imag[s] = error_code(start_clean_imag_s2[0], start_clean_imag_s2[1], start_reference_imag[s],
+                                       start_carry_imag_s2, valid_pipe[2]);
     end
   end
 
@@ -469,8 +469,8 @@ module survivor_loop #(
 
   // STAGES 1 TO 4: SURVIVOR UNITS
 
-  // Each unit takes its own copy of the stage 2 valid bit, which gates the unit's 80 error code bits. One bit for
-  // all units came late through a long buffer chain.
+  // Each unit takes its own copy of the stage 2 valid bit, which gates the unit's 80 error code bits. One bit
+  // for all units came late through a long buffer chain.
   logic [M-1:0] unit_valid_s2;
 
   always_ff @(posedge clk) begin

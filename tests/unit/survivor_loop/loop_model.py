@@ -35,7 +35,7 @@ def round_half_away(value):
 
 
 EVENTS = {"error_clamped": 0, "error_at_minus_256": 0, "metric_saturated": 0, "frequency_saturated": 0,
-          "tied_metrics": 0}
+          "tied_metrics": 0, "first_ordered_by_minus_256": 0, "later_ordered_by_minus_256": 0}
 
 ROTATION = [(round_half_away(127 * math.cos(2 * math.pi * p / 128)),
              round_half_away(127 * math.sin(2 * math.pi * p / 128))) for p in range(128)]
@@ -63,7 +63,7 @@ def window_start(survivors, start_ph, start_f):
             for m in range(survivors)]
 
 
-def extensions(survivor, sample, taps):
+def extensions(survivor, sample, taps, keep_minus_256=False):
     rr, ri = signed8(sample), signed8(sample >> 8)
     isi_r = 0
     isi_i = 0
@@ -85,6 +85,9 @@ def extensions(survivor, sample, taps):
         di = hr0 * ci + hi0 * cr
         er = saturate(yr - dr, -255, 255)
         ei = saturate(yi - di, -255, 255)
+        if keep_minus_256:
+            er = -256 if yr - dr == -256 else er
+            ei = -256 if yi - di == -256 else ei
         EVENTS["error_clamped"] += (er != yr - dr) + (ei != yi - di)
         EVENTS["error_at_minus_256"] += (yr - dr == -256) + (yi - di == -256)
         branch = (er * er + ei * ei) >> 4
@@ -93,6 +96,30 @@ def extensions(survivor, sample, taps):
         pd = ei * cr - er * ci
         result.append((metric, pd))
     return result
+
+
+def ranks_differ_at_minus_256(state, sample, taps):
+    """True where an error of exactly -256, left unclamped, would change the kept extensions or their order."""
+    before = dict(EVENTS)
+    clamped = []
+    unclamped = []
+    for survivor in state:
+        clamped.extend(extensions(survivor, sample, taps))
+        unclamped.extend(extensions(survivor, sample, taps, keep_minus_256=True))
+    EVENTS.update(before)
+    order = sorted(range(len(clamped)), key=lambda x: (clamped[x][0], x))[:len(state)]
+    other = sorted(range(len(unclamped)), key=lambda x: (unclamped[x][0], x))[:len(state)]
+    return order != other
+
+
+def minus_256_sample(rng, state, taps, tries, event):
+    # Small ISI taps keep every error above -256, and then no sample is found.
+    for _ in range(tries):
+        sample = rng.getrandbits(16)
+        if ranks_differ_at_minus_256(state, sample, taps):
+            EVENTS[event] += 1
+            return sample
+    return None
 
 
 def step(state, sample, taps, gain, arm, pointer_set, readout):
@@ -236,6 +263,13 @@ def generate(args):
             rotation[slot] += offset[slot]
             sample = make_sample(rng, mode[slot], history_symbols[slot], taps[set_index],
                                  rotation[slot], args.noise)
+            # A first step keeps survivor 0's four extensions, so an error there orders the path-memory write.
+            if first and args.minus_256_starts > 0 and rng.random() < args.minus_256_starts:
+                found = minus_256_sample(rng, state[slot], taps[set_index], 4000, "first_ordered_by_minus_256")
+                sample = sample if found is None else found
+            elif not first and args.minus_256_steps > 0 and rng.random() < args.minus_256_steps:
+                found = minus_256_sample(rng, state[slot], taps[set_index], 400, "later_ordered_by_minus_256")
+                sample = sample if found is None else found
             arm = 0
             readout = 0
             pointer_set = rng.getrandbits(1)
@@ -304,6 +338,10 @@ def generate(args):
               sum(1 for w in expect_ho if w & 1))
     print(f"vectors M={survivors} cycles={cycles} pm={counts[0]} tb={counts[1]} ho={counts[2]}")
     print(" ".join(f"{name}={count}" for name, count in EVENTS.items()))
+    if args.minus_256_starts > 0 and EVENTS["first_ordered_by_minus_256"] == 0:
+        raise SystemExit("no first step found with an error of -256 that orders the extensions")
+    if args.minus_256_steps > 0 and EVENTS["later_ordered_by_minus_256"] == 0:
+        raise SystemExit("no later step found with an error of -256 that orders the extensions")
 
 
 def main():
@@ -319,6 +357,10 @@ def main():
     parser.add_argument("--reset-at", type=int, default=0)
     parser.add_argument("--apply-at", type=int, default=2500)
     parser.add_argument("--apply-guard", type=int, default=12)
+    parser.add_argument("--minus-256-starts", type=float, default=0.0,
+                        help="share of first steps whose sample gives an error of -256 that orders the extensions")
+    parser.add_argument("--minus-256-steps", type=float, default=0.0,
+                        help="the same for the later steps, where the survivor units score the error")
     parser.add_argument("--out", required=True)
     generate(parser.parse_args())
 

@@ -36,7 +36,11 @@ run() {
   shift 2
   local vectors="$out/m$m.$name"
   local log="$vectors.log"
-  python3 "$here/loop_model.py" --survivors "$m" --out "$vectors" "$@" >"$log" 2>&1
+  if ! python3 "$here/loop_model.py" --survivors "$m" --out "$vectors" "$@" >"$log" 2>&1; then
+    failed=$((failed + 1))
+    echo "FAIL M=$m $name: the model stopped (see $log)"
+    return
+  fi
   local cycles
   cycles=$(wc -l <"$vectors/stim.hex")
   "$out/m$m/Vsurvivor_loop_tb" +vectors="$vectors" +cycles="$cycles" >>"$log" 2>&1
@@ -61,6 +65,7 @@ if build 8; then
   run 8 bursts --seed 3 --bubble-rate 0.5 --cycles 9000
   run 8 dense --seed 4 --bubble-rate 0.02 --noise 2
   run 8 default_window --seed 5 --lead-in 64 --body 384 --tail 64 --cycles 14000 --apply-at 7000
+  run 8 minus_256 --seed 11 --minus-256-starts 1 --minus-256-steps 0.1
   run fails 8 bad_apply --seed 6 --apply-guard -1
 fi
 
