@@ -273,30 +273,37 @@ loop.
    * - 1
      - ISI sums of the history with h1..h6; rotation partial products
    * - 2
-     - rotation sums; y = z - isi
+     - rotation sums; y = z - isi in two words and a carry
    * - 3
-     - extension errors y - h0 c; squares begin
+     - extension errors y - h0 c through a parallel-prefix carry network; clamp flags
    * - 4
-     - squares end; extension metrics saturated; phase-detector outputs
+     - branch energies from folded squares through a parallel-prefix carry network;
+       phase-detector outputs
    * - 5
-     - transport to the selector
+     - transport to the selector; the first step's scores in place of the units'; metric
+       saturation
    * - 6
-     - pairwise metric compares
+     - pairwise metric compares, each registered beside both rank counts
    * - 7
      - rank counts
    * - 8
      - one-hot select of the best M with their parents' state (the crossbar)
    * - 9
-     - transport back to the survivor units; path-memory write data
+     - path-memory write data; history shift; pointer arming; loop-gain shifts
    * - 10
-     - frequency and phase update
+     - frequency sum and saturation through a parallel-prefix carry network; phase step;
+       metric normalisation
    * - 11
-     - rotation table lookup; history shift; metric normalisation
+     - phase update
    * - 12
-     - register only, held as the closure reserve
+     - rotation table lookup; Booth digits; ISI selects
 
-The loop cannot grow past 12 stages. Long paths are split across stage boundaries and into
-the reserve stage, never by adding a stage.
+At the first step of a window every survivor starts from the same state, so the loop scores
+that step once in its own copy of stages 2 to 4. At stage 5 survivor 0 takes these metrics
+and every survivor takes these phase-detector outputs.
+
+The loop cannot grow past 12 stages. Long paths are split across stage boundaries, never by
+adding a stage.
 
 Test
 ----

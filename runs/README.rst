@@ -58,6 +58,16 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - placement-3
+     - 56fa8e7 (flow 1145b69)
+     - placement, scan stitched
+     - -39.7
+     - -480
+     - -7.4
+     - -
+     - -
+     - 100,200
+     - 14,843
    * - layout-1
      - c95cfc2 (flow 360ed35)
      - routed, extracted, GDS
