@@ -56,6 +56,15 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a scan chain passes from clk to ring_clk flops"
 
 # CROSSINGS
+# The scan outputs come first, since a chain may end on any register, a holding register of a qualified
+# crossing too.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "scan outputs carry data only in shift mode, where clk and ring_clk are one waveform"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_apply_sender.request", "u_config.u_apply_receiver.acknowledge", "u_config.u_snapshot_sender.request", "u_config.u_snapshot_receiver.acknowledge", "u_config.cfg_run", "u_mbist_sync.u_start_receiver.acknowledge", "u_mbist_sync.u_status_sender.request", "u_tap.start_request", "u_tap.status_acknowledge"]
@@ -105,10 +114,3 @@ reason = "the counters' snapshot copy is still until the next snapshot; the ring
 scheme = "qualified"
 from = ["u_mbist.result_fail", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
 reason = "the MBIST result is held from the end of a run to the next start; the TAP loads it on the synchronized status request"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func", "capture", "mbist"]
-reason = "scan outputs carry data only in shift mode, where clk and ring_clk are one waveform"
