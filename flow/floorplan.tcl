@@ -76,9 +76,12 @@ set buffer_y [snap_down [expr {$core_top - $buffer_height}] $macro_step]
 if {[llength $buffers] * $buffer_pitch > $core_width} {
   error "input buffer row ([llength $buffers] x $buffer_pitch um) is wider than the core ($core_width um)"
 }
+# The row stands in the middle of the core, so that the top corners, the points farthest from the VSS bumps,
+# hold logic and not the macros, which draw twice the block's power density.
+set buffer_offset [snap_down [expr {($core_width - [llength $buffers] * $buffer_pitch) / 2.0}] $macro_step]
 foreach inst $buffers {
   set slot [lindex [name_indices [$inst getName]] end]
-  set x [expr {$core_left + $buffer_pitch - $buffer_width + $slot * $buffer_pitch}]
+  set x [expr {$core_left + $buffer_offset + $buffer_pitch - $buffer_width + $slot * $buffer_pitch}]
   place_macro -macro_name [$inst getName] -location [list [snap_down $x $site_width] $buffer_y] -orientation R0 -exact
 }
 

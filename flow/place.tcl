@@ -13,6 +13,8 @@ global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
+# The lockup latches exist only now, so their exceptions are read again.
+read_sdc $sdc_file
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that its load and drive are the cell's and not the
