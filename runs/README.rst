@@ -98,3 +98,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - 103,740
      - -
+   * - layout-2
+     - 1145b69 (flow f3e99ab)
+     - routed, extracted, GDS, whole sign-off
+     - met
+     - 0
+     - met
+     - 0
+     - 158 (M4.S.2)
+     - 113,222
+     - 24,233
