@@ -85,7 +85,7 @@
       "+test=apply +seed=4 +then=full_scale",
       "+test=ring +seed=5",
       "+test=tap +seed=6",
-      "+test=mbist +seed=7",
+      "+test=mbist +seed=7 +fault_inst=g_bank[3].g_macro[1].u_ram.u_macro +fault_addr=255 +fault_bit=29 +fault_value=1",
       "+test=mbist_fault +fault_inst=g_bank[1].g_macro[2].u_ram.u_macro +fault_addr=150 +fault_bit=7 +fault_value=0 +fault_inst2=g_buffer[3].u_buffer.u_macro +fault_addr2=100 +fault_bit2=45 +fault_value2=0",
       "+test=mbist_fault +fault_inst=g_buffer[10].u_buffer.u_macro +fault_addr=93 +fault_bit=58 +fault_value=1 +fault_inst2=g_buffer[4].u_buffer.u_macro +fault_addr2=93 +fault_bit2=20 +fault_value2=1",
       "+test=resets +seed=10",

@@ -1850,12 +1850,18 @@ module psp_detector_tb;
   endtask
 
   // TEST: MBIST
+  // The run may carry stuck-at cells (+fault_inst) in rows that no window uses, such as row 255 of a
+  // path-memory macro. Every completed run must then report the first of them, and the detector
+  // must run as without them.
   task automatic test_mbist();
     logic [15:0] control;
     logic [22:0] status;
+    logic [22:0] expected;
     logic busy;
     int first;
     int length;
+    int faults;
+    mbist_expected(expected, faults);
     load_case("short");
 
     // a start while rst_n holds the clk domain waits for the reset to end; the first apply,
@@ -1885,8 +1891,8 @@ module psp_detector_tb;
     wait_mbist_release(first, length);
     check_run_length(length, "started in reset");
     mbist_wait_done(1'b0, status);
-    if (status !== 23'h000002) begin
-      fail($sformatf("MBIST_STATUS %h after a passing run, expected 000002", status));
+    if (status !== expected) begin
+      fail($sformatf("MBIST_STATUS %h after a run started in reset, expected %h", status, expected));
     end
     control_wait_clear(APPLY, control);
     if (!control[RUNNING]) begin
@@ -1910,8 +1916,8 @@ module psp_detector_tb;
     check_run_length(length, "in traffic");
     hold_exempt = 1'b0;
     mbist_wait_done(1'b0, status);
-    if (status !== 23'h000002) begin
-      fail($sformatf("MBIST_STATUS %h after a passing run in traffic", status));
+    if (status !== expected) begin
+      fail($sformatf("MBIST_STATUS %h after a run in traffic, expected %h", status, expected));
     end
     for (int i = 0; i < 8; i++) begin
       mbist_busy(busy);
@@ -1936,7 +1942,7 @@ module psp_detector_tb;
     end
     wait_stream_end();
 
-    // a passing run with the detector idle holds smp_ready low for exactly the run and the restart
+    // a run with the detector idle holds smp_ready low for exactly the run and the restart
     @(negedge clk);
     source_on = 1'b0;
     load_case("workload");
@@ -1950,8 +1956,8 @@ module psp_detector_tb;
       fail($sformatf("MBIST run from idle held smp_ready low for %0d cycles, expected %0d", length, MBIST_HOLD));
     end
     mbist_wait_done(1'b0, status);
-    if (status !== 23'h000002) begin
-      fail($sformatf("MBIST_STATUS %h after a passing run from idle", status));
+    if (status !== expected) begin
+      fail($sformatf("MBIST_STATUS %h after a run from idle, expected %h", status, expected));
     end
 
     // the workload case after the run, so that all twelve buffers and every path-memory field come
@@ -2021,8 +2027,8 @@ module psp_detector_tb;
   // One or two stuck-at cells (+fault_inst, +fault_inst2). A stuck-at-1 cell is
   // first read wrong by up(r0, w1) and a stuck-at-0 cell by up(r1, w0), both at its own row, and
   // every macro reads the same row in the same cycle. The expected report is the earliest of these
-  // reads, then the lowest macro number, then the lowest bit.
-  task automatic test_mbist_fault();
+  // reads, then the lowest macro number, then the lowest bit; with no fault it is a passing run.
+  task automatic mbist_expected(output logic [22:0] expected, output int faults);
     string fault_inst;
     string suffix;
     int fault_addr;
@@ -2034,10 +2040,6 @@ module psp_detector_tb;
     int best_macro;
     int best_addr;
     int best_bit;
-    int faults;
-    logic [22:0] status;
-    logic [22:0] expected;
-    logic busy;
     faults = 0;
     best_order = 0;
     best_macro = 0;
@@ -2058,7 +2060,7 @@ module psp_detector_tb;
       macro = expected_macro(fault_inst);
       if (macro < 0) begin
         fail($sformatf("+fault_inst%s=%s names no macro of the detector", suffix, fault_inst));
-        return;
+        continue;
       end
       order = (fault_value != 0) ? fault_addr : 256 + fault_addr;
       if (faults == 0 || order < best_order || (order == best_order && macro < best_macro)
@@ -2070,11 +2072,19 @@ module psp_detector_tb;
       end
       faults++;
     end
+    expected = (faults == 0) ? 23'h000002 : {6'(best_bit), 8'(best_addr), 5'(best_macro), 4'b0110};
+  endtask
+
+  task automatic test_mbist_fault();
+    int faults;
+    logic [22:0] status;
+    logic [22:0] expected;
+    logic busy;
+    mbist_expected(expected, faults);
     if (faults == 0) begin
       fail("test mbist_fault needs +fault_inst");
       return;
     end
-    expected = {6'(best_bit), 8'(best_addr), 5'(best_macro), 4'b0110};
     power_up(100.0, 100.0, 40.0);
     tap_to_idle();
     mbist_start();
@@ -2085,8 +2095,8 @@ module psp_detector_tb;
     mbist_wait_done(1'b0, status);
     if (status !== expected) begin
       fail($sformatf("MBIST_STATUS %h (macro %0d row %0d bit %0d, fail %b), expected %h (macro %0d row %0d bit %0d)",
-                     status, status[8:4], status[16:9], status[22:17], status[2], expected, best_macro, best_addr,
-                     best_bit));
+                     status, status[8:4], status[16:9], status[22:17], status[2], expected, expected[8:4],
+                     expected[16:9], expected[22:17]));
     end
   endtask
 
