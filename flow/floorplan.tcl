@@ -37,8 +37,17 @@ foreach inst [[block] getInsts] {
 # OUTLINE
 # The scan flops replace the plain ones after this step, so their extra area is counted now.
 set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_sites [expr {round($core_rows * $row_height * $aspect_ratio / $site_width)}]
+# From RTL freeze the outline is fixed; the synthesized area is then only reported against it.
+if {[info exists frozen_core_rows]} {
+  puts [format "OUTLINE the synthesized area asks for %d rows of %d sites; the frozen outline has %d rows of %d sites" \
+    $core_rows $core_sites $frozen_core_rows $frozen_core_sites]
+  set core_rows $frozen_core_rows
+  set core_sites $frozen_core_sites
+}
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "OUTLINE cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

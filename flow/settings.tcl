@@ -52,6 +52,9 @@ set top_supply_layer M9
 # FLOORPLAN TARGETS
 set target_utilization 0.62
 set aspect_ratio 1.6
+# The outline frozen with the RTL: 62% of the area of the netlist of that commit, at 1.6 to 1.
+set frozen_core_rows 577
+set frozen_core_sites 4616
 set core_margin 2.16
 set buffer_channel 9.0
 set path_channel 6.0
