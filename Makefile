@@ -196,6 +196,14 @@ views: $(FINAL)
 	@for mode in $(MODES); do cp $(BUILD_DIR)/1_synth.$$mode.sdc $(VIEWS_DIR)/$(DESIGN).$$mode.sdc; done
 	@ls $(VIEWS_DIR)
 
+# PICTURE
+# The routed layout for the README and the floorplan notes (doc/images/routed.png), drawn by OpenROAD.
+picture: $(FINAL)
+	DEF_FILE=$(BUILD_DIR)/final.def IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
+.PHONY: picture
+
 # SIGN-OFF
 # The whole sign-off command on the final layout, then the project's own checks.
 # Its verdict is kept while the own checks run, and make fails if either failed.
@@ -310,14 +318,16 @@ function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
-# The sign-off's function checks, the flow as far as it goes, the early sign-off on the placed design,
-# equivalence of the last netlist, slack against the pending list and the floorplan check.
+# The sign-off's function checks, the flow from RTL to GDS, the early sign-off on the placed design, the
+# floorplan and scan check, slack of the finished layout against the pending list, equivalence of the finished
+# netlist with the RTL, and the own checks of the final netlist and GDS.
 ci: tools-check function
-	$(MAKE) place
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) slack
 	$(MAKE) equivalence
+	$(MAKE) -k scan-sim four-state slvt-share clock-report macro-spacing
 
 .PHONY: slack check-floorplan function ci
 
