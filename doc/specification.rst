@@ -326,3 +326,24 @@ MBIST
 
 TAP
   IEEE 1149.1 controller with a 4-bit instruction register, described in :doc:`interface`.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``NUM_SURVIVORS`` = 8 with the commit that the README names as the release
+of the first full pass. Its netlist has 100,331 cells and 24 macros at synthesis and 14,843 um2 of cell area,
+with 1,618 um2 more once the scan flops replace the plain ones. The outline was fixed from that
+netlist at 62% utilization and 1.6 to 1, and the flow keeps it whatever later netlists ask for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Size
+   * - Core
+     - 249.264 x 155.790 um (577 rows of 0.27 um, 4,616 sites of 0.054 um)
+   * - Die
+     - 253.584 x 160.110 um, a margin of 2.16 um on every side
+
+After the freeze an RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason.
