@@ -45,16 +45,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {[llength $order] != $length} { error "chain $chain: [expr {$length - [llength $order]}] flops on no scan clock" }
 
   # Move a synchronizer's first stage off the end of the chain, swapping it with the nearest flop of its clock.
+  # Where the strip has no other flop of that clock, the chain walks its clocks in the other order instead.
   set last [lindex $order end]
   if {[is_first_stage [lindex $last 0] [lindex $last 3]]} {
+    set swapped 0
     for {set index [expr {$length - 2}]} {$index >= 0} {incr index -1} {
       set other [lindex $order $index]
       if {[lindex $other 3] eq [lindex $last 3] && ![is_first_stage [lindex $other 0] [lindex $other 3]]} {
         set order [lreplace $order $index $index $last]
         set order [lreplace $order end end $other]
+        set swapped 1
         break
       }
     }
+    if {!$swapped} {
+      set order {}
+      foreach clock [lreverse $scan_domains] {
+        set members [lsearch -all -inline -exact -index 3 $strip $clock]
+        if {[llength $members] > 0} { lappend order {*}[serpentine $members $column_count] }
+      }
+    }
+  }
+  set last [lindex $order end]
+  if {[is_first_stage [lindex $last 0] [lindex $last 3]]} {
+    error "chain $chain ends on the synchronizer stage [[lindex $last 0] getName]"
   }
   lappend chains $order
 }
