@@ -17,14 +17,15 @@ and generate index, and the ports by name.
    bottom, the two pass-through fences above the path-memory row, and the free hold-buffer strips beside each
    macro's pin edge.
 
-The figures below come from the run recorded in ``runs/placement-1.rst``, made on the netlist of the first
-synthesis. The outline follows the synthesized area and is fixed at RTL freeze.
+The outline was fixed at RTL freeze from the netlist of the release layout (``runs/signoff-2.rst``). The
+utilization figures by band further down come from the first placement (``runs/placement-1.rst``).
 
 Outline
 -------
 
-The core is sized for 62% utilization of the synthesized cells, their growth from the scan swap and the
-macros. The scan flop (SDFHx1, 0.365 um2) is 0.073 um2 larger than the plain flop (DFFHQNx1, 0.292 um2), and
+The core was sized for 62% utilization of the synthesized cells, their growth from the scan swap and the
+macros, and is fixed since the RTL freeze (``frozen_core_rows`` and ``frozen_core_sites`` in
+``flow/settings.tcl``). The scan flop (SDFHx1, 0.365 um2) is 0.073 um2 larger than the plain flop (DFFHQNx1, 0.292 um2), and
 the floorplan counts that growth before the swap happens.
 
 .. list-table::
@@ -32,18 +33,18 @@ the floorplan counts that growth before the swap happens.
 
    * - Quantity
      - Value
-   * - Synthesized cells
-     - 12,795 um2
-   * - Scan growth (18,564 + 621 flops)
-     - 1,399 um2
+   * - Synthesized cells (100,331 cells)
+     - 14,843 um2
+   * - Scan growth
+     - 1,618 um2
    * - Macros (12 x 8.36 x 33.6 plus 12 x 8.36 x 42.0)
      - 7,584 um2
    * - Core at 62%
-     - 35,156 um2, 237.17 x 148.23 um (549 rows of 0.27 um, 4,392 sites of 0.054 um)
+     - 38,833 um2, 249.26 x 155.79 um (577 rows of 0.27 um, 4,616 sites of 0.054 um)
    * - Core margin
      - 2.16 um on every side
    * - Die
-     - 241.49 x 152.55 um
+     - 253.58 x 160.11 um
 
 The core width is the square root of 1.6 times the area, rounded to whole sites, and the height is rounded to
 whole rows. The margin of 2.16 um is the macros' placement step (below), so the path-memory row stands flush on
@@ -68,17 +69,18 @@ common multiple of the two.
      - fakeregfile_128x64, 8.36 x 33.6 um
      - 9.0 um west of each macro
      - 17.388 um (322 sites)
-     - 208.7 um of 237.2 um
+     - 208.7 um of 249.3 um
    * - South, path memory, banks 0 and 1 west, 2 and 3 east
      - fakeram7_256x32, 8.36 x 42.0 um
      - 6.0 um west of each macro
      - 14.364 um (266 sites), 43.09 um a bank
-     - 172.4 um, with a 64.8 um gap between banks 1 and 2
+     - 172.4 um, with a 76.9 um gap between banks 1 and 2
 
 An input buffer's channel holds about 102 um2 of hold buffers, BIST multiplexers, write multiplexers and
 compare logic (design review R5), a third of its 302 um2. A path-memory macro has 43 inputs against the input
-buffer's 146, so its channel is narrower. The 28.5 um east of slot 11 takes the decision output and its read
-multiplexer.
+buffer's 146, so its channel is narrower. The input-buffer row stands in the middle of the core, with about
+17 um free at either end, so that the two top corners, the points farthest from the VSS bumps, hold logic and
+not the macros (see the power grid below). The east end takes the decision output and its read multiplexer.
 
 Each macro has a halo of 0.54 um (two rows) in which no rows are made. Beside each pin edge a strip of 2.0 um
 (input buffers) or 1.0 um (path memory) is a placement blockage through global and detailed placement, and
@@ -182,8 +184,10 @@ each driving up to 16 leaf buffers (BUFx4f) of up to 32 flops.
 Power grid
 ----------
 
-The grid is drawn from M1 to M9. M8 and M9 carry only power and take the current from the bumps. Current per
-rail at the plan's 115 mW and 0.7 V is 164 mA.
+The grid is drawn from M1 to M9. M8 and M9 carry only power and take the current from the bumps. The sign-off
+counts 252 mW at the workload (run signoff-1): 177 mW in the macros, whose Liberty power at full rate (6.45 mW
+for an input buffer, 3.30 mW for a path-memory macro) comes on top of the specification's 3.0 and 2.0 mW, and
+75 mW in the logic. That is 360 mA per rail, and the input-buffer row draws 14 W/mm2, twice the block's average.
 
 .. list-table::
    :header-rows: 1
@@ -200,71 +204,79 @@ rail at the plan's 115 mW and 0.7 V is 164 mA.
      - cell rails
    * - M5
      - vertical
-     - 0.12 um
-     - 4.32 um
+     - 0.12 um, 0.216 um over the macros
+     - 4.32 um, 1.08 um over the macros
      - rails to straps, and the macros' M4 supply pins below
    * - M6
      - horizontal
      - 0.288 um
-     - 4.32 um
+     - 4.32 um, 2.16 um over the input buffers
      -
    * - M7
      - vertical
      - 0.544 um
-     - 5.0 um
-     - 22% of the M7 tracks
+     - 2.0 um
+     - 54% of the M7 tracks
    * - M8
      - horizontal
      - 2.0 um
-     - 10.0 um, VDD and VSS 5 um apart
-     - 40% of the layer
+     - 6.0 um, VDD and VSS 1 um apart
+     - two thirds of the layer
    * - M9
      - vertical
      - 2.0 um
-     - 10.0 um, VDD and VSS 5 um apart
-     - 40% of the layer
+     - 6.0 um, VDD and VSS 1 um apart
+     - two thirds of the layer
 
-The vias between M6 and M7 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, since the
-default arrays break the kit's cut spacing.
+M8 and M9 straps are at the kit's widest (2 um) and closest (1 um, the spacing of long wide wires), since no
+signal uses those layers. The macros have grids of their own: M5 straps at 1.08 um cross every M4 supply rail
+of a macro, and over the input buffers M6 straps at twice the core's density take that current up to M7. Over
+the path memory M6 keeps the core's pitch, since the pass-through runs on M6 there. The macro grids reach the
+macros' edges in y, so that the rails of the rows next to a macro keep their vias. The vias between M6 and M7
+are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, since the default arrays break the kit's
+cut spacing.
 
 The bumps stand on one 50 um grid centred on the die, with VDD and VSS alternating like a checkerboard: 5
-columns (x = 20.744 to 220.744 um) and 3 rows (y = 26.275, 76.275, 126.275 um), 8 VDD and 7 VSS bumps. The
-strap pitch of 10 um is a fifth of the bump pitch, and the straps are offset so that every bump column has a
-VDD strap 2.5 um to its west and a VSS strap 2.5 um to its east on M9, and every bump row the same on M8. Each
-bump's pad (16 um, an assumption stated in :doc:`integration`) therefore covers a strap of its own net.
-``flow/pdn.tcl`` writes the bump positions for the drop analysis and, as five points along that strap under
-each pad, as the sign-off's power sources (``flow/power_sources.toml``).
+columns and 3 rows, 8 VDD and 7 VSS bumps, with the four corners on VDD. Each bump's pad (16 um, an assumption
+stated in :doc:`integration`) covers two or three M9 straps of its own net. ``flow/pdn.tcl`` finds those
+straps in the database and writes points 2 um apart along each of them inside the pad as the sign-off's power
+sources (``flow/power_sources.toml``) and as the sources of the drop estimate after placement.
 
 Expected drop
 -------------
 
 The drop limit is 2.4% at the workload's power (3% at 1.25 times the power, since static drop scales with
-current), 16.8 mV at 0.7 V. A VDD bump carries 164 mA / 8 = 20.5 mA and serves 4,400 um2. Per direction the
-VDD mesh is M9 (0.36 ohm a square over 20% of the width, 1.8 ohm a square) in parallel with M7 (0.40 over 11%,
-3.7), about 1.2 ohm a square, and M8 with M6 give about 1.3 horizontally. A uniformly loaded sheet of
-1.25 ohm a square fed over pads of 8 um radius 70 um apart drops about
-(20.5 mA x 1.25 / 2 pi) x ln(70 / 8) = 8.8 mV, 1.3%, on the top metals, and the vias and rails add the rest.
-
-The analysis of the placed design (``analyze_power_grid`` with the bumps as 16 um sources, the macros at
-2.0 and 3.0 mW and 55 mW of logic spread over the cells by area, 115 mW in all) gives:
+current), 16.8 mV at 0.7 V. The placement stage estimates it with ``analyze_power_grid``, each macro at the
+sign-off's figure (9.45 and 5.30 mW) and 75 mW of logic spread over the cells by area, 252 mW in all. With the
+grid of the first layout (M8 and M9 straps 2 um wide at a 10 um pitch, M7 pairs every 5 um, no macro grids)
+and five source points a bump, the estimate read 5.5% on VDD and 6.5% on VSS, near the 4.9% and 6.3% that the
+sign-off measured on that layout. We then compared grids on one placed design (run layout-2):
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Worst drop
-     - Average drop
-     - Limit
-   * - VDD
-     - 12.1 mV (1.72%)
-     - 4.1 mV
-     - 16.8 mV (2.4%)
-   * - VSS
-     - 12.8 mV (1.83%)
-     - 4.9 mV
-     - 16.8 mV (2.4%)
+   * - Grid
+     - VDD
+     - VSS
+   * - M8, M9 at 6 um, M7 every 5 um, sources along every strap under the pads
+     - 2.91%
+     - 3.74%
+   * - and M7 every 2.5 um
+     - 2.68%
+     - 3.31%
+   * - and the macro grids
+     - 2.04%
+     - 2.54%
+   * - and M7 every 2 um (the grid above)
+     - 1.96%
+     - 2.39%
+   * - the grid above, with the macros at the specification's 3.0 and 2.0 mW (135 mW)
+     - 0.95%
+     - 1.04%
 
-These are estimates: the power is the plan's figure, not the workload's, and the macros have typical views only.
+The worst VSS drop lies in the corners of the input-buffer and path-memory rows, where the nearest VSS bump is
+55 um away, since all four corners of the bump grid are VDD. The estimate spreads the logic's power by area;
+the sign-off uses the workload's power of each cell.
 
 Placement
 ---------
