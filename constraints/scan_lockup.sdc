@@ -1,7 +1,7 @@
 # LOCKUP LATCHES
-# A lockup latch passes a chain from the clk flops to the ring_clk flops. Outside scan shift scan_en is low,
-# so the ring_clk flop never selects the latch's output, but the timer still pairs a clk fall with a ring_clk
-# rise 87.5 ps later. The path is bounded by one clk period instead; in shift mode both clocks are one
+# A lockup latch passes a chain between clk and ring_clk flops. Outside scan shift scan_en is low, so the next
+# flop never selects the latch's output, but the timer still pairs edges of the two clocks as little as 87.5 ps
+# apart. The path is bounded by one clk period instead; in shift mode both clocks are one
 # waveform and the path is timed as it is used.
 set_max_delay 851 -ignore_clock_latency -from [get_cells scan_lockup_*]
 # The latch's output is not sampled outside shift, so it has no hold relation either.

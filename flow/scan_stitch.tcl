@@ -44,33 +44,67 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   if {[llength $order] != $length} { error "chain $chain: [expr {$length - [llength $order]}] flops on no scan clock" }
 
-  # Move a synchronizer's first stage off the end of the chain, swapping it with the nearest flop of its clock.
-  # Where the strip has no other flop of that clock, the chain walks its clocks in the other order instead.
-  set last [lindex $order end]
-  if {[is_first_stage [lindex $last 0] [lindex $last 3]]} {
+  lappend chains $order
+}
+
+# SYNCHRONIZERS AT CLOCK CHANGES
+# A synchronizer's first stage may feed only the next flop of its own clock: never a lockup latch or a scan
+# output. Where one is the last flop of its clock in a chain, it changes places with the nearest flop of that
+# clock that is no first stage; where its chain has none, it moves to the head of that clock's flops in the
+# chain that has most of them.
+proc clock_ends {order} {
+  set ends {}
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    set next [lindex $order [expr {$index + 1}]]
+    if {$next eq "" || [lindex $next 3] ne [lindex $order $index 3]} { lappend ends $index }
+  }
+  return $ends
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  # From the chain's end backwards, so that a flop moved away leaves the earlier places as they were.
+  foreach end [lreverse [clock_ends $order]] {
+    set last [lindex $order $end]
+    set clock [lindex $last 3]
+    if {![is_first_stage [lindex $last 0] $clock]} { continue }
     set swapped 0
-    for {set index [expr {$length - 2}]} {$index >= 0} {incr index -1} {
+    for {set index [expr {$end - 1}]} {$index >= 0 && [lindex $order $index 3] eq $clock} {incr index -1} {
       set other [lindex $order $index]
-      if {[lindex $other 3] eq [lindex $last 3] && ![is_first_stage [lindex $other 0] [lindex $other 3]]} {
+      if {![is_first_stage [lindex $other 0] $clock]} {
         set order [lreplace $order $index $index $last]
-        set order [lreplace $order end end $other]
+        set order [lreplace $order $end $end $other]
         set swapped 1
         break
       }
     }
-    if {!$swapped} {
-      set order {}
-      foreach clock [lreverse $scan_domains] {
-        set members [lsearch -all -inline -exact -index 3 $strip $clock]
-        if {[llength $members] > 0} { lappend order {*}[serpentine $members $column_count] }
+    if {$swapped} { continue }
+    set best -1
+    set best_count 0
+    for {set target 0} {$target < $scan_chains} {incr target} {
+      if {$target == $chain} { continue }
+      set count [llength [lsearch -all -exact -index 3 [lindex $chains $target] $clock]]
+      if {$count > $best_count} {
+        set best $target
+        set best_count $count
       }
     }
+    if {$best < 0} { error "no chain takes the synchronizer stage [[lindex $last 0] getName]" }
+    set order [lreplace $order $end $end]
+    set target_order [lindex $chains $best]
+    set head [lsearch -exact -index 3 $target_order $clock]
+    lset chains $best [linsert $target_order $head $last]
+    puts "SCAN [[lindex $last 0] getName] moves from chain $chain to chain $best"
   }
-  set last [lindex $order end]
-  if {[is_first_stage [lindex $last 0] [lindex $last 3]]} {
-    error "chain $chain ends on the synchronizer stage [[lindex $last 0] getName]"
+  lset chains $chain $order
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set order [lindex $chains $chain]
+  foreach end [clock_ends $order] {
+    if {[is_first_stage [lindex $order $end 0] [lindex $order $end 3]]} {
+      error "chain $chain: the synchronizer stage [[lindex $order $end 0] getName] ends its clock's flops"
+    }
   }
-  lappend chains $order
 }
 
 # STITCH

@@ -53,7 +53,7 @@ built = "build/psp_detector/power_sources.toml"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from clk to ring_clk flops"
+reason = "DLLx1 lockup latches where a scan chain passes between clk and ring_clk flops"
 
 # CROSSINGS
 # The scan outputs come first, since a chain may end on any register, a holding register of a qualified
