@@ -12,7 +12,7 @@ OUTPUT = re.compile(r'output\s+(?:logic\s+)?(?:\[[^\]]*\]\s*)?(\w+)')
 BUFFER = re.compile(r'^(BUF|HB\d)')
 INVERTER = re.compile(r'^(INV|CKINV)')
 SCAN_FLOP = re.compile(r'^SDFH')
-LOCKUP = re.compile(r'^DLLx1_')
+LOCKUP = re.compile(r'^DLLx\d+_')
 
 
 # NETLIST
