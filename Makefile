@@ -205,11 +205,12 @@ picture: $(FINAL)
 .PHONY: picture
 
 # SIGN-OFF
-# The whole sign-off command on the final layout, then the project's own checks.
+# The whole sign-off command on the final layout, then the project's own checks. With RECORD=1 the run also
+# writes its main figures to runs/signoff.csv, which later runs are held to.
 # Its verdict is kept while the own checks run, and make fails if either failed.
 signoff: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing || status=1; \
 	exit $$status
 
