@@ -32,14 +32,16 @@ First review
        on this machine reads 3.1 to 6.4% against 2.4%.
      - Grid designed for the density from the first floorplan: M7, M8 and M9 straps up to
        2 um, sources over each bump's pad, drop analysed on the first placed design.
-     - Drop analysis on the placed design (runs/); sign-off ``ir`` at the first full pass.
+     - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); sign-off
+       ``ir`` in run signoff-2: VDD 2.35%, VSS 2.25% against 2.4%, bumps as sources.
    * - R3
      - major
      - A falling-edge TDO leaves 0 ns inside the block against a 10 ns output delay.
      - ``tdo`` and ``tdo_en`` launch on the rising edge; the chip's TDO pin retimes on the
        falling edge (:doc:`integration`).
-     - Sign-off slack on ``tdo`` in every mode at the first full pass; the bench's TAP run
-       checks that TDO changes only after rising edges.
+     - Sign-off slack in every mode at both corners in run signoff-2 (84 of 84 items pass,
+       the tck group with ``tdo`` and ``tdo_en`` among them); the bench's TAP run checks that
+       TDO changes only after rising edges.
    * - R4
      - major
      - Unit estimates plus hold buffers and speed mapping pass 110,000 cells and 25% SLVT.
@@ -105,7 +107,7 @@ First review
      - major
      - BIST first-fail logic is about 1.0 ns and BIST writes to far macros about 650 ps.
      - A channel of registers beside each macro; pipelined first-fail priority.
-     - Placed timing in mbist mode at the first full pass.
+     - Sign-off slack in mbist mode at both corners in run signoff-2 (passed).
    * - R15
      - major
      - Over the input-buffer row only M6 runs east-west, with about 450 free tracks, too few

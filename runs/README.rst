@@ -108,3 +108,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 158 (M4.S.2)
      - 113,222
      - 24,233
+   * - signoff-2
+     - db08ac3
+     - routed, extracted, GDS, whole sign-off (release layout)
+     - +33.6
+     - 0
+     - +6.0
+     - 0
+     - 112 (M4.S.2, inside the input buffers' abstract)
+     - 123,173
+     - 25,455
