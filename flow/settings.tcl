@@ -271,7 +271,7 @@ proc next_in_chain {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLLx1_* $master] && $pin eq "D")} {
+      if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLLx* $master] && $pin eq "D")} {
         return $inst
       }
       if {[regexp {^(BUF|INV|HB)} $master]} { lappend nets [[$inst findITerm Y] getNet] }
