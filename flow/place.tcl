@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] unit_regions.tcl]
 
 read_stage 4_scan.odb
 read_sdc $sdc_file
@@ -8,8 +9,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # GLOBAL PLACEMENT
+# Without the unit regions the placer spread one unit's stage-3 path over the whole die height (run placement-4).
 set place_density 0.62
+create_unit_regions $unit_density
 global_placement -timing_driven -density $place_density
+remove_unit_regions
 
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]

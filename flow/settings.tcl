@@ -62,6 +62,7 @@ set macro_halo 0.54
 set buffer_hold_strip 2.0
 set path_hold_strip 1.0
 set fence_density 0.50
+set unit_density 0.58
 
 # POWER TARGETS
 set supply_voltage 0.70
