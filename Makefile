@@ -202,7 +202,13 @@ picture: $(FINAL)
 	DEF_FILE=$(BUILD_DIR)/final.def IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
-.PHONY: picture
+
+# The placed design for the floorplan notes (doc/images/placement.png).
+placement-picture: $(BUILD_DIR)/5_place.def
+	DEF_FILE=$(BUILD_DIR)/5_place.def IMAGE_FILE=doc/images/placement.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD_DIR)/placement_picture.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/placement_picture.log; exit 1; }
+.PHONY: picture placement-picture
 
 # SIGN-OFF
 # The whole sign-off command on the final layout, then the project's own checks. With RECORD=1 the run also

@@ -13,12 +13,13 @@ and generate index, and the ports by name.
 .. figure:: images/placement.png
    :width: 100%
 
-   Placed design of the first synthesis (run placement-1): input buffers at the top, path memory at the
-   bottom, the two pass-through fences above the path-memory row, and the free hold-buffer strips beside each
-   macro's pin edge.
+   Placed design of the release netlist (run placement-4): input buffers at the top, path memory at the
+   bottom, the two pass-through fences above the path-memory row, the survivor units in two rows of four on
+   both sides of the central column, and the free hold-buffer strips beside each macro's pin edge.
 
 The outline was fixed at RTL freeze from the netlist of the release layout (``runs/signoff-2.rst``). The
-utilization figures by band further down come from the first placement (``runs/placement-1.rst``).
+utilization figures by band further down come from the placement of that netlist with the survivor unit
+regions (``runs/placement-4.rst``).
 
 Outline
 -------
@@ -135,8 +136,27 @@ Pass-through fences
 The two stages of ``passthrough_pipe`` are found by connection: stage 1 is the 256 registers fed by
 ``pt_in``, stage 2 the 256 that drive ``pt_out``. Each stage is an exclusive region (a fence) of
 6.86 x 27.27 um, sized for its scan flops at 50% so that the inverters behind them fit too. The fences stand
-just above the path-memory row, stage 1 centred at a third of the core width (x = 77.76 um) and stage 2 at two
-thirds (x = 156.87 um), so each stage's wires run about 80 um.
+just above the path-memory row, stage 1 centred at a third of the core width (x = 85.24 um) and stage 2 at two
+thirds (x = 168.35 um), so each stage's wires run about 85 um.
+
+Survivor unit regions
+---------------------
+
+The survivor units stand in two rows of four between the macro rows, around the central column that holds the
+selector. During global placement each unit has an exclusive region: units 0 and 1 west of the stage-1 fence
+and units 2 and 3 east of the stage-2 fence in the upper row, which hangs from the top of the band, and units
+4 to 7 in the same columns in the lower row, which stands on the bottom of the band. A unit's region holds its
+registers, the registers of its phase update, and every cell whose fan-in cone reaches only those registers,
+which takes in its slice of the crossbar. That is about 5,250 cells and 835 um2 a unit.
+
+Each region is 39.8 um wide and as tall as 58% density needs (36.2 um), so that the channel between the rows
+and the central column keep room for the loop's shared logic and the selector. The regions are removed after
+global placement, so that repair, clock and hold buffers may stand anywhere.
+
+Without the regions the placer is free to split a unit. In the run before them it put one unit's stage-2
+registers above the path-memory row and its stage-3 registers in the north-west corner, so that the stage-3
+path crossed the die and missed by 180.7 ps. With the regions the worst unit register's standard deviation
+of position is 12 um, and the worst placed slack is -16.5 ps (run placement-4).
 
 Taps
 ----
@@ -281,8 +301,8 @@ the sign-off uses the workload's power of each cell.
 Placement
 ---------
 
-Global placement is timing-driven at the 0.851 ns clock with a target density of 0.62, followed by the scan
-stitching, ``repair_design`` and detailed placement.
+Global placement is timing-driven at the 0.851 ns clock with a target density of 0.62 and the survivor unit
+regions, followed by the scan stitching, ``repair_design`` and detailed placement.
 
 .. list-table::
    :header-rows: 1
@@ -293,23 +313,23 @@ stitching, ``repair_design`` and detailed placement.
      - Room beside the macros
      - Utilization
    * - North (input buffers)
-     - 116.6 to 150.4 um
-     - 1,967 um2
-     - 4,634 um2
-     - 42.5%
+     - 123.1 to 157.9 um
+     - 2,452 um2
+     - 5,311 um2
+     - 46.2%
    * - Survivor band
-     - 44.2 to 116.6 um
-     - 10,319 um2
-     - 17,190 um2
-     - 60.0%
+     - 44.2 to 123.1 um
+     - 11,820 um2
+     - 19,682 um2
+     - 60.1%
    * - South (path memory)
      - 2.2 to 44.2 um
-     - 2,802 um2
-     - 5,748 um2
-     - 48.8%
+     - 3,323 um2
+     - 6,256 um2
+     - 53.1%
 
 The survivor band stays under the 65% at which the plan would revise the macro arrangement (R5). Overall
-utilization after placement is 64.5% of the core.
+utilization after placement is 64.9% of the core, macros and taps included.
 
 Checks
 ------

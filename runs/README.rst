@@ -118,3 +118,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 112 (M4.S.2, inside the input buffers' abstract)
      - 123,173
      - 25,455
+   * - placement-4
+     - d7129b6 (netlist of db08ac3)
+     - placement, scan stitched
+     - -16.5
+     - -94
+     - -6.7
+     - -
+     - -
+     - 100,331
+     - 14,843
