@@ -822,6 +822,10 @@ module psp_detector_tb;
     repeat (count) @(posedge ring_clk);
   endtask
 
+  function automatic int clk_cycles_in(input real ns);
+    return int'($ceil(ns / period_ns));
+  endfunction
+
   task automatic wait_clk_reset_end();
     while (rst_n !== 1'b1 || clk_reset_active) begin
       @(negedge clk);
@@ -1182,6 +1186,28 @@ module psp_detector_tb;
     end
     if (status[0] || !seen_busy) begin
       fail($sformatf("MBIST %s (MBIST_STATUS %h)", seen_busy ? "stays busy" : "never shows busy", status));
+    end
+  endtask
+
+  // Poll the low four bits of MBIST_STATUS (busy, done, fail, aborted) the same way. The instruction
+  // is loaded once, and each poll after that is a short data scan.
+  task automatic mbist_wait_flags(input bit need_busy, output logic [3:0] flags);
+    logic [3:0] captured;
+    logic [63:0] value;
+    bit seen_busy;
+    int polls;
+    seen_busy = !need_busy;
+    polls = 0;
+    tap_load_ir(IR_MBIST_STATUS, captured);
+    tap_scan_dr(4, 64'd0, value);
+    while ((value[0] || !seen_busy) && polls < 160) begin
+      seen_busy = seen_busy || value[0];
+      tap_scan_dr(4, 64'd0, value);
+      polls++;
+    end
+    flags = value[3:0];
+    if (flags[0] || !seen_busy) begin
+      fail($sformatf("MBIST %s (MBIST_STATUS flags %b)", seen_busy ? "stays busy" : "never shows busy", flags));
     end
   endtask
 
@@ -2442,6 +2468,14 @@ module psp_detector_tb;
   int aborted_count = 0;
   int done_count = 0;
 
+  // SETTLING BOUNDS
+  // A four-phase transfer with a two-flop synchronizer at each end ends within nine cycles of the
+  // slower clock and eight of the faster, and a ring read shows the clk side's state three ring_clk
+  // cycles later. A lost or repeated transfer therefore shows within 13 ring_clk cycles, or 10 tck
+  // cycles between the TAP and clk, and the waits that look for one use 16 and 12.
+  localparam int RING_SETTLE = 16;
+  localparam int TAP_SETTLE = 12;
+
   task automatic test_handshake_ring(input bit from_power_up);
     if (from_power_up) begin
       load_case("short");
@@ -2497,7 +2531,7 @@ module psp_detector_tb;
     wait_clk_reset_end();
     control_wait_clear(APPLY, control);
     control_wait_clear(CLK_IN_RESET, control);
-    clk_cycles(300);
+    ring_cycles(RING_SETTLE);
     ring_read(ADDR_CONTROL, control);
     if (verbose) begin
       note($sformatf("apply against %s at step %0d: CONTROL %h", ring_side ? "ring_rst_n" : "rst_n", step, control));
@@ -2511,7 +2545,7 @@ module psp_detector_tb;
     if (!control[RUNNING]) begin
       expect_idle = 1'b1;
       idle_reason = $sformatf("the apply was lost to a reset (step %0d), and nothing may repeat it", step);
-      clk_cycles(400);
+      ring_cycles(RING_SETTLE);
       expect_idle = 1'b0;
       ring_read(ADDR_CONTROL, control);
       if (control[RUNNING]) begin
@@ -2523,7 +2557,7 @@ module psp_detector_tb;
       apply(1'b1, control);
       control_wait_set(RUNNING, control);
     end
-    expect_ready(200, "after an apply met a reset");
+    expect_ready(6000, clk_cycles_in(8.0 * RING_SETTLE), "after an apply met a reset");
     ring_write(ADDR_CONTROL, 16'h0008);
     pulse_rst(64.0);
     wait_clk_reset_end();
@@ -2560,10 +2594,9 @@ module psp_detector_tb;
     end else begin
       apply(1'b1, control);
     end
-    expect_ready(200, "after a snapshot met a reset");
-    clk_cycles(300);
+    expect_ready(6000, clk_cycles_in(8.0 * RING_SETTLE), "after a snapshot met a reset");
     read_counters(first);
-    clk_cycles(300);
+    ring_cycles(RING_SETTLE);
     read_counters(second);
     if (first !== second) begin
       fail($sformatf("snapshot registers changed without a request (step %0d): %s, then %s", step,
@@ -2574,10 +2607,10 @@ module psp_detector_tb;
   endtask
 
   // smp_ready must come up within a bound and then stay up while no beat is offered.
-  task automatic expect_ready(input int steady, input string where);
+  task automatic expect_ready(input int limit, input int steady, input string where);
     int waited;
     waited = 0;
-    while (smp_ready !== 1'b1 && waited < 6000) begin
+    while (smp_ready !== 1'b1 && waited < limit) begin
       @(negedge clk);
       waited++;
     end
@@ -2615,7 +2648,7 @@ module psp_detector_tb;
     for (int guard = 0; guard < 2000 && smp_ready !== 1'b0; guard++) begin
       @(negedge clk);
     end
-    expect_ready(0, "after the reference MBIST run");
+    expect_ready(6000, 0, "after the reference MBIST run");
     run_ns = $realtime - start;
     note($sformatf("MBIST run ends %0.1f ns after its start", run_ns));
     mbist_wait_done(1'b0, status);
@@ -2640,9 +2673,11 @@ module psp_detector_tb;
     if (aborted_count == 0) begin
       fail("no MBIST run ended aborted, though rst_n fell across its start");
     end
-    for (int k = 0; k < 8; k++) begin
+    // trst_n falls from 1 ns to 164 ns after the start, at steps shorter than a tck period, so that it
+    // meets every tck cycle of the start handshake.
+    for (int k = 0; k < 10; k++) begin
       mbist_start();
-      #(1.0 + k * 23.3);
+      #(1.0 + k * 18.1);
       tms = 1'b1;
       trst_n = 1'b0;
       #10.0;
@@ -2688,32 +2723,41 @@ module psp_detector_tb;
   endtask
 
   // After a reset met an MBIST handshake: the TAP comes back to idle, the detector runs again,
-  // and no second run follows.
+  // and no second run follows. A run that trst_n met goes on to its end, which the bench waits for.
+  // smp_ready must then come up within half a run of the apply, so that a second run started at any
+  // time since the reset fails the check. The steady part covers the settling bound after that.
   task automatic mbist_after_reset(input bit tap_side, input string where);
-    logic [22:0] status;
+    logic [3:0] flags;
     logic [15:0] control;
+    int waited;
     wait_clk_reset_end();
-    clk_cycles(400);
     tap_to_idle();
     if (tap_side) begin
-      clk_cycles(3600);
+      waited = 0;
+      while (smp_ready !== 1'b1 && waited < 2 * MBIST_HOLD) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (smp_ready !== 1'b1) begin
+        fail($sformatf("the MBIST run does not end after %s", where));
+      end
     end
-    mbist_wait_done(1'b0, status);
-    if (status[2]) begin
-      fail($sformatf("MBIST_STATUS %h reports a fault after %s", status, where));
+    mbist_wait_flags(1'b0, flags);
+    if (flags[2]) begin
+      fail($sformatf("MBIST_STATUS flags %b report a fault after %s", flags, where));
     end
-    if (status[3]) begin
+    if (flags[3]) begin
       aborted_count++;
-    end else if (status[1]) begin
+    end else if (flags[1]) begin
       done_count++;
     end
     ring_read(ADDR_CONTROL, control);
     if (!control[RUNNING]) begin
       apply(1'b1, control);
     end
-    expect_ready(1200, $sformatf("after %s", where));
+    expect_ready(MBIST_HOLD / 2, clk_cycles_in(20.0 * TAP_SETTLE), $sformatf("after %s", where));
     if (verbose) begin
-      note($sformatf("%s: MBIST_STATUS %h", where, status));
+      note($sformatf("%s: MBIST_STATUS flags %b", where, flags));
     end
   endtask
 
