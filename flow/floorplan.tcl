@@ -85,7 +85,7 @@ set buffer_y [snap_down [expr {$core_top - $buffer_height}] $macro_step]
 if {[llength $buffers] * $buffer_pitch > $core_width} {
   error "input buffer row ([llength $buffers] x $buffer_pitch um) is wider than the core ($core_width um)"
 }
-# The row stands in the middle of the core, so that the top corners, the points farthest from the VSS bumps,
+# The row stands in the middle of the core, so that the top corners, which have the fewest bumps around them,
 # hold logic and not the macros, which draw twice the block's power density.
 set buffer_offset [snap_down [expr {($core_width - [llength $buffers] * $buffer_pitch) / 2.0}] $macro_step]
 foreach inst $buffers {

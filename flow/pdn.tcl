@@ -9,9 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
-# One 50 um grid over the block, centred on the die, with VDD and VSS alternating like a checkerboard.
-# Each column and row of bumps has a VDD strap 2.5 um to one side and a VSS strap 2.5 um to the other on M9 and M8,
-# so every bump's pad covers a strap of its own net.
+# Each rail has its own 50 um grid, and the VSS grid is offset from the VDD grid by 25 um in x and y. Together
+# they form a 25 um lattice centred on the die, on which VDD takes the points of even column and even row and
+# VSS those of odd column and odd row.
 set die [[block] getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
@@ -29,18 +29,22 @@ proc bump_positions {length pitch pad} {
   return $best
 }
 
-set bump_columns [bump_positions $die_width $bump_pitch $pad_size]
-set bump_rows [bump_positions $die_height $bump_pitch $pad_size]
+set lattice_pitch [expr {$bump_pitch / 2.0}]
+set bump_columns [bump_positions $die_width $lattice_pitch $pad_size]
+set bump_rows [bump_positions $die_height $lattice_pitch $pad_size]
 set bumps {}
 for {set column 0} {$column < [llength $bump_columns]} {incr column} {
   for {set row 0} {$row < [llength $bump_rows]} {incr row} {
-    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    if {$column % 2 != $row % 2} { continue }
+    set net [expr {$column % 2 == 0 ? "VDD" : "VSS"}]
     lappend bumps [list $net [lindex $bump_columns $column] [lindex $bump_rows $row]]
   }
 }
-puts "BUMPS [llength $bump_columns] columns x [llength $bump_rows] rows at $bump_pitch um: x $bump_columns, y $bump_rows"
+puts "BUMPS [llength [lsearch -all -index 0 $bumps VDD]] VDD and [llength [lsearch -all -index 0 $bumps VSS]] VSS on a $lattice_pitch um lattice: x $bump_columns, y $bump_rows"
 
 # CORE GRID
+# The M8 and M9 straps are aligned to the first bump column and row. At their 6 um pitch a 16 um pad covers at
+# least two whole straps of each net wherever it stands.
 # Rails on M1 and M2, fine straps on M5 and M6 for the cells, M7 straps at their widest with a pair every 2 um,
 # and on M8 and M9, which carry no signal, 2 um straps (their widest) 1 um apart (the wide-metal spacing), so
 # that each rail covers a third of both layers.
