@@ -256,11 +256,16 @@ macros' edges in y, so that the rails of the rows next to a macro keep their via
 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, since the default arrays break the kit's
 cut spacing.
 
-The bumps stand on one 50 um grid centred on the die, with VDD and VSS alternating like a checkerboard: 5
-columns and 3 rows, 8 VDD and 7 VSS bumps, with the four corners on VDD. Each bump's pad (16 um, an assumption
-stated in :doc:`integration`) covers two or three M9 straps of its own net. ``flow/pdn.tcl`` finds those
-straps in the database and writes points 2 um apart along each of them inside the pad as the sign-off's power
-sources (``flow/power_sources.toml``) and as the sources of the drop estimate after placement.
+Each rail's bumps stand on a 50 um grid, and the VSS grid is offset from the VDD grid by 25 um in x and y.
+Together they form a 25 um lattice centred on the die, 10 columns by 6 rows, of which VDD takes the points of
+even column and row and VSS those of odd column and row: 15 bumps of each rail. Each bump's pad (16 um, an
+assumption stated in :doc:`integration`) covers two or three M9 straps of its own net. ``flow/pdn.tcl`` finds
+those straps in the database and writes points 2 um apart along each of them inside the pad as the sign-off's
+power sources (``flow/power_sources.toml``) and as the sources of the drop estimate after placement.
+
+Up to run signoff-3 the flow put both rails on one 50 um grid, alternating like a checkerboard (8 VDD and 7
+VSS bumps), which gives each rail half the bumps that the plan has. That layout read VDD 2.43% in the
+sign-off, at the top edge between the input buffers.
 
 Expected drop
 -------------
@@ -270,7 +275,8 @@ current), 16.8 mV at 0.7 V. The placement stage estimates it with ``analyze_powe
 sign-off's figure (9.45 and 5.30 mW) and 75 mW of logic spread over the cells by area, 252 mW in all. With the
 grid of the first layout (M8 and M9 straps 2 um wide at a 10 um pitch, M7 pairs every 5 um, no macro grids)
 and five source points a bump, the estimate read 5.5% on VDD and 6.5% on VSS, near the 4.9% and 6.3% that the
-sign-off measured on that layout. We then compared grids on one placed design (run layout-2):
+sign-off measured on that layout. We then compared grids on one placed design (run layout-2), all with the
+earlier bump grid shared by both rails:
 
 .. list-table::
    :header-rows: 1
@@ -294,9 +300,10 @@ sign-off measured on that layout. We then compared grids on one placed design (r
      - 0.95%
      - 1.04%
 
-The worst VSS drop lies in the corners of the input-buffer and path-memory rows, where the nearest VSS bump is
-55 um away, since all four corners of the bump grid are VDD. The estimate spreads the logic's power by area;
-the sign-off uses the workload's power of each cell.
+With the shared bump grid the worst drop lay at the top edge between the input buffers and in the corners of
+the macro rows, 55 um from the nearest bump of the rail. With each rail on its own 50 um grid the estimate on
+the same placement reads 1.49% on VDD and 1.12% on VSS, against 2.00% and 1.94% before (run signoff-4). The
+estimate spreads the logic's power by area; the sign-off uses the workload's power of each cell.
 
 Placement
 ---------

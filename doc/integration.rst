@@ -38,8 +38,9 @@ joins the chip-level chain as one more device with a 4-bit instruction register.
 Power
 -----
 
-The grid ends in M8 and M9 straps under the chip's bumps. We assume VDD and VSS bumps
-alternating on one 50 um grid over the block, and a bump pad of 16 um by 16 um on M9, whose
-footprint feeds the straps below it. The sign-off drop figure uses these positions as
+The grid ends in M8 and M9 straps under the chip's bumps. We assume each rail's bumps on a
+50 um grid over the block, the VSS grid offset from the VDD grid by 25 um in x and y (15 bumps
+of each rail over this die), and a bump pad of 16 um by 16 um on M9, whose footprint feeds the
+straps below it. The sign-off drop figure uses these positions as
 sources, and the chip team must confirm them. Static drop adds over the levels of the
 hierarchy, so the block's share of the drop limit is agreed with the chip team.

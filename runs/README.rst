@@ -128,3 +128,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - 100,331
      - 14,843
+   * - signoff-3
+     - d7129b6
+     - routed, extracted, GDS, sign-off stopped after the drop check
+     - +37.2
+     - 0
+     - +5.8
+     - 0
+     - 122 (M4.S.2, inside the input buffers' abstract)
+     - 124,372
+     - 25,606
