@@ -23,7 +23,8 @@ First review
        about 600 ps, so a merge network of 11 to 14 levels cannot fit the 12-cycle loop.
      - Rank selector (pairwise compares, rank counts, one-hot select that is also the
        parent crossbar), 12-bit saturated metrics, transport stages to and from it.
-     - Slow-corner timing of every loop stage at the first placement (runs/); bench
+     - Slow-corner timing of every loop stage at the first placement (runs/) and with the
+       survivor unit regions (runs/placement-4.rst, worst -16.5 ps); bench
        decisions bit-exact against the model, whose selection keeps exactly the best M
        with ties to the lower index.
    * - R2
@@ -33,13 +34,15 @@ First review
      - Grid designed for the density from the first floorplan: M7, M8 and M9 straps up to
        2 um, sources over each bump's pad, drop analysed on the first placed design.
      - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); sign-off
-       ``ir`` in run signoff-2: VDD 2.35%, VSS 2.25% against 2.4%, bumps as sources.
+       ``ir`` in run signoff-4: VDD 1.72%, VSS 1.52% against 2.4%, each rail's bumps on its
+       own 50 um grid as sources (run signoff-3, with one grid shared by both rails, read VDD
+       2.43%).
    * - R3
      - major
      - A falling-edge TDO leaves 0 ns inside the block against a 10 ns output delay.
      - ``tdo`` and ``tdo_en`` launch on the rising edge; the chip's TDO pin retimes on the
        falling edge (:doc:`integration`).
-     - Sign-off slack in every mode at both corners in run signoff-2 (84 of 84 items pass,
+     - Sign-off slack in every mode at both corners in run signoff-4 (84 of 84 items pass,
        the tck group with ``tdo`` and ``tdo_en`` among them); the bench's TAP run checks that
        TDO changes only after rising edges.
    * - R4
@@ -107,7 +110,7 @@ First review
      - major
      - BIST first-fail logic is about 1.0 ns and BIST writes to far macros about 650 ps.
      - A channel of registers beside each macro; pipelined first-fail priority.
-     - Sign-off slack in mbist mode at both corners in run signoff-2 (passed).
+     - Sign-off slack in mbist mode at both corners in run signoff-4 (passed).
    * - R15
      - major
      - Over the input-buffer row only M6 runs east-west, with about 450 free tracks, too few

@@ -17,7 +17,7 @@ and generate index, and the ports by name.
    bottom, the two pass-through fences above the path-memory row, the survivor units in two rows of four on
    both sides of the central column, and the free hold-buffer strips beside each macro's pin edge.
 
-The outline was fixed at RTL freeze from the netlist of the release layout (``runs/signoff-2.rst``). The
+The outline was fixed at RTL freeze from the netlist that runs signoff-2 and signoff-4 share. The
 utilization figures by band further down come from the placement of that netlist with the survivor unit
 regions (``runs/placement-4.rst``).
 

@@ -138,3 +138,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside the input buffers' abstract)
      - 124,372
      - 25,606
+   * - signoff-4
+     - c5fa66a
+     - routed, extracted, GDS, whole sign-off (release layout)
+     - +15.5
+     - 0
+     - +7.3
+     - 0
+     - 122 (M4.S.2, inside the input buffers' abstract)
+     - 124,314
+     - 25,515

@@ -12,63 +12,83 @@ ASAP7 (SS, 0.63 V, 100 C).
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline
-it fixed (core 249.26 x 155.79 um, die 253.58 x 160.11 um; `doc/specification.rst`, RTL freeze).
-The layout figures come from the flow of commit db08ac3, which holds the frozen RTL, built with
-`make final` on 8 threads, and from the whole sign-off run on it (`runs/signoff-2.rst`); the own
-checks ran on the same layout with the scripts of commit 0c3bdcf.
+The design is **not signed off**: the whole sign-off ends in SIGNOFF OPEN, with only the kit DRC
+open on a pending row that names a limit of the sign-off command (below). The RTL is **frozen**
+at `NUM_SURVIVORS` = 8 with the outline it fixed (core 249.26 x 155.79 um, die 253.58 x
+160.11 um; `doc/specification.rst`, RTL freeze). The layout figures come from the flow of commit
+c5fa66a, built with `make final` on 8 threads, and from the whole sign-off and the own checks run
+on it from a checkout of that commit (`runs/signoff-4.rst`). Later commits change only the
+four-state setting of the bench runs (`tools/README.rst`), documents, run records and the
+wording of `signoff/pending`.
 
 Closed:
 
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast
-  corners with extracted parasitics: SIGNOFF OPEN, 28 checks passed and drc open on its pending row. Every check passed but those below.
-- Setup and hold met in every mode and corner (sign-off slack 84 of 84 items; worst setup +33.6 ps, worst hold +6.0 ps), no pin over the
-  slew limit, every clock-domain crossing listed and verified, LVS, routing, equivalence of the
-  synthesized and final netlists, gate simulation of all twelve bench runs on both netlists,
-  coverage and mutants (28 of 30 and 20 of 20 in the last mutant run).
-- Static drop within the limit: VDD 2.35% and VSS 2.25% against 2.4% at the workload power of 256 mW.
+  corners with extracted parasitics: SIGNOFF OPEN, 28 checks passed and drc open on
+  its pending row.
+- Setup and hold met in every mode and corner (sign-off slack 84 of 84 items; worst setup
+  +15.5 ps, worst hold +7.3 ps), no pin over the slew limit, every clock-domain crossing
+  listed and verified, LVS, routing, equivalence of the synthesized and final netlists, gate
+  simulation of all twelve bench runs on both netlists, coverage and mutants.
+- Placed slow-corner WNS before the clock tree: -16.5 ps, within the -43 ps target, with each survivor
+  unit in a region of its own during global placement, in two rows of four around the
+  selector's column as the plan has them (`runs/placement-4.rst`; -180.7 ps without them).
+- Static drop within the limit: VDD 1.72% and VSS 1.52% against 2.4% at the workload power
+  of 258.2 mW, with the bumps of each rail on their own 50 um grid, the VSS grid offset by
+  25 um, as the plan has them. With both rails on one shared grid, VDD read 2.43% (run
+  signoff-3).
 - The own checks on the final netlist and GDS: scan shift through all 16 chains, the four-state
   reset check, the SLVT share, the clock report and the M4 wire-end spacing to the macros' rails.
-- Bench: twelve runs, all passing, decisions bit-exact against the reference model, workload
-  881.32 MBd.
+- Bench: twelve runs, all passing in Verilator and in the four-state simulator, decisions
+  bit-exact against the reference model, workload 881.32 MBd. The twelve runs take 27 to 28 s
+  together on a lightly loaded machine (`tests/run_bench.sh` on 4 threads, bench of commit 94aa9ca).
 
 Open:
 
-- Kit DRC: 158 M4.S.2 markers (in the 80 of 400 windows that the deck ran on) lie inside the
-  input buffers' own abstract, where each signal pin on the track of an M4 supply rail stands
-  24 nm from that rail. The sign-off reads the black-box macro's pins and rails as drawn metal;
-  no wiring changes them. Our wire ends keep 40 nm from the rails, which `make macro-spacing`
-  checks in its place. Listed in `signoff/pending` as a limit of the sign-off command.
-- Placed slow-corner WNS before the clock tree: -39.7 ps at the flow of `runs/placement-3.rst`,
-  but -180.7 ps with the release flow, from one unit's stage-3 path whose cells the placer
-  spread across the die (the synthesized netlist changed with the constraints). The target is
-  -43 ps. Routed and extracted timing closes in the flow and in the sign-off.
-- Two mutants survive without a port-visible effect: a read enable of input buffer 9 in BIST
-  cycles that compare nothing, and the BIST clock gate's test enable.
-- The bench's twelve runs took 59 s together in the sign-off on a loaded machine, against the
-  40 s that the bench should keep to.
+- Kit DRC: M4.S.2 markers (122 in the windows that run signoff-4 drew; tried again with the
+  sign-off command 1.6d in this layout and the one before) lie inside the input buffers' own
+  abstract, where each signal pin on the track of an M4 supply rail stands 24 nm from that rail.
+  The sign-off reads the black-box macro's pins and rails as drawn metal; no wiring changes them.
+  Our wire ends keep 40 nm from the rails, which `make macro-spacing` checks in its place. Listed
+  in `signoff/pending` as a limit of the sign-off command.
+- The sign-off's bench check timed the twelve runs at 43 s on the machine loaded by the
+  sign-off's other checks, against the 40 s that the bench should keep to.
+- One mutant survives without a port-visible effect: the read enable of input buffer 9 held on
+  in BIST cycles, whose extra reads no compare sees.
+- The four-state bench runs keep the survivor units in two states from a random start, since
+  four states cannot see that a window's first scores of the stale loop registers all saturate
+  (`tools/README.rst`). X whose only way to the outputs runs through a unit's scoring shows there
+  as a wrong decision, not as x.
+- Two assertions in the RTL (`survivor_loop.sv` and `traceback_engine.sv`) are held off only
+  while the internal reset is x or high. In two-state runs that start every register at random
+  (Verilator seeds 5 and 9 of 16 tried), the internal reset can start low before the reset is
+  applied, and they fire in the first nanosecond. The sign-off's runs and the bench's own seeds
+  pass.
+- The bench's time-out for an MBIST run that does not end has not been seen to fail on a bad
+  input.
 - The sign-off's drop figure counts each macro's Liberty power (6.45 and 3.30 mW at full rate)
-  on top of the specification's 3.0 and 2.0 mW, 252 mW in all. At the specification's macro
-  power (135 mW) the flow's own estimate reads 1.0% (`doc/floorplan.rst`).
+  on top of the specification's 3.0 and 2.0 mW. At the specification's macro power (135 mW in
+  all) the drop would be lower; the limit file's macro power misstates the requirement's intent.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 881 MBd | 881.32 MBd | bench workload, signoff-2 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +33.6 ps (84 of 84 items) | signoff-2 |
-| Hold, four modes, fast corner | slack at least 0 | +6.0 ps | signoff-2 |
-| Placed WNS before the tree | at least -43 ps | -180.7 ps (release flow), -39.7 ps (placement-3) | signoff-2 flow, placement-3 |
-| Static drop at workload power | at most 2.4% | VDD 2.35%, VSS 2.25% | signoff-2 |
-| Power at the workload | - | 256.4 mW (177 mW in the macros) | signoff-2 |
-| SLVT share | at most 25% | 8.56% of 113,766 cells | own checks, signoff-2 layout |
-| Router DRC | none | 0 | signoff-2 |
-| Kit DRC | no class beyond a stock block's | 158 M4.S.2 inside the input buffers' abstract | layout-2; 112 in the windows of signoff-2 |
-| Scan chains | 16, within 2% | 16, 1,386 to 1,388 flops (0.14%), 5 lockup latches | make scan-sim, signoff-2 layout |
-| Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-2 |
-| Utilization | 62% at the start | 62% outline, 66% routed | signoff-2 flow |
+| Throughput | at least 881 MBd | 881.32 MBd | bench workload, signoff-4 |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +15.5 ps (84 of 84 items) | signoff-4 |
+| Hold, four modes, fast corner | slack at least 0 | +7.3 ps | signoff-4 |
+| Placed WNS before the tree | at least -43 ps | -16.5 ps | placement-4 (the flow of signoff-4) |
+| Static drop at workload power | at most 2.4% | VDD 1.72%, VSS 1.52% | signoff-4 |
+| Power at the workload | - | 258.2 mW | signoff-4 |
+| SLVT share | at most 25% | 6.49% of 114,907 cells | own checks, signoff-4 layout |
+| Router DRC | none | 0 | signoff-4 |
+| Kit DRC | no class beyond a stock block's | 122 M4.S.2 inside the input buffers' abstract | signoff-4 |
+| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | make scan-sim, signoff-4 layout |
+| Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-4 |
+| Utilization | 62% at the start | 62% outline, 66% routed | signoff-4 flow |
 | Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
-| Mutants | the sign-off's bars | 28 of 30, control 20 of 20 | mutant run of commit 7df394d |
+| Mutants | the sign-off's bars | 29 of 30 (two more equivalent), control 20 of 20 | signoff-4 |
+| Bench time | twelve runs under 40 s | 27 to 28 s lightly loaded, 43 s in the sign-off | bench timing, signoff-4 |
 
 ## Using the repository
 
