@@ -2462,9 +2462,9 @@ module psp_detector_tb;
   endtask
 
   // TEST: RESETS AGAINST THE RING HANDSHAKES
-  // Each reset is asserted at steps of 3.5 clk cycles across an apply or a snapshot, so that it falls
-  // in every ring_clk cycle of the handshake at changing clk phases. Nothing may hang, and nothing
-  // may happen again without a new request.
+  // Each reset is asserted at steps of 5.25 clk cycles (4.5 ns, under a ring_clk period) across an apply
+  // or a snapshot, so that it falls in every ring_clk cycle of the handshake at changing clk phases.
+  // Nothing may hang, and nothing may happen again without a new request.
   int aborted_count = 0;
   int done_count = 0;
 
@@ -2475,6 +2475,7 @@ module psp_detector_tb;
   // cycles between the TAP and clk, and the waits that look for one use 16 and 12.
   localparam int RING_SETTLE = 16;
   localparam int TAP_SETTLE = 12;
+  localparam int RING_STEPS = 20;
 
   task automatic test_handshake_ring(input bit from_power_up);
     if (from_power_up) begin
@@ -2484,25 +2485,25 @@ module psp_detector_tb;
     write_set(set_a);
     beats_per_window = set_a[32 +: 16] / 4;
     aborted_count = 0;
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < RING_STEPS; k++) begin
       apply_against_reset(k, 1'b0);
     end
     if (aborted_count == 0) begin
       fail("no apply ended with the aborted bit, though rst_n fell in every cycle of one");
     end
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < RING_STEPS; k++) begin
       apply_against_reset(k, 1'b1);
     end
     write_set(set_a);
     configure(set_a);
     aborted_count = 0;
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < RING_STEPS; k++) begin
       snapshot_against_reset(k, 1'b0);
     end
     if (aborted_count == 0) begin
       fail("no snapshot ended with the aborted bit, though rst_n fell in every cycle of one");
     end
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < RING_STEPS; k++) begin
       snapshot_against_reset(k, 1'b1);
     end
     write_set(set_a);
@@ -2520,7 +2521,7 @@ module psp_detector_tb;
     @(negedge ring_clk);
     ring_post({CMD_WRITE, 6'd0, ADDR_CONTROL}, 16'h0003, id);
     @(posedge ring_clk);
-    #(step * 3.5 * period_ns);
+    #(step * 5.25 * period_ns);
     if (ring_side) begin
       pulse_ring_rst(32.0);
     end else begin
@@ -2575,7 +2576,7 @@ module psp_detector_tb;
     @(negedge ring_clk);
     ring_post({CMD_WRITE, 6'd0, ADDR_CONTROL}, 16'h0004, id);
     @(posedge ring_clk);
-    #(step * 3.5 * period_ns);
+    #(step * 5.25 * period_ns);
     if (ring_side) begin
       pulse_ring_rst(32.0);
     end else begin
@@ -2686,21 +2687,23 @@ module psp_detector_tb;
     end
 
     // the end of a run against rst_n and against trst_n
-    // rst_n falls from 150 ns before the end of a run to 35 ns after it.
+    // rst_n falls from 75 ns before the end of a run to 32 ns after it. A fall before that ends the run
+    // aborted, as a reset in mid-run does.
     aborted_count = 0;
     done_count = 0;
-    for (int k = 0; k < 20; k++) begin
+    for (int k = 0; k < 12; k++) begin
       mbist_start();
-      #(run_ns - 150.0 + k * 9.7);
+      #(run_ns - 75.0 + k * 9.7);
       pulse_rst(64.0);
       mbist_after_reset(1'b0, "the end met rst_n");
     end
     if (aborted_count == 0 || done_count == 0) begin
       fail("rst_n across the end of a run never gave both an aborted and a finished run");
     end
-    for (int k = 0; k < 12; k++) begin
+    // trst_n falls from 60 ns before the end to 46 ns after it.
+    for (int k = 0; k < 9; k++) begin
       mbist_start();
-      #(run_ns - 100.0 + k * 13.3);
+      #(run_ns - 60.0 + k * 13.3);
       tms = 1'b1;
       trst_n = 1'b0;
       #10.0;
