@@ -10,8 +10,11 @@ top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # M8 and M9 carry power from the bumps
 
 [power]
-macro_mw.fakeregfile_128x64 = 3.0   # input buffer at full rate
-macro_mw.fakeram7_256x32 = 2.0      # path memory at full rate
+# The sign-off adds this figure to each macro's own Liberty power. The kit's Liberty already gives
+# about 6.4 mW per 128x64 and 3.3 mW per 256x32 at full rate (clock-pin energy), above the 3.0 and
+# 2.0 mW that the specification assumes, so nothing is added.
+macro_mw.fakeregfile_128x64 = 0.0   # input buffer: Liberty's power alone, at least 3.0 mW at full rate
+macro_mw.fakeram7_256x32 = 0.0      # path memory: Liberty's power alone, at least 2.0 mW at full rate
 
 # CLOCKS
 [[timing.clock]]
@@ -96,3 +99,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_mbd"      # FIGURE throughput_mbd from the sustained workload run
 min = 881.0
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 62% utilization, 1.6:1
+max = 40602.0                        # die 253.58 x 160.11 um
