@@ -113,6 +113,9 @@ foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}] -corner slow
   analyze_power_grid -net $net -corner slow -vsrc $build_dir/bumps_$net.vsrc \
     -voltage_file $build_dir/5_place_ir_$net.csv
+  puts [exec python3 $repo_dir/scripts/drop_map.py $build_dir/5_place_ir_$net.csv --net $net \
+    --sources $build_dir/power_sources.toml --die [microns [$die dx]] [microns [$die dy]] \
+    --supply $supply_voltage --pad $pad_size --image $build_dir/5_place_drop_$net.png]
 }
 
 write_stage 5_place

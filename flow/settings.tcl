@@ -68,11 +68,11 @@ set unit_density 0.58
 set supply_voltage 0.70
 set bump_pitch 50.0
 set pad_size 16.0
-# The drop estimate after placement uses the power that the sign-off's workload gave in run signoff-1: each
-# macro's Liberty power at full rate (6.45 and 3.30 mW) plus the specification's figure (3.0 and 2.0 mW), which
-# the sign-off adds to it, and 75 mW of logic.
-set buffer_macro_mw 9.45
-set path_macro_mw 5.30
+# The drop estimate after placement uses the power that the sign-off's workload gives: each macro's Liberty
+# power at full rate (6.45 and 3.30 mW in run signoff-1), which the sign-off counts alone, since the limits add
+# nothing to it, and 75 mW of logic.
+set buffer_macro_mw 6.45
+set path_macro_mw 3.30
 set logic_estimate_mw 75.0
 
 # SCAN TARGETS
