@@ -181,10 +181,33 @@ synth-report:
 .PHONY: synth-report
 
 # HAND-OFF VIEWS
-# LEF abstract, a timing model and parasitics for each corner, the final netlist, GDS and the SDC of each mode.
+# LEF abstract, a timing model and parasitics for each corner, the final netlist, GDS, the SDC of each mode and
+# the scan description.
 VIEWS_DIR := $(BUILD_DIR)/views
 
-views: $(FINAL)
+# The scan description gives the chains, their elements and the test protocol of the final layout. It is
+# remade only when the database, the generator or the test modes' constraints change, and make scan-sim
+# simulates the final netlist against it. The chain table of doc/test.rst is written with it.
+SCAN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN).scan
+SCAN_TABLE := $(VIEWS_DIR)/scan_chains.inc
+SCAN_SDC := constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc
+
+$(VIEWS_DIR)/scan.sha: FORCE
+	@test -s $(BUILD_DIR)/final.odb || { echo "FAIL scan-description: no final database $(BUILD_DIR)/final.odb"; exit 1; }
+	$(call stamp,scan_description,$(BUILD_DIR)/final.odb scripts/scan_description.tcl flow/settings.tcl $(SCAN_SDC))
+
+$(SCAN_DESCRIPTION) $(SCAN_TABLE) &: $(VIEWS_DIR)/scan.sha
+	@echo "scan description: scripts/scan_description.tcl, log in $(VIEWS_DIR)/scan_description.log"
+	@LAYOUT=$(BUILD_DIR)/final.odb SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) SCAN_TABLE=$(SCAN_TABLE) \
+	  SHIFT_SDC=constraints/$(DESIGN).shift.sdc CAPTURE_SDC=constraints/$(DESIGN).capture.sdc \
+	  $(call pnr_command,scripts/scan_description.tcl,$(VIEWS_DIR)/scan_description.log) > /dev/null \
+	  || { tail -5 $(VIEWS_DIR)/scan_description.log; echo "FAIL scan-description: see $(VIEWS_DIR)/scan_description.log"; exit 1; }
+	@tail -1 $(VIEWS_DIR)/scan_description.log
+
+scan-description: $(SCAN_DESCRIPTION)
+.PHONY: scan-description
+
+views: $(FINAL) $(SCAN_DESCRIPTION)
 	@mkdir -p $(VIEWS_DIR)
 	@for corner in slow fast; do \
 	  echo "views: $$corner corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
@@ -268,16 +291,17 @@ $(CELL_MODELS): $(CHECKS_DIR)/cells.sha
 scan-sim: CHECK = scan-sim
 scan-sim: SCAN_DIR = $(CHECKS_DIR)/scan
 scan-sim: SHIFT_PLUSARGS = +pattern=$(SCAN_DIR)/pattern.hex +cycles=$$cycles
-scan-sim: $(CELL_MODELS)
+scan-sim: $(CELL_MODELS) $(SCAN_DESCRIPTION)
 	@mkdir -p $(SCAN_DIR)
-	@python3 scripts/scan_shift.py prepare --netlist $(BUILD_DIR)/final.v --models $(CELL_MODELS) $(BLOCK_MODELS) \
-	  --chains $(SCAN_DIR)/chains.txt --pattern $(SCAN_DIR)/pattern.hex
-	@printf '%s\n' tb/scan_shift_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(SCAN_DIR)/files.f
-	@cycles=$$(awk '$$1 == "cycles" { print $$2 }' $(SCAN_DIR)/chains.txt); \
+	@python3 scripts/scan_shift.py prepare --description $(SCAN_DESCRIPTION) --netlist $(BUILD_DIR)/final.v \
+	  --plan $(SCAN_DIR)/plan.txt --pattern $(SCAN_DIR)/pattern.hex --probes $(SCAN_DIR)/probes.sv
+	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_DIR)/probes.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) \
+	  > $(SCAN_DIR)/files.f
+	@cycles=$$(awk '$$1 == "cycles" { print $$2 }' $(SCAN_DIR)/plan.txt); \
 	  $(call sim_command,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log,$(SHIFT_PLUSARGS),$(CHECK_THREADS)) \
 	  || { tail -5 $(SCAN_DIR)/shift.log || true; \
 	       echo "FAIL scan-sim: the shift simulation did not run, see $(SCAN_DIR)/shift.log"; exit 1; }
-	@python3 scripts/scan_shift.py check --chains $(SCAN_DIR)/chains.txt --log $(SCAN_DIR)/shift.log \
+	@python3 scripts/scan_shift.py check --description $(SCAN_DESCRIPTION) --log $(SCAN_DIR)/shift.log \
 	  --report $(SCAN_DIR)/report.txt
 
 four-state: CHECK = four-state

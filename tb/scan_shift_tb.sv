@@ -3,7 +3,7 @@
 module scan_shift_tb;
 
   localparam real HALF_PERIOD = 2.5;
-  localparam int MAX_CYCLES = 16384;
+  localparam int MAX_CYCLES = 32768;
 
   // PORTS
   logic         clk;
@@ -35,13 +35,17 @@ module scan_shift_tb;
 
   psp_detector dut (.*);
 
+  // Written with the pattern from the scan description: reads every chain element's stored value.
+  scan_probes probes ();
+
   logic [15:0] pattern [MAX_CYCLES];
   int          cycles;
   string       pattern_file;
 
   // SHIFT
   // The bench sets scan_in[k] and reads scan_out while both clocks are low, then gives rising edge k, so
-  // scan_out before edge k shows what entered a chain of length L before edge k - L.
+  // scan_out before edge k shows what entered a chain of length L before edge k - L. The probes read the
+  // chains' state before the edges that follow each load.
   initial begin
     if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("cycles=%d", cycles)
         || cycles > MAX_CYCLES) begin
@@ -72,6 +76,7 @@ module scan_shift_tb;
       scan_in = pattern[cycle];
       #(HALF_PERIOD - 1.0);
       $display("OUT %0d %b", cycle, scan_out);
+      probes.sample(cycle);
       #1.0;
       clk = 1'b1;
       ring_clk = 1'b1;
@@ -79,6 +84,22 @@ module scan_shift_tb;
       clk = 1'b0;
       ring_clk = 1'b0;
     end
+
+    // CLOCK BY CLOCK
+    // One pulse of clk alone and one of ring_clk alone, with scan_in low, each followed by a state read.
+    scan_in = '0;
+    #HALF_PERIOD;
+    probes.sample(cycles);
+    clk = 1'b1;
+    #HALF_PERIOD;
+    clk = 1'b0;
+    #HALF_PERIOD;
+    probes.show("clk");
+    ring_clk = 1'b1;
+    #HALF_PERIOD;
+    ring_clk = 1'b0;
+    #HALF_PERIOD;
+    probes.show("ring_clk");
     $display("SHIFT DONE %0d", cycles);
     $finish;
   end
