@@ -215,7 +215,9 @@ def check(arguments):
                     known = False
                     break
                 position_read |= (int(value) ^ entry['polarity']) << bit
-            where = f'holds the bits of position {position_read}' if known else 'reads x'
+            complement = position_read ^ ((1 << len(loads)) - 1)
+            where = (f'holds the bits of position {position_read} ({complement} if inverted)' if known
+                     else 'reads x')
             clock_wrong = [tag for tag in ('clk', 'ring_clk') if tag in read
                            and read[tag][element] != str(shown[tag][0][element])]
             clock_note = f', wrong after the {" and ".join(clock_wrong)} pulse' if clock_wrong else ''

@@ -114,3 +114,13 @@ reason = "the counters' snapshot copy is still until the next snapshot; the ring
 scheme = "qualified"
 from = ["u_mbist.result_fail", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
 reason = "the MBIST result is held from the end of a run to the next start; the TAP loads it on the synchronized status request"
+
+# FAULTS
+# Two scan flops of the final netlist change names. Every chain still shifts, but two flops now sit where the
+# scan description, written from the final database, does not list them.
+[[fault]]
+name = "swapped_scan_flops"
+build = "python3 tests/faults/swap_scan_flops.py build/psp_detector/final.v"
+command = "make scan-sim"
+says = "holds the bits of position"
+needs = ["build/psp_detector/final.v", "build/psp_detector/final.odb", "build/psp_detector/views/psp_detector.scan", "build/psp_detector/checks/cells.v"]
