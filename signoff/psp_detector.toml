@@ -49,6 +49,11 @@ workload = "test=workload"
 committed = "flow/power_sources.toml"
 built = "build/psp_detector/power_sources.toml"
 
+# The chain table of the test notes is written with the scan description from the final database.
+[[rebuilt]]
+committed = "doc/scan_chains.inc"
+built = "build/psp_detector/views/scan_chains.inc"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
