@@ -148,3 +148,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside the input buffers' abstract)
      - 124,314
      - 25,515
+   * - scan-description-1
+     - b82c3f3 (layouts of signoff-4 and a later flow of the same RTL, see its record)
+     - scan description, shift check against it, TAP and BIST runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

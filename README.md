@@ -72,6 +72,9 @@ Open:
   pass.
 - The bench's time-out for an MBIST run that does not end has not been seen to fail on a bad
   input.
+- No mode times a change of `scan_en`, which both test modes hold constant, nor the delay of its
+  tree to the scan flops. The test notes ask the tester for a whole shift period after a change
+  (`runs/scan-description-1.rst`).
 - The sign-off's drop figure counts each macro's Liberty power (6.45 and 3.30 mW at full rate)
   on top of the specification's 3.0 and 2.0 mW. At the specification's macro power (135 mW in
   all) the drop would be lower; the limit file's macro power misstates the requirement's intent.
@@ -89,7 +92,7 @@ Open:
 | SLVT share | at most 25% | 6.49% of 114,907 cells | own checks, signoff-4 layout |
 | Router DRC | none | 0 | signoff-4 |
 | Kit DRC | no class beyond a stock block's | 122 M4.S.2 inside the input buffers' abstract | signoff-4 |
-| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | make scan-sim, signoff-4 layout |
+| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | make scan-sim, signoff-4 layout, scan-description-1 |
 | Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-4 |
 | Utilization | 62% at the start | 62% outline, 66% routed | signoff-4 flow |
 | Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
@@ -102,17 +105,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size
-from RTL to GDS, the sign-off's early check on the placed design, the floorplan and scan check,
-the slack of the finished layout in each mode against `signoff/pending`, equivalence of the
-finished netlist with the RTL, and the own checks: scan shift through every chain
-(`make scan-sim`), the four-state reset check (`make four-state`), the SLVT share
-(`make slvt-share`), the clock report (`make clock-report`) and the wire ends beside the macros'
-rails (`make macro-spacing`). `make` alone builds the layout to the GDS from the committed files,
-`make views` the hand-off views (GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF
-and the SDC of each mode), `make picture` the layout picture, and `make signoff` runs the whole
-sign-off with the own checks (`RECORD=1` renews `runs/signoff.csv`); `make bench` runs the twelve
-bench runs.
+It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size from
+RTL to GDS, the sign-off's early check on the placed design, the floorplan and scan check, the
+slack of the finished layout in each mode against `signoff/pending`, equivalence of the finished
+netlist with the RTL, and the own checks: scan shift through every chain, flop by flop against
+the scan description (`make scan-sim`), the four-state reset check (`make four-state`), the SLVT
+share (`make slvt-share`), the clock report (`make clock-report`) and the wire ends beside the
+macros' rails (`make macro-spacing`). `make` alone builds the layout to the GDS from the
+committed files, `make views` the hand-off views (GDS, LEF, Liberty for the slow and fast
+corners, netlist, SPEF, the SDC of each mode and the scan description, `doc/test.rst`), `make
+picture` the layout picture, and `make signoff` runs the whole sign-off with the own checks
+(`RECORD=1` renews `runs/signoff.csv`); `make bench` runs the twelve bench runs.
 
 The machine's `signoff` command is the project's sign-off and is needed, with the kit and the
 flow's tools that `tools/README.rst` lists (synthesis, place and route, the simulator and the
@@ -121,7 +124,7 @@ the reference model.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, floorplan, integration notes, design review |
+| `doc/` | specification, interface, floorplan, integration notes, test notes, design review |
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the SRAM macros and of the clock-gate and AND-OR kit cells that the RTL instantiates |
 | `tb/` | the self-checking top-level bench |
