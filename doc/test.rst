@@ -9,12 +9,12 @@ registers are specified in :doc:`interface`, and the test features in :doc:`spec
 Scan chains
 -----------
 
-The 22,195 scan flops form 16 chains, stitched in placement order (layout of run scan-description-1). Every scan flop is an SDFH cell, which
-captures on the rising edge and has only an inverted output, so the value stored in a chain alternates in
-sense from flop to flop. Where a chain passes from clk flops to ring_clk flops, a lockup latch clocked by
-the last clk flop's clock and open while that clock is low holds the bit for half a period. The table is
-written with the scan description from the final layout (below), and the sign-off holds it equal to the one
-rebuilt from the layout it judges.
+The 22,195 scan flops form 16 chains, stitched in placement order (layout of run scan-description-1). Every
+scan flop is an SDFH cell, which captures on the rising edge and has only an inverted output, so the value
+stored in a chain alternates in sense from flop to flop. Where a chain passes from clk flops to ring_clk
+flops, a lockup latch clocked by the last clk flop's clock and open while that clock is low holds the bit
+for half a period. The table is written with the scan description from the final layout (below), and the
+sign-off holds it equal to the one rebuilt from the layout it judges.
 
 .. include:: scan_chains.inc
 
@@ -22,8 +22,8 @@ A bit applied to ``scan_in[k]`` before rising edge n shows at ``scan_out[k]`` be
 the chain's length, inverted where the table says so. A whole load therefore takes 1,388 shift cycles.
 
 Not scanned are the 80 tck flops of the TAP and the first two stages of the two reset synchronizers, 84
-flops in all. They have asynchronous clears or sets, which no ASAP7 scan flop has. The SRAM macros are outside the
-chains and are tested by the BIST.
+flops in all. They have asynchronous clears or sets, which no ASAP7 scan flop has. The SRAM macros are
+outside the chains and are tested by the BIST.
 
 Scan description
 ----------------
@@ -56,9 +56,8 @@ ports and every element in shift order, and states the protocol of the two test 
 
 The polarity relates an element's stored value to the bit that was shifted in. After a load, the flop at
 position p stores the bit applied to ``scan_in`` in the p-th cycle from the end of the load, exclusive-or its
-polarity. Its QN pin shows the complement of the stored value. A pattern generator that reads the
-netlist finds the same figures by tracing the chains through the buffers and inverters that repair left on
-them.
+polarity. Its QN pin shows the complement of the stored value. The same figures follow from tracing the
+chains in the netlist through the buffers and inverters that repair left on them.
 
 We do not commit the description. It has 22,307 lines, and its order follows the placement, so every new
 layout rewrites most of them, and no reviewer can check such a list by reading it. It is rebuilt from the
@@ -240,8 +239,8 @@ them on the synthesized and final netlists (run signoff-4).
        state machine, with ``tdo`` and ``tdo_en`` compared in every cycle and required to change only at a
        rising ``tck`` edge
    * - ``+test=mbist +seed=7`` with a stuck-at-1 cell at row 255, bit 29 of macro 22
-     - a start during ``rst_n``, a start in traffic, a second start while busy, ``rst_n`` during a run (aborted),
-       a run from idle that holds ``smp_ready`` low for exactly 2,570 clk cycles (the run and two cycles of
+     - a start during ``rst_n``, a start in traffic, a second start while busy, ``rst_n`` during a run
+       (aborted), a run from idle that holds ``smp_ready`` low for exactly 2,570 clk cycles (the run and two cycles of
        restart), and the fault reported after every completed run
    * - ``+test=mbist_fault``, two runs with two stuck-at cells each
      - the first-fault order across macros, rows and bits
