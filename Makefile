@@ -182,18 +182,28 @@ synth-report:
 
 # HAND-OFF VIEWS
 # LEF abstract, a timing model and parasitics for each corner, the final netlist, GDS and the SDC of each mode.
+# The corner sessions come first, since each mode's SDC is resolved on their parasitics.
 VIEWS_DIR := $(BUILD_DIR)/views
 
 views: $(FINAL)
 	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/$(DESIGN).* $(VIEWS_DIR)/$(DESIGN)_*
 	@for corner in slow fast; do \
 	  echo "views: $$corner corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
 	  CORNER=$$corner $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in $(MODES); do \
+	  echo "views: $$mode constraints, log in $(VIEWS_DIR)/views_$$mode.log"; \
+	  MODE=$$mode $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$mode.log) > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	done
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	@for mode in $(MODES); do cp $(BUILD_DIR)/1_synth.$$mode.sdc $(VIEWS_DIR)/$(DESIGN).$$mode.sdc; done
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	    $(MODES:%=$(DESIGN).%.sdc); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view was not written"; exit 1; }; \
+	done
 	@ls $(VIEWS_DIR)
 
 # PICTURE
