@@ -227,7 +227,7 @@ placement-picture: $(BUILD_DIR)/5_place.def
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check || status=1; \
 	exit $$status
 
 .PHONY: views signoff
@@ -328,7 +328,32 @@ clock-report:
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
 	  || { echo "FAIL clock-report: the report has no summary"; exit 1; }
 
-.PHONY: scan-sim four-state slvt-share clock-report macro-spacing
+# The abstract and the timing model around the block alone against the final database with its parasitics, in
+# a session of its own for each side and corner: port slacks of the functional SDC, the ports on their edges,
+# the obstructions and the supply pins under the bumps.
+VIEW_TOLERANCE := 5.0
+
+view-check: VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+view-check:
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN).func.sdc; do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL view-check: no $(VIEWS_DIR)/$$view, run make views"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@python3 scripts/view_check.py prepare --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc --lib $(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	  --dir $(VIEW_CHECK_DIR)
+	@for corner in slow fast; do for side in budget flat views; do \
+	  rm -f $(VIEW_CHECK_DIR)/$$side.$$corner.txt; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=$$side CHECK_DIR=$(VIEW_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call pnr_command,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$$side.$$corner.log) > /dev/null \
+	    && test -s $(VIEW_CHECK_DIR)/$$side.$$corner.txt \
+	    || { tail -5 $(VIEW_CHECK_DIR)/$$side.$$corner.log | cut -c1-300; \
+	         echo "FAIL view-check: the $$side session at the $$corner corner failed"; exit 1; }; \
+	done; done
+	@python3 scripts/view_check.py compare --views $(VIEWS_DIR) --dir $(VIEW_CHECK_DIR) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) \
+	  --report $(VIEW_CHECK_DIR)/report.txt
+
+.PHONY: scan-sim four-state slvt-share clock-report macro-spacing view-check
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
