@@ -206,6 +206,17 @@ views: $(FINAL)
 	done
 	@ls $(VIEWS_DIR)
 
+# The interface views that the repository keeps in views/, renewed from the last build after a new layout.
+INTERFACE_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(MODES:%=$(DESIGN).%.sdc)
+
+update-views:
+	@for view in $(INTERFACE_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "no $(VIEWS_DIR)/$$view: run make views first"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(INTERFACE_VIEWS)) views/
+.PHONY: update-views
+
 # PICTURE
 # The routed layout for the README and the floorplan notes (doc/images/routed.png), drawn by OpenROAD.
 picture: $(FINAL)
@@ -333,6 +344,7 @@ clock-report:
 # the obstructions and the supply pins under the bumps.
 VIEW_TOLERANCE := 5.0
 
+view-check: THREADS := $(CHECK_THREADS)
 view-check: VIEW_CHECK_DIR = $(CHECKS_DIR)/views
 view-check:
 	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN).func.sdc; do \

@@ -49,6 +49,35 @@ workload = "test=workload"
 committed = "flow/power_sources.toml"
 built = "build/psp_detector/power_sources.toml"
 
+# The interface views in views/ are written by make views from the final layout.
+[[rebuilt]]
+committed = "views/psp_detector.lef"
+built = "build/psp_detector/views/psp_detector.lef"
+
+[[rebuilt]]
+committed = "views/psp_detector_slow.lib"
+built = "build/psp_detector/views/psp_detector_slow.lib"
+
+[[rebuilt]]
+committed = "views/psp_detector_fast.lib"
+built = "build/psp_detector/views/psp_detector_fast.lib"
+
+[[rebuilt]]
+committed = "views/psp_detector.func.sdc"
+built = "build/psp_detector/views/psp_detector.func.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.shift.sdc"
+built = "build/psp_detector/views/psp_detector.shift.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.capture.sdc"
+built = "build/psp_detector/views/psp_detector.capture.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.mbist.sdc"
+built = "build/psp_detector/views/psp_detector.mbist.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
@@ -114,3 +143,11 @@ reason = "the counters' snapshot copy is still until the next snapshot; the ring
 scheme = "qualified"
 from = ["u_mbist.result_fail", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
 reason = "the MBIST result is held from the end of a run to the next start; the TAP loads it on the synchronized status request"
+
+# FAULTS
+# The slow timing model replaced by the fast one, as a session with both corners loaded would leave it.
+[[fault]]
+name = "fast_model_as_slow"
+build = "cp build/psp_detector/views/psp_detector_fast.lib build/psp_detector/views/psp_detector_slow.lib"
+command = "make view-check"
+says = "FAIL view-check"
