@@ -341,13 +341,14 @@ clock-report:
 
 # The abstract and the timing model around the block alone against the final database with its parasitics, in
 # a session of its own for each side and corner: port slacks of the functional SDC, the ports on their edges,
-# the obstructions and the supply pins under the bumps.
+# the obstructions and the supply pins under the bumps. Each mode's SDC is then read alone on the final database.
 VIEW_TOLERANCE := 5.0
 
 view-check: THREADS := $(CHECK_THREADS)
 view-check: VIEW_CHECK_DIR = $(CHECKS_DIR)/views
 view-check:
-	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef $(DESIGN).func.sdc; do \
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	    $(MODES:%=$(DESIGN).%.sdc); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL view-check: no $(VIEWS_DIR)/$$view, run make views"; exit 1; }; \
 	done
 	@mkdir -p $(VIEW_CHECK_DIR)
@@ -361,8 +362,16 @@ view-check:
 	    || { tail -5 $(VIEW_CHECK_DIR)/$$side.$$corner.log | cut -c1-300; \
 	         echo "FAIL view-check: the $$side session at the $$corner corner failed"; exit 1; }; \
 	done; done
+	@for mode in $(MODES); do \
+	  rm -f $(VIEW_CHECK_DIR)/mode.$$mode.slow.txt; \
+	  CHECK_CORNER=slow CHECK_SIDE=mode CHECK_MODE=$$mode CHECK_DIR=$(VIEW_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call pnr_command,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/mode.$$mode.slow.log) > /dev/null \
+	    && test -s $(VIEW_CHECK_DIR)/mode.$$mode.slow.txt \
+	    || { tail -5 $(VIEW_CHECK_DIR)/mode.$$mode.slow.log | cut -c1-300; \
+	         echo "FAIL view-check: the $$mode constraints did not read at the slow corner"; exit 1; }; \
+	done
 	@python3 scripts/view_check.py compare --views $(VIEWS_DIR) --dir $(VIEW_CHECK_DIR) --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) --modes $(MODES) \
 	  --report $(VIEW_CHECK_DIR)/report.txt
 
 .PHONY: scan-sim four-state slvt-share clock-report macro-spacing view-check

@@ -283,6 +283,33 @@ def compare(arguments):
                           f'views {views_budget:8.1f}  from the clock port flat {flat_slack:8.1f} '
                           f'views {views_slack:8.1f}  worst difference {difference:+6.2f} ps')
 
+    # Each mode's SDC read alone: the source's clocks, and no warning from the reading on
+    for mode in arguments.modes:
+        with open(f'constraints/psp_detector.{mode}.sdc') as file:
+            planned = {name: float(period) for name, period in
+                       re.findall(r'^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)', file.read(), re.M)}
+        clocks = {}
+        slack = None
+        with open(f'{arguments.dir}/mode.{mode}.slow.txt') as file:
+            for line in file:
+                words = line.split()
+                if words[0] == 'clock':
+                    clocks[words[1]] = (float(words[2]), words[3])
+                elif words[0] == 'slack':
+                    slack = (float(words[1]), float(words[2]))
+        with open(f'{arguments.dir}/mode.{mode}.slow.log') as file:
+            log = file.read()
+        after = log[log.find(f'psp_detector.{mode}.sdc'):]
+        warnings = [line for line in after.splitlines() if 'WARNING' in line or 'ERROR' in line]
+        if warnings:
+            faults.append(f'{mode}: {len(warnings)} warnings reading its SDC, first {warnings[0][:160]}')
+        if {name: period for name, (period, edges) in clocks.items()} != planned or slack is None:
+            faults.append(f'{mode}: clocks {clocks}, planned {planned}')
+            continue
+        report.append(f'{mode:8} SDC clocks ' + ', '.join(f'{name} {period:.0f} ({edges})' for name, (period, edges)
+                                                       in clocks.items()) +
+                      f', slow corner setup {slack[0]:.1f} ps, hold {slack[1]:.1f} ps')
+
     report.append(f'worst difference {worst[0]:+.2f} ps at {worst[1]}, tolerance {arguments.tolerance} ps')
     with open(arguments.report, 'w') as file:
         file.write('\n'.join(report + faults) + '\n')
@@ -307,6 +334,7 @@ def main():
     second.add_argument('--netlist', required=True)
     second.add_argument('--sources', required=True)
     second.add_argument('--corners', nargs='+', default=['slow', 'fast'])
+    second.add_argument('--modes', nargs='+', default=['func'])
     second.add_argument('--tolerance', type=float, required=True)
     second.add_argument('--report', required=True)
     arguments = parser.parse_args()

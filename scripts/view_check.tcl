@@ -6,6 +6,25 @@ set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(CHECK_DIR)
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 
+# ONE MODE
+# Each mode's hand-off SDC on the final database at this corner, as a chip team would read it with the netlist
+# and parasitics: its clocks and the worst slacks.
+if {$side eq "mode"} {
+  set mode $::env(CHECK_MODE)
+  foreach lib $libs { read_liberty $lib }
+  read_db $build_dir/final.odb
+  read_spef $views_dir/psp_detector_$corner.spef
+  read_sdc $views_dir/psp_detector.$mode.sdc
+  set out [open $work_dir/mode.$mode.$corner.txt w]
+  foreach clock [all_clocks] {
+    set edges [lmap edge [$clock waveform] { format %.0f [expr {$edge * 1e12}] }]
+    puts $out [format "clock %s %.0f %s" [get_name $clock] [get_property $clock period] [join $edges /]]
+  }
+  puts $out [format "slack %.2f %.2f" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  close $out
+  exit
+}
+
 # SESSION
 # flat: the final database with its extracted parasitics. views: the abstract and the timing model as one cell
 # in a wrapper that passes every port straight through, as the chip would place it.
