@@ -44,3 +44,16 @@ of each rail over this die), and a bump pad of 16 um by 16 um on M9, whose footp
 straps below it. The sign-off drop figure uses these positions as
 sources, and the chip team must confirm them. Static drop adds over the levels of the
 hierarchy, so the block's share of the drop limit is agreed with the chip team.
+
+Views
+-----
+
+The abstract, the timing models and the SDC of each mode are in ``views/``, and the GDS, netlist and SPEF are
+built by ``make views``. :doc:`views` gives what was read from them. Two points need the chip's own
+constraints:
+
+- The models' clock-to-output arcs carry no on-chip variation. Derate the block's delays as the chip's own
+  cells are derated (5% in the block's SDC).
+- ``rst_n``, ``ring_rst_n`` and ``trst_n`` are bounded apart from any clock inside the block (851 ps, 8 ns and
+  10 ns in functional use), which a timing model cannot carry. Bound them from their sources at chip level,
+  leaving the block the share that :doc:`views` gives.
