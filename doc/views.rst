@@ -39,8 +39,9 @@ A corner session reads only that corner's Liberty and the final database, extrac
 and reads it back, and writes the timing model from the functional constraints without their
 ``set_driving_cell`` line. With both corners loaded the fast model would take the slow clock-to-output, and a
 driving cell on the clock input would be counted into every arc. The slow session also writes the abstract.
-The extraction rules of the kit have a single model, so both SPEF files carry the same resistance and
-capacitance.
+The GDS is the flow's final GDS, in which the macros are drawn from their LEF abstracts, since the kit has
+no layout for them. The extraction rules of the kit have a single model, so both SPEF files carry the same
+resistance and capacitance.
 
 A mode session writes that mode's SDC as one file that reads without the repository. The project's
 constraints count each port budget from the clock's mean arrival at the registers, which the sign-off's

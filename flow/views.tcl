@@ -35,8 +35,8 @@ proc restamp {file comment} {
   set text [read $channel]
   close $channel
   set first [string first \n $text]
-  if {![string match *generated-by* [string range $text 0 $first]]} {
-    error "$file does not start with the writer's stamp"
+  if {![regexp {^(#|/\*)} $text]} {
+    error "$file does not start with the writer's comment line"
   }
   write_text $file [format $comment $::stamp][string range $text $first end]
 }
