@@ -24,8 +24,8 @@ SUPPLY_LAYER = 'M9'
 # model writes a setup arc to the clock, which counts the capture latency that the bound leaves out.
 BOUNDED = re.compile(r'^set_max_delay\s.*-ignore_clock_latency\s+-from\s+\[get_ports\s+(\w+)\]', re.M)
 REFERENCE = re.compile(r'-clock (\w+) -reference_pin \[get_pins \{([^}]+)\}\]')
-# Lines that name the block's own cells, pins or library cells, or derate its delays, mean nothing around the
-# timing model, whose arcs already carry the derates.
+# Lines that name the block's own cells, pins or library cells mean nothing around the timing model. The
+# derates stay, since its clock-to-output arcs carry none.
 INTERNAL = re.compile(r'get_cells|get_pins|get_lib_cells')
 
 
@@ -183,7 +183,7 @@ def prepare(arguments):
     with open(f'{arguments.dir}/bounded.txt', 'w') as file:
         file.write(''.join(f'{port}\n' for port in sorted(set(BOUNDED.findall(text)))))
 
-    # The wrapper takes the timing model's pins, every bus bit a port of its own.
+    # The wrapper's ports are the timing model's pins, whose bits the reader gathers into buses.
     pins = liberty_pins(arguments.lib)
     if not pins:
         fail(f'{arguments.lib} has no pins')
