@@ -182,7 +182,7 @@ synth-report:
 
 # HAND-OFF VIEWS
 # LEF abstract, a timing model and parasitics for each corner, the final netlist, GDS, the SDC of each mode and
-# the scan description.
+# the scan description. The corner sessions come first, since each mode's SDC is resolved on their parasitics.
 VIEWS_DIR := $(BUILD_DIR)/views
 
 # The scan description gives the chains, their elements and the test protocol of the final layout. It is
@@ -209,15 +209,35 @@ scan-description: $(SCAN_DESCRIPTION)
 
 views: $(FINAL) $(SCAN_DESCRIPTION)
 	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/$(DESIGN).* $(VIEWS_DIR)/$(DESIGN)_*
 	@for corner in slow fast; do \
 	  echo "views: $$corner corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
 	  CORNER=$$corner $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null \
 	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	@for mode in $(MODES); do \
+	  echo "views: $$mode constraints, log in $(VIEWS_DIR)/views_$$mode.log"; \
+	  MODE=$$mode $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$mode.log) > /dev/null \
+	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
+	done
 	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	@for mode in $(MODES); do cp $(BUILD_DIR)/1_synth.$$mode.sdc $(VIEWS_DIR)/$(DESIGN).$$mode.sdc; done
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	    $(MODES:%=$(DESIGN).%.sdc); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view was not written"; exit 1; }; \
+	done
 	@ls $(VIEWS_DIR)
+
+# The interface views that the repository keeps in views/, renewed from the last build after a new layout.
+INTERFACE_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(MODES:%=$(DESIGN).%.sdc)
+
+update-views:
+	@for view in $(INTERFACE_VIEWS); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "no $(VIEWS_DIR)/$$view: run make views first"; exit 1; }; \
+	done
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(INTERFACE_VIEWS)) views/
+.PHONY: update-views
 
 # PICTURE
 # The routed layout for the README and the floorplan notes (doc/images/routed.png), drawn by OpenROAD.
@@ -240,7 +260,7 @@ placement-picture: $(BUILD_DIR)/5_place.def
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing macro-power ir-drop || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check macro-power ir-drop || status=1; \
 	exit $$status
 
 .PHONY: views signoff
@@ -368,7 +388,42 @@ ir-drop:
 	    --limit $(IR_LIMIT) --image $(IR_DIR)/drop_$$net.png --verdict || status=1; \
 	done; exit $$status
 
-.PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power ir-drop
+# The abstract and the timing model around the block alone against the final database with its parasitics, in
+# a session of its own for each side and corner: port slacks of the functional SDC, the ports on their edges,
+# the obstructions and the supply pins under the bumps. Each mode's SDC is then read alone on the final database.
+VIEW_TOLERANCE := 5.0
+
+view-check: THREADS := $(CHECK_THREADS)
+view-check: VIEW_CHECK_DIR = $(CHECKS_DIR)/views
+view-check:
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	    $(MODES:%=$(DESIGN).%.sdc); do \
+	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL view-check: no $(VIEWS_DIR)/$$view, run make views"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@python3 scripts/view_check.py prepare --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc --lib $(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	  --dir $(VIEW_CHECK_DIR)
+	@for corner in slow fast; do for side in budget flat views; do \
+	  rm -f $(VIEW_CHECK_DIR)/$$side.$$corner.txt; \
+	  CHECK_CORNER=$$corner CHECK_SIDE=$$side CHECK_DIR=$(VIEW_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call pnr_command,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$$side.$$corner.log) > /dev/null \
+	    && test -s $(VIEW_CHECK_DIR)/$$side.$$corner.txt \
+	    || { tail -5 $(VIEW_CHECK_DIR)/$$side.$$corner.log | cut -c1-300; \
+	         echo "FAIL view-check: the $$side session at the $$corner corner failed"; exit 1; }; \
+	done; done
+	@for mode in $(MODES); do \
+	  rm -f $(VIEW_CHECK_DIR)/mode.$$mode.slow.txt; \
+	  CHECK_CORNER=slow CHECK_SIDE=mode CHECK_MODE=$$mode CHECK_DIR=$(VIEW_CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call pnr_command,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/mode.$$mode.slow.log) > /dev/null \
+	    && test -s $(VIEW_CHECK_DIR)/mode.$$mode.slow.txt \
+	    || { tail -5 $(VIEW_CHECK_DIR)/mode.$$mode.slow.log | cut -c1-300; \
+	         echo "FAIL view-check: the $$mode constraints did not read at the slow corner"; exit 1; }; \
+	done
+	@python3 scripts/view_check.py compare --views $(VIEWS_DIR) --dir $(VIEW_CHECK_DIR) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) --modes $(MODES) \
+	  --report $(VIEW_CHECK_DIR)/report.txt
+
+.PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power ir-drop view-check
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:

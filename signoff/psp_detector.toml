@@ -54,6 +54,35 @@ built = "build/psp_detector/power_sources.toml"
 committed = "doc/scan_chains.inc"
 built = "build/psp_detector/views/scan_chains.inc"
 
+# The interface views in views/ are written by make views from the final layout.
+[[rebuilt]]
+committed = "views/psp_detector.lef"
+built = "build/psp_detector/views/psp_detector.lef"
+
+[[rebuilt]]
+committed = "views/psp_detector_slow.lib"
+built = "build/psp_detector/views/psp_detector_slow.lib"
+
+[[rebuilt]]
+committed = "views/psp_detector_fast.lib"
+built = "build/psp_detector/views/psp_detector_fast.lib"
+
+[[rebuilt]]
+committed = "views/psp_detector.func.sdc"
+built = "build/psp_detector/views/psp_detector.func.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.shift.sdc"
+built = "build/psp_detector/views/psp_detector.shift.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.capture.sdc"
+built = "build/psp_detector/views/psp_detector.capture.sdc"
+
+[[rebuilt]]
+committed = "views/psp_detector.mbist.sdc"
+built = "build/psp_detector/views/psp_detector.mbist.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "latch"
@@ -129,3 +158,10 @@ build = "python3 tests/faults/swap_scan_flops.py build/psp_detector/final.v"
 command = "make scan-sim"
 says = "holds the bits of position"
 needs = ["build/psp_detector/final.v", "build/psp_detector/final.odb", "build/psp_detector/views/psp_detector.scan", "build/psp_detector/checks/cells.v"]
+
+# The slow timing model replaced by the fast one, as a session with both corners loaded would leave it.
+[[fault]]
+name = "fast_model_as_slow"
+build = "cp build/psp_detector/views/psp_detector_fast.lib build/psp_detector/views/psp_detector_slow.lib"
+command = "make view-check"
+says = "FAIL view-check"
