@@ -312,7 +312,7 @@ clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@LAYOUT=$(BUILD_DIR)/final.odb REPORT=$(CLOCK_DIR)/clock_report.txt ROUTED_ONLY=1 \
 	  $(call pnr_command,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_report.log) > /dev/null \
-	  || { grep -i -E 'failed|error|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	  || { grep -E '^FAIL|UNREACHED|[Ff]ailed|[Ee]rror|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
 	       echo "FAIL clock-report: see $(CLOCK_DIR)/clock_report.log"; exit 1; }
 	@grep -E '^\S+ +\S+ +\S+ +(sinks|setup skew)' $(CLOCK_DIR)/clock_report.txt
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \

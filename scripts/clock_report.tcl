@@ -18,6 +18,8 @@ proc clock_tree_pins {} {
     set nets [list [[[block] findBTerm $port] getNet]]
     while {[llength $nets] > 0} {
       set nets [lassign $nets net]
+      # A buffer or gate with an open output ends its branch here; the reach check counts what it loses.
+      if {$net eq "NULL"} { continue }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
@@ -168,6 +170,28 @@ foreach net [[block] getNets] {
 }
 set lines {}
 set failed 0
+
+# REACH
+# Every clock pin of the layout must hang on a tree traced from clk, ring_clk or tck. A clock net cut inside a
+# tree drops its registers from the trace, and so from every figure below, so each such pin fails the report.
+lassign [clock_tree_pins] tree_pins
+set reached [dict create]
+foreach entry $tree_pins { dict set reached [lindex $entry 1] 1 }
+set clock_pins 0
+set unreached {}
+foreach inst [[block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} { continue }
+    incr clock_pins
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $reached $name]} { lappend unreached $name }
+  }
+}
+lappend lines "reach: [expr {$clock_pins - [llength $unreached]}] of $clock_pins clock pins lie on a tree from a clock port"
+foreach name [lrange [lsort $unreached] 0 19] {
+  lappend lines "  UNREACHED $name"
+}
+
 if {$routed} {
   # A layout with router faults is still timed, so that the report shows what it would give.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
@@ -263,6 +287,8 @@ set expected [expr {[llength $modes] * [llength $corners]}]
 set over [llength [lsearch -all -regexp $lines { OVER }]]
 if {$failed || [dict size $insertion] == 0} {
   lappend lines "FAIL clock-report: $sessions of $expected mode and corner sessions read, with something unread"
+} elseif {[llength $unreached] > 0} {
+  lappend lines "FAIL clock-report: [llength $unreached] of $clock_pins clock pins are not reached from a clock port"
 } elseif {$over > 0} {
   lappend lines "FAIL clock-report: $over clock-tree pins over the SDC's clock-path slew limit"
 } else {
@@ -275,4 +301,5 @@ puts [join $lines \n]
 if {$failed || [dict size $insertion] == 0} {
   error "clock report incomplete: something could not be read, see $report_file"
 }
+if {[llength $unreached] > 0} { error "clock pins without a clock, see $report_file" }
 if {$over > 0} { error "clock-path slew over the SDC's limit, see $report_file" }
