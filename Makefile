@@ -312,7 +312,8 @@ clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@LAYOUT=$(BUILD_DIR)/final.odb REPORT=$(CLOCK_DIR)/clock_report.txt ROUTED_ONLY=1 \
 	  $(call pnr_command,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_report.log) > /dev/null \
-	  || { grep -E '^FAIL|UNREACHED|[Ff]ailed|[Ee]rror|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	  || { grep -E 'UNREACHED|[Ff]ailed|[Ee]rror|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	       grep -s -E '^FAIL clock-report' $(CLOCK_DIR)/clock_report.txt || true; \
 	       echo "FAIL clock-report: see $(CLOCK_DIR)/clock_report.log"; exit 1; }
 	@grep -E '^\S+ +\S+ +\S+ +(sinks|setup skew)' $(CLOCK_DIR)/clock_report.txt
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
