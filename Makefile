@@ -321,6 +321,18 @@ clock-report:
 
 .PHONY: scan-sim four-state slvt-share clock-report macro-spacing
 
+# FAULTS
+# The sign-off's fault entries damage built files in its own copy of the project. This one cuts a clock net in
+# the database that DATABASE names, and runs on no database by default.
+cut-clock-net: THREADS := $(CHECK_THREADS)
+cut-clock-net:
+	@test -n "$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
+	@DATABASE=$(DATABASE) $(call pnr_command,tests/faults/cut_clock_net.tcl,$(DATABASE).cut.log) > /dev/null \
+	  || { tail -5 $(DATABASE).cut.log; exit 1; }
+	@grep '^cut ' $(DATABASE).cut.log
+
+.PHONY: cut-clock-net
+
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)

@@ -114,3 +114,34 @@ reason = "the counters' snapshot copy is still until the next snapshot; the ring
 scheme = "qualified"
 from = ["u_mbist.result_fail", "u_mbist.result_macro", "u_mbist.result_addr", "u_mbist.result_bit"]
 reason = "the MBIST result is held from the end of a run to the next start; the TAP loads it on the synchronized status request"
+
+# FAULTS
+# Each own check is run on a copy of the project with one bad input planted, and must fail on it with the text
+# under says, having passed on the clean copy.
+[[fault]]
+name = "four_state_flops_without_reset"
+patch = "tests/faults/flops_without_reset.patch"
+command = "make four-state"
+says = "FAIL four-state: smp_ready is x"
+needs = ["build/psp_detector/final.v"]
+
+[[fault]]
+name = "slvt_share_swapped_cells"
+build = "python3 tests/faults/swap_to_slvt.py build/psp_detector/final.v"
+command = "make slvt-share"
+says = "FAIL slvt-share: SLVT is"
+needs = ["build/psp_detector/final.v"]
+
+[[fault]]
+name = "clock_report_cut_net"
+build = "make cut-clock-net DATABASE=build/psp_detector/final.odb"
+command = "make clock-report"
+says = "clock pins are not reached from a clock port"
+needs = ["build/psp_detector/final.odb"]
+
+[[fault]]
+name = "macro_spacing_wire_end"
+build = "python3 tests/faults/wire_end_at_rail.py build/psp_detector/final.gds"
+command = "make macro-spacing"
+says = "FAIL macro-spacing: 1 wire ends closer than 40 nm"
+needs = ["build/psp_detector/final.gds"]
