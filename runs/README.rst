@@ -148,3 +148,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside the input buffers' abstract)
      - 124,314
      - 25,515
+   * - faults-1
+     - b01052b (release layout of signoff-4)
+     - planted faults of the own checks: four-state, SLVT share, clock report, macro spacing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -19,7 +19,9 @@ at `NUM_SURVIVORS` = 8 with the outline it fixed (core 249.26 x 155.79 um, die 2
 c5fa66a, built with `make final` on 8 threads, and from the whole sign-off and the own checks run
 on it from a checkout of that commit (`runs/signoff-4.rst`). Later commits change only the
 four-state setting of the bench runs (`tools/README.rst`), the bench's handshake sweeps
-(`runs/bench-time-1.rst`), documents, run records and the wording of `signoff/pending`.
+(`runs/bench-time-1.rst`), the clock report's check that every clock pin lies on a tree and the
+sign-off's fault entries (`runs/faults-1.rst`), documents, run records and the wording of
+`signoff/pending`.
 
 Closed:
 
@@ -39,6 +41,7 @@ Closed:
   signoff-3).
 - The own checks on the final netlist and GDS: scan shift through all 16 chains, the four-state
   reset check, the SLVT share, the clock report and the M4 wire-end spacing to the macros' rails.
+  The sign-off plants a fault for each of the last four, and each fails on it (`runs/faults-1.rst`).
 - Bench: twelve runs, all passing in Verilator and in the four-state simulator, decisions
   bit-exact against the reference model, workload 881.32 MBd. The sign-off's bench check times
   the twelve runs at 33.7 s together on an idle machine (`runs/bench-time-1.rst`, commit 0751096,
