@@ -356,7 +356,8 @@ clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@LAYOUT=$(BUILD_DIR)/final.odb REPORT=$(CLOCK_DIR)/clock_report.txt ROUTED_ONLY=1 \
 	  $(call pnr_command,scripts/clock_report.tcl,$(CLOCK_DIR)/clock_report.log) > /dev/null \
-	  || { grep -i -E 'failed|error|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	  || { grep -E 'UNREACHED|[Ff]ailed|[Ee]rror|UNREAD' $(CLOCK_DIR)/clock_report.log | head -20 || true; \
+	       grep -s -E '^FAIL clock-report' $(CLOCK_DIR)/clock_report.txt || true; \
 	       echo "FAIL clock-report: see $(CLOCK_DIR)/clock_report.log"; exit 1; }
 	@grep -E '^\S+ +\S+ +\S+ +(sinks|setup skew)' $(CLOCK_DIR)/clock_report.txt
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
@@ -424,6 +425,18 @@ view-check:
 	  --report $(VIEW_CHECK_DIR)/report.txt
 
 .PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power ir-drop view-check
+
+# FAULTS
+# The sign-off's fault entries damage built files in its own copy of the project. This one cuts a clock net in
+# the database that DATABASE names, and runs on no database by default.
+cut-clock-net: THREADS := $(CHECK_THREADS)
+cut-clock-net:
+	@test -n "$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
+	@DATABASE=$(DATABASE) $(call pnr_command,tests/faults/cut_clock_net.tcl,$(DATABASE).cut.log) > /dev/null \
+	  || { tail -5 $(DATABASE).cut.log; exit 1; }
+	@grep '^cut ' $(DATABASE).cut.log
+
+.PHONY: cut-clock-net
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:

@@ -151,6 +151,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - scan-description-1
      - b82c3f3 (layouts of signoff-4 and a later flow of the same RTL, see its record)
      - scan description, shift check against it, TAP and BIST runs
+   * - faults-1
+     - b01052b (release layout of signoff-4)
+     - planted faults of the own checks: four-state, SLVT share, clock report, macro spacing
      - -
      - -
      - -
