@@ -33,10 +33,10 @@ First review
        on this machine reads 3.1 to 6.4% against 2.4%.
      - Grid designed for the density from the first floorplan: M7, M8 and M9 straps up to
        2 um, sources over each bump's pad, drop analysed on the first placed design.
-     - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); sign-off
-       ``ir`` in run signoff-4: VDD 1.72%, VSS 1.52% against 2.4%, each rail's bumps on its
-       own 50 um grid as sources (run signoff-3, with one grid shared by both rails, read VDD
-       2.43%).
+     - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); ``make
+       ir-drop`` at the sign-off's instance power in run signoff-5: VDD 2.16%, VSS 2.02%
+       against 2.4% at 199.4 mW on the shared 50 um array. The sign-off's ``ir`` check stops
+       on the locked macro power in that run (``signoff/pending``).
    * - R3
      - major
      - A falling-edge TDO leaves 0 ns inside the block against a 10 ns output delay.
@@ -166,10 +166,20 @@ Second review
      - major
      - Two offset 50 um bump grids give each rail twice the bumps that a 50 um array allows.
      - VDD and VSS bumps alternate on one 50 um grid, and sign-off feeds each rail there.
-     - Drop analysis on the placed design (runs/); sign-off ``ir``.
+     - Drop estimate after placement and ``make ir-drop`` in run signoff-5 on one 50 um array
+       (8 VDD, 7 VSS bumps): VDD 2.16%, VSS 2.02%, with drop maps in the floorplan notes. The
+       sign-off's ``ir`` check could not run (``signoff/pending``).
    * - C5
      - major
      - A release synchronizer on ``trst_n`` makes the TAP miss the first two TMS values
        after release and puts the chain out of step.
      - TAP flops take ``trst_n`` directly; ``tms`` is high while ``trst_n`` rises.
      - Bench run ``tap``: a TMS sequence that starts on the first edge after release.
+   * - P1
+     - major
+     - The limits added 3.0 and 2.0 mW to each macro's own Liberty power (6.45 and 3.30 mW at
+       full rate), so runs signoff-1 to signoff-4 judged the drop at 252 to 258 mW.
+     - The limits add nothing to the Liberty power, which is above the requirement's figure
+       for every macro at full rate.
+     - ``make macro-power`` on the sign-off's instance report in run signoff-5: every input
+       buffer 6.45 mW, every path-memory macro 3.30 mW.

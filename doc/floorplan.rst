@@ -205,9 +205,11 @@ Power grid
 ----------
 
 The grid is drawn from M1 to M9. M8 and M9 carry only power and take the current from the bumps. The sign-off
-counts 252 mW at the workload (run signoff-1): 177 mW in the macros, whose Liberty power at full rate (6.45 mW
-for an input buffer, 3.30 mW for a path-memory macro) comes on top of the specification's 3.0 and 2.0 mW, and
-75 mW in the logic. That is 360 mA per rail, and the input-buffer row draws 14 W/mm2, twice the block's average.
+counts each macro's own Liberty power at full rate (6.45 mW for an input buffer, 3.30 mW for a path-memory
+macro, both above the specification's 3.0 and 2.0 mW) and the logic's power on the workload. Runs signoff-1 to
+signoff-4 added the specification's figures on top, and judged the drop at 252 to 258 mW. The workload now
+draws 199.4 mW (run signoff-5), of which 117 mW is in the 24 macros. The input-buffer row draws about twice
+the block's average power density.
 
 .. list-table::
    :header-rows: 1
@@ -256,23 +258,25 @@ macros' edges in y, so that the rails of the rows next to a macro keep their via
 are cut at a 0.078 um pitch and those between M8 and M9 at 0.114 um, since the default arrays break the kit's
 cut spacing.
 
-Each rail's bumps stand on a 50 um grid, and the VSS grid is offset from the VDD grid by 25 um in x and y.
-Together they form a 25 um lattice centred on the die, 10 columns by 6 rows, of which VDD takes the points of
-even column and row and VSS those of odd column and row: 15 bumps of each rail. Each bump's pad (16 um, an
-assumption stated in :doc:`integration`) covers two or three M9 straps of its own net. ``flow/pdn.tcl`` finds
-those straps in the database and writes points 2 um apart along each of them inside the pad as the sign-off's
-power sources (``flow/power_sources.toml``) and as the sources of the drop estimate after placement.
+The bumps stand on one 50 um array centred on the die, 5 columns by 3 rows, shared by both rails: VDD and VSS
+alternate like a checkerboard, so neighbouring bumps are 50 um apart, and VDD has 8 bumps and VSS 7. Each
+bump's pad (16 um, an assumption stated in :doc:`integration`) covers two or three M9 straps of its own net.
+``flow/pdn.tcl`` finds those straps in the database and writes points 2 um apart along each of them inside the
+pad as the sign-off's power sources (``flow/power_sources.toml``, which also lists each bump's centre) and as the
+sources of the drop estimate after placement.
 
-Up to run signoff-3 the flow put both rails on one 50 um grid, alternating like a checkerboard (8 VDD and 7
-VSS bumps), which gives each rail half the bumps that the plan has. That layout read VDD 2.43% in the
-sign-off, at the top edge between the input buffers.
+Run signoff-4 put each rail on a 50 um grid of its own, the VSS grid offset by 25 um, which stood bumps 25 to
+35 um apart and gave each rail twice the bumps that a 50 um array allows. That layout read VDD 1.72% and VSS
+1.52% at 258 mW; it is not the block's bump array.
 
 Expected drop
 -------------
 
 The drop limit is 2.4% at the workload's power (3% at 1.25 times the power, since static drop scales with
-current), 16.8 mV at 0.7 V. The placement stage estimates it with ``analyze_power_grid``, each macro at the
-sign-off's figure (9.45 and 5.30 mW) and 75 mW of logic spread over the cells by area, 252 mW in all. With the
+current), 16.8 mV at 0.7 V. The placement stage estimates it with ``analyze_power_grid``, each macro at its
+Liberty power (6.45 and 3.30 mW) and 75 mW of logic spread over the cells by area, 192 mW in all, and
+``scripts/drop_map.py`` draws the map of each rail with the bumps and gives the worst point. Up to run
+signoff-4 the estimate counted the sign-off's earlier figures (9.45 and 5.30 mW a macro, 252 mW in all). With the
 grid of the first layout (M8 and M9 straps 2 um wide at a 10 um pitch, M7 pairs every 5 um, no macro grids)
 and five source points a bump, the estimate read 5.5% on VDD and 6.5% on VSS, near the 4.9% and 6.3% that the
 sign-off measured on that layout. We then compared grids on one placed design (run layout-2), all with the
@@ -300,10 +304,41 @@ earlier bump grid shared by both rails:
      - 0.95%
      - 1.04%
 
-With the shared bump grid the worst drop lay at the top edge between the input buffers and in the corners of
-the macro rows, 55 um from the nearest bump of the rail. With each rail on its own 50 um grid the estimate on
-the same placement reads 1.49% on VDD and 1.12% on VSS, against 2.00% and 1.94% before (run signoff-4). The
-estimate spreads the logic's power by area; the sign-off uses the workload's power of each cell.
+Those grids were compared at 252 mW. At the present power the estimate on the placement of the release flow
+reads 1.50% on VDD and 1.44% on VSS with the shared array (192 mW). The estimate spreads the logic's power
+by area. ``make ir-drop`` solves the same grid on the final layout with each instance's power from the
+sign-off's workload, which stands in for the sign-off's own drop check while that check cannot run
+(``signoff/pending``). In run signoff-5 it reads VDD 2.16% and VSS 2.02% at 199.4 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Place
+     - Nearest bump of the rail
+   * - VDD
+     - 2.16% (15.1 mV)
+     - (185.3, 155.2) um, top edge between input buffers 8 and 9
+     - 48.6 um, at (226.8, 130.1) um
+   * - VSS
+     - 2.02% (14.2 mV)
+     - (241.7, 10.3) um, east end of the path-memory row
+     - 67.9 um, at (176.8, 30.1) um
+
+Both worst points lie where the checkerboard leaves the rail's bumps farthest away. The array's corner bumps
+are VDD, so the die's corners are farthest from VSS, and the input-buffer row along the top edge draws the
+most between two VDD bumps 100 um apart. The maps show the worst drop in each 1 um tile, blue at none and red
+at the 2.4% limit, with the rail's bumps as white squares, the other rail's as black squares and the worst
+point as a cross. The macros themselves have few supply terminals and show dark.
+
+.. figure:: images/drop_VDD.png
+
+   VDD drop in run signoff-5 (``make ir-drop``).
+
+.. figure:: images/drop_VSS.png
+
+   VSS drop in run signoff-5 (``make ir-drop``).
 
 Placement
 ---------

@@ -7,14 +7,53 @@ copies, one per carrier, each with its own clocks' branches, resets and ring pos
 Placement and neighbours
 ------------------------
 
-- The matched filter abuts the west edge, where ``smp_*`` and ``pt_in`` enter. Its outputs
-  must arrive within 300 ps of the clk edge (380 ps for ``pt_in``).
-- The outer decoder sits east, beyond the pass-through's far end. ``dec_*`` leave with
-  400 ps for the wire and the decoder's setup, ``pt_out`` with 380 ps.
+- The matched filter abuts the west edge, where ``smp_*`` and ``pt_in`` enter. The east edge
+  faces the outer decoder, beyond the pass-through's far end.
+- The ring, TAP, scan ports, clocks and resets are on the south edge.
+- Signals use M1 to M7. M8 and M9 carry only the power grid from the bumps.
 - ``pt_out`` is ``pt_in`` exactly two clk cycles later, with no reset and no stall. The two
   stages are scanned.
-- The ring, TAP, scan ports, clocks and resets are on the south edge.
-- Signals use M1 to M7. M8 and M9 belong to the chip's power grid from the bumps.
+
+Port budgets
+------------
+
+Each budget is the part of the period that the block leaves outside itself, for the wire and
+the neighbour's own logic, measured from the clk edge at the mean arrival of the block's port
+registers. Hold is checked against an outside delay of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Left inside the block
+   * - ``smp_valid``, ``smp_data`` in, ``smp_ready`` out
+     - clk
+     - 300 ps
+     - 551 ps
+   * - ``pt_in`` in, ``pt_out`` out
+     - clk
+     - 380 ps
+     - 471 ps
+   * - ``dec_ready`` in, ``dec_valid``, ``dec_data`` out
+     - clk
+     - 400 ps
+     - 451 ps
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ring_clk
+     - 4 ns
+     - 4 ns
+   * - ``tms``, ``tdi`` in, ``tdo``, ``tdo_en`` out
+     - tck
+     - 10 ns
+     - 10 ns
+   * - ``scan_in`` in, ``scan_out`` out (shift mode)
+     - clk, ring_clk
+     - 2 ns
+     - 3 ns
+
+``doc/views.rst`` gives each port's slack in the block's timing models.
 
 Clocks and resets
 -----------------
@@ -38,12 +77,53 @@ joins the chip-level chain as one more device with a 4-bit instruction register.
 Power
 -----
 
-The grid ends in M8 and M9 straps under the chip's bumps. We assume each rail's bumps on a
-50 um grid over the block, the VSS grid offset from the VDD grid by 25 um in x and y (15 bumps
-of each rail over this die), and a bump pad of 16 um by 16 um on M9, whose footprint feeds the
-straps below it. The sign-off drop figure uses these positions as
-sources, and the chip team must confirm them. Static drop adds over the levels of the
-hierarchy, so the block's share of the drop limit is agreed with the chip team.
+The grid ends in M8 and M9 straps under the chip's bumps. We assume one 50 um bump array over
+the block, shared by both rails, with VDD and VSS alternating like a checkerboard, and a bump
+pad of 16 um by 16 um on M9 whose footprint feeds the straps below it. The array is centred on
+the die, so the block needs the chip's array to fall on these points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 26.792
+     - 76.792
+     - 126.792
+     - 176.792
+     - 226.792
+   * - 130.055
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 80.055
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 30.055
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+
+The block's own static drop is limited to 2.4% of 0.7 V at the workload's power (3% at 1.25
+times that power). At the workload's 199.4 mW the block's own drop analysis reads VDD 2.16% and
+VSS 2.02% with these bumps (``make ir-drop``, run signoff-5). The sign-off's drop check could
+not run on this layout (``signoff/pending``). Static drop adds over the levels of the hierarchy,
+so the chip's grid, bumps and package must keep their share within the chip's limit less the
+block's 2.4%.
+
+The chip team must confirm:
+
+- the bump positions above and the 16 um pad, or give theirs, since the drop figure depends on
+  them;
+- the drop budget left to the block;
+- the clock and reset timing above, and the four copies' placement with one carrier each;
+- the falling-edge retiming of ``tdo`` and ``tdo_en`` at the chip's TDO pin.
 
 Views
 -----

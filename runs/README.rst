@@ -145,12 +145,19 @@ did not produce. The record of each run is the .rst file of its name.
      - 0
      - +7.3
      - 0
-     - 122 (M4.S.2, inside the input buffers' abstract)
+     - 122 (M4.S.2, inside both macros' abstracts, see drc-seeds-1)
      - 124,314
      - 25,515
    * - scan-description-1
      - b82c3f3 (layouts of signoff-4 and a later flow of the same RTL, see its record)
      - scan description, shift check against it, TAP and BIST runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - faults-1
      - b01052b (release layout of signoff-4)
      - planted faults of the own checks: four-state, SLVT share, clock report, macro spacing
@@ -159,5 +166,25 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+     - -
+     - -
+   * - signoff-5
+     - 27dd869 (flow), c063c95 (sign-off)
+     - routed, extracted, GDS, whole sign-off on one shared bump array
+     - +37.2
+     - 0
+     - +5.8
+     - 0
+     - 122 (M4.S.2, inside both macros' abstracts)
+     - 114,965 standard cells
+     - 25,606
+   * - drc-seeds-1
+     - 27dd869 (layout of signoff-5)
+     - kit DRC on four more draws of windows
+     - -
+     - -
+     - -
+     - -
+     - 256, 124, 138, DRC4 (M4.S.2, inside both macros' abstracts)
      - -
      - -

@@ -2,16 +2,15 @@ name,figure,value
 psp_detector,bench_steady_end_ns,11132.3
 psp_detector,bench_steady_start_ns,5903.7
 psp_detector,bench_throughput_mbd,881.32
-psp_detector,cell_area_um2,17657.5
+psp_detector,cell_area_um2,17748.3
 psp_detector,core_area_um2,38832.8
 psp_detector,die_area_um2,40601.3
 psp_detector,excepted_endpoints,9694
 psp_detector,exceptions,38
-psp_detector,hold_slack_ns,0.00729
+psp_detector,hold_slack_ns,0.005845
 psp_detector,max_delays_ns,23.851
 psp_detector,period_ns,0.851
-psp_detector,power_mw,258.211
-psp_detector,setup_slack_ns,0.015488
+psp_detector,setup_slack_ns,0.037227
 psp_detector,synth_cells,100331
 psp_detector,timed_endpoints,183864
-psp_detector,wire_length_um,984045
+psp_detector,wire_length_um,984157
