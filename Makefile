@@ -252,6 +252,7 @@ CHECK_THREADS := 3
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MODEL_LIBS := $(LAYOUT_SEQ_LIBS) $(SLOW_LOGIC_LIBS)
 BLOCK_MODELS := $(wildcard models/*.sv)
+MODEL_PACKAGE := tb/bench_models.sv
 SLVT_LIMIT := 25
 
 # The models are remade only when the netlist or the generator changes. They leave out the macros and the
@@ -272,7 +273,7 @@ scan-sim: $(CELL_MODELS)
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_shift.py prepare --netlist $(BUILD_DIR)/final.v --models $(CELL_MODELS) $(BLOCK_MODELS) \
 	  --chains $(SCAN_DIR)/chains.txt --pattern $(SCAN_DIR)/pattern.hex
-	@printf '%s\n' tb/scan_shift_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(SCAN_DIR)/files.f
+	@printf '%s\n' tb/scan_shift_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(MODEL_PACKAGE) $(BLOCK_MODELS) > $(SCAN_DIR)/files.f
 	@cycles=$$(awk '$$1 == "cycles" { print $$2 }' $(SCAN_DIR)/chains.txt); \
 	  $(call sim_command,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log,$(SHIFT_PLUSARGS),$(CHECK_THREADS)) \
 	  || { tail -5 $(SCAN_DIR)/shift.log || true; \
@@ -284,7 +285,7 @@ four-state: CHECK = four-state
 four-state: RESET_DIR = $(CHECKS_DIR)/reset
 four-state: $(CELL_MODELS)
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' tb/reset_state_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(RESET_DIR)/files.f
+	@printf '%s\n' tb/reset_state_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(MODEL_PACKAGE) $(BLOCK_MODELS) > $(RESET_DIR)/files.f
 	@$(call sim_command,reset_state_tb,$(RESET_DIR)/files.f,$(RESET_DIR)/reset.log,,$(CHECK_THREADS)) \
 	  || { tail -5 $(RESET_DIR)/reset.log || true; \
 	       echo "FAIL four-state: the reset simulation did not run, see $(RESET_DIR)/reset.log"; exit 1; }

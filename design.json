@@ -68,6 +68,7 @@
   "bench": {
     "top": "psp_detector_tb",
     "files": [
+      "tb/bench_models.sv",
       "tb/psp_detector_tb.sv"
     ],
     "inc": [

@@ -44,6 +44,23 @@ module fakeram7_256x32 (
     end
   end
 
+  // ACCESS COUNTS
+  int count_index;
+
+  initial begin
+    count_index = bench_models::enroll($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (bench_models::counting && count_index < bench_models::MOST_MACROS && ce_in !== 1'b0) begin
+      if (we_in !== 1'b0) begin
+        bench_models::macro_writes[count_index]++;
+      end else begin
+        bench_models::macro_reads[count_index]++;
+      end
+    end
+  end
+
   // ACCESS
   // A write cycle also reads, and returns the row as it was before the write.
   always_ff @(posedge clk) begin

@@ -47,6 +47,25 @@ module fakeregfile_128x64 (
     end
   end
 
+  // ACCESS COUNTS
+  // A cycle with a write counts as a write alone, since the BIST channel turns the read port on
+  // for its writes as well.
+  int count_index;
+
+  initial begin
+    count_index = bench_models::enroll($sformatf("%m"));
+  end
+
+  always @(posedge rclk) begin
+    if (bench_models::counting && count_index < bench_models::MOST_MACROS) begin
+      if (wen_in !== 1'b0) begin
+        bench_models::macro_writes[count_index]++;
+      end else if (ren_in !== 1'b0) begin
+        bench_models::macro_reads[count_index]++;
+      end
+    end
+  end
+
   // WRITE PORT
   always_ff @(posedge wclk) begin
     if (wen_in) begin

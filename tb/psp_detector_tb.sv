@@ -1269,6 +1269,53 @@ module psp_detector_tb;
     return -1;
   endfunction
 
+  // MACRO ACCESSES
+  // The macro models count the reads and writes at their own pins while counting is on. March C-
+  // (up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)) reads and writes every row
+  // five times, so a window that holds one whole run and nothing else must count 640 of each on an
+  // input buffer (128 rows) and 1,280 on a path-memory macro (256 rows).
+  localparam int MACROS = 24;
+  localparam int MARCH_READS = 5;
+  localparam int MARCH_WRITES = 5;
+
+  task automatic macro_counts_start();
+    bench_models::clear_counts();
+    bench_models::counting = 1'b1;
+  endtask
+
+  task automatic macro_counts_check(input string where);
+    bit enrolled [MACROS];
+    int macro;
+    int rows;
+    int errors_at_start;
+    bench_models::counting = 1'b0;
+    errors_at_start = errors;
+    for (int m = 0; m < MACROS; m++) begin
+      enrolled[m] = 1'b0;
+    end
+    if (bench_models::macros != MACROS) begin
+      fail($sformatf("%0d macro models count accesses, expected %0d", bench_models::macros, MACROS));
+    end
+    for (int i = 0; i < bench_models::macros && i < bench_models::MOST_MACROS; i++) begin
+      macro = expected_macro(bench_models::macro_path[i]);
+      if (macro < 0 || enrolled[macro]) begin
+        fail($sformatf("macro model %s is not one of the detector's macros, or counts twice",
+                       bench_models::macro_path[i]));
+        continue;
+      end
+      enrolled[macro] = 1'b1;
+      rows = (macro < 12) ? 128 : 256;
+      if (bench_models::macro_reads[i] != MARCH_READS * rows || bench_models::macro_writes[i] != MARCH_WRITES * rows) begin
+        fail($sformatf("macro %0d made %0d reads and %0d writes %s, March C- over %0d rows gives %0d and %0d", macro,
+                       bench_models::macro_reads[i], bench_models::macro_writes[i], where, rows, MARCH_READS * rows,
+                       MARCH_WRITES * rows));
+      end
+    end
+    if (errors == errors_at_start) begin
+      note($sformatf("each of the %0d macros made the reads and writes of one March C- run %s", MACROS, where));
+    end
+  endtask
+
   // RESETS
   task automatic power_up(input real rst_ns, input real ring_ns, input real trst_ns);
     fork
@@ -2022,7 +2069,7 @@ module psp_detector_tb;
     end
   endtask
 
-  // Cycles of smp_ready low for a run started with smp_ready high.
+  // Cycles of smp_ready low for a run started with smp_ready high, and the macros' accesses in them.
   task automatic mbist_hold_exact(output int length);
     int waited;
     length = 0;
@@ -2034,10 +2081,12 @@ module psp_detector_tb;
           @(negedge clk);
           waited++;
         end
+        macro_counts_start();
         while (smp_ready === 1'b0 && length < 20000) begin
           @(negedge clk);
           length++;
         end
+        macro_counts_check("while a run from idle held smp_ready low");
       end
     join
   endtask
@@ -2113,12 +2162,14 @@ module psp_detector_tb;
     end
     power_up(100.0, 100.0, 40.0);
     tap_to_idle();
+    macro_counts_start();
     mbist_start();
     mbist_busy(busy);
     if (busy !== 1'b1) begin
       fail("MBIST_CTRL does not capture busy while the run lasts");
     end
     mbist_wait_done(1'b0, status);
+    macro_counts_check("in a run with the detector never started");
     if (status !== expected) begin
       fail($sformatf("MBIST_STATUS %h (macro %0d row %0d bit %0d, fail %b), expected %h (macro %0d row %0d bit %0d)",
                      status, status[8:4], status[16:9], status[22:17], status[2], expected, expected[8:4],

@@ -32,7 +32,7 @@ seed=${SEED:-1}
 # BUILD
 if [ "$simulator" = verilator ] && [ $build -eq 1 ]; then
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --top-module psp_detector_tb \
-    -Mdir "$out/obj" models/*.sv -f "$out/files.f" > "$out/build.log" 2>&1 \
+    -Mdir "$out/obj" -f "$out/files.f" models/*.sv > "$out/build.log" 2>&1 \
     || { tail -30 "$out/build.log"; exit 1; }
 fi
 

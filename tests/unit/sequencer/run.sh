@@ -7,7 +7,7 @@ out=${BUILD_DIR:-$root/build/unit_sequencer}
 mkdir -p "$out"
 cd "$root"
 
-rtl="rtl/psp_pkg.sv $(ls rtl/*.sv | grep -v psp_pkg) $(ls models/*.sv)"
+rtl="rtl/psp_pkg.sv $(ls rtl/*.sv | grep -v psp_pkg) tb/bench_models.sv $(ls models/*.sv)"
 
 passed=0
 failed=0
