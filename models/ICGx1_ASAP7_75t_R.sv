@@ -16,4 +16,14 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK && enable_latched;
 
+  // EDGES IN SCAN SHIFT
+  always @(posedge CLK) begin
+    if (bench_models::scan_enabled) begin
+      bench_models::gate_edges++;
+      if (enable_latched === 1'b1) begin
+        bench_models::gate_passed++;
+      end
+    end
+  end
+
 endmodule

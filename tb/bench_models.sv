@@ -30,4 +30,11 @@ package bench_models;
     end
   endfunction
 
+  // SCAN ENABLE
+  // Set while the bench holds test_mode and scan_en high. The clock-gate model then counts the
+  // rising edges of its clock and those that its gated clock passed.
+  bit scan_enabled = 1'b0;
+  int gate_edges = 0;
+  int gate_passed = 0;
+
 endpackage

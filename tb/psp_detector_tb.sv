@@ -2350,7 +2350,10 @@ module psp_detector_tb;
 
   // SCAN SHIFT
   // Random data through the chains, then all three resets in functional mode, after which the
-  // detector must run the case as after power-up.
+  // detector must run the case as after power-up. While test_mode and scan_en are high the BIST
+  // clock gate must pass every edge of clk, which the clock-gate model counts. A netlist whose gate
+  // runs from the kit's model (the final netlist, where the layout resized it) has no count, and
+  // there the shift check of every scan chain covers that clock's flops.
   task automatic scan_shift_recovery();
     @(negedge clk);
     source_on = 1'b0;
@@ -2359,11 +2362,23 @@ module psp_detector_tb;
     counts_valid = 1'b0;
     @(negedge clk);
     scan_en = 1'b1;
+    bench_models::gate_edges = 0;
+    bench_models::gate_passed = 0;
+    bench_models::scan_enabled = test_mode === 1'b1;
     for (int i = 0; i < 300; i++) begin
       @(negedge clk);
       scan_in = 16'(pick(65536));
     end
+    bench_models::scan_enabled = 1'b0;
     scan_en = 1'b0;
+    if (bench_models::gate_edges == 0) begin
+      note("no clock-gate model counted edges in scan shift, so the BIST clock's test enable is not checked here");
+    end else if (bench_models::gate_passed != bench_models::gate_edges) begin
+      fail($sformatf("with test_mode and scan_en high the BIST clock passed %0d of %0d clk edges",
+                     bench_models::gate_passed, bench_models::gate_edges));
+    end else begin
+      note($sformatf("with test_mode and scan_en high the BIST clock passed all %0d clk edges", bench_models::gate_edges));
+    end
     scan_in = 16'd0;
     @(negedge clk);
     test_mode = 1'b0;
