@@ -172,8 +172,20 @@ module survivor_loop #(
     set_sum <= tap_sum;
   end
 
-  set_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // A two-state start can leave rst low until the first reset, so the check is armed once rst has
+  // been high.
+  bit set_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      set_reset_seen <= 1'b1;
+    end
+  end
+
+  set_settled: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !set_reset_seen)
     issue_valid |-> (issue_set ? (cfg_taps1 == $past(cfg_taps1)) : (cfg_taps0 == $past(cfg_taps0))));
+`endif
 
   // STAGE 1: STEP INPUTS
 

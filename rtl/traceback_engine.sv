@@ -198,7 +198,18 @@ module traceback_engine #(
 
   // CHECKS
   // A slot has one traceback outstanding at most, so three slots never overflow the queue. The
-  // check waits for a known reset, since the first edges come before the reset synchronizer.
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && tail_valid && !pop));
+  // check is armed once rst has been high, since the first edges come before the reset
+  // synchronizer, and a two-state start can leave rst low until then.
+`ifndef SYNTHESIS
+  bit queue_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      queue_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !queue_reset_seen) !(push && tail_valid && !pop));
+`endif
 
 endmodule
