@@ -7,7 +7,8 @@ mkdir -p "$out"
 
 rtl="$root/rtl/psp_pkg.sv $root/rtl/sync_2ff.sv $root/rtl/sync_2ff_preset.sv $root/rtl/reset_sync.sv
      $root/rtl/handshake_sender.sv $root/rtl/handshake_receiver.sv $root/rtl/control_ring.sv
-     $root/rtl/config_sync.sv $root/rtl/jtag_tap.sv $root/rtl/mbist_sync.sv"
+     $root/rtl/config_sync.sv $root/rtl/jtag_tap.sv $root/rtl/mbist_sync.sv
+     $root/models/AO22x1_ASAP7_75t_R.sv"
 models="$root/tb/bench_models.sv $root/models/fakeregfile_128x64.sv $root/models/fakeram7_256x32.sv
         $root/models/ICGx1_ASAP7_75t_R.sv $root/rtl/clock_gate.sv"
 
