@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each layout or synthesis run that decided something. Slack is setup at the slow
+One line for each layout, synthesis or bench run that decided something. Slack is setup at the slow
 corner in func mode with 5% derates, hold at the fast corner; a dash is a figure that the run
 did not produce. The record of each run is the .rst file of its name.
 
@@ -148,3 +148,23 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside the input buffers' abstract)
      - 124,314
      - 25,515
+   * - mbist-timeout-1
+     - 10fc43c (bench), RTL copy with an MBIST run that never ends
+     - bench only: MBIST runs fail on their time-outs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-checks-1
+     - 10fc43c
+     - bench, mutants, coverage, gate simulation (layout of signoff-4)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

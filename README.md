@@ -19,7 +19,10 @@ at `NUM_SURVIVORS` = 8 with the outline it fixed (core 249.26 x 155.79 um, die 2
 c5fa66a, built with `make final` on 8 threads, and from the whole sign-off and the own checks run
 on it from a checkout of that commit (`runs/signoff-4.rst`). Later commits change only the
 four-state setting of the bench runs (`tools/README.rst`), the bench's handshake sweeps
-(`runs/bench-time-1.rst`), documents, run records and the wording of `signoff/pending`.
+(`runs/bench-time-1.rst`), the bench's checks of the MBIST accesses and of the BIST clock in scan
+shift with the simulation models that count for them (`runs/bench-checks-1.rst`), the arming of
+two RTL assertions, which synthesis does not read (the synthesized netlist is unchanged),
+documents, run records and the wording of `signoff/pending`.
 
 Closed:
 
@@ -44,6 +47,18 @@ Closed:
   the twelve runs at 33.7 s together on an idle machine (`runs/bench-time-1.rst`, commit 0751096,
   whose bench, coverage, mutant and gate-simulation checks passed again on the layout of
   signoff-4).
+- Mutants: 30 of 30 caught and control 20 of 20 (`runs/bench-checks-1.rst`). The macro models
+  count every macro's reads and writes over whole MBIST runs against March C-, which sees input
+  buffer 9's read enable held on in BIST cycles, and the clock-gate model counts the BIST clock's
+  edges in the bench's scan shift, which sees its test enable held at 0. The final netlist's
+  resized gate runs from the kit's model without that count, and there the scan shift check
+  covers it. Bench, coverage and gate simulation passed again with these checks.
+- The bench's time-outs for an MBIST run that never ends fail as they should, none at the
+  watchdog (`runs/mbist-timeout-1.rst`).
+- The assertions in `survivor_loop.sv` and `traceback_engine.sv` are armed once the internal
+  reset has been high, so two-state runs from a random start no longer trip them before the
+  first reset: the bench's random-start run passes with Verilator seeds 1 to 16, where seeds 5
+  and 9 failed before (`runs/bench-checks-1.rst`).
 
 Open:
 
@@ -55,23 +70,12 @@ Open:
   in `signoff/pending` as a limit of the sign-off command.
 - The bench's time depends on the machine's load: 33.7 s alone, but the earlier bench, which
   took 40.5 s alone, took 43 s in run signoff-4 with a CI run beside it. Under such load the
-  present bench may pass 40 s too.
-- Mutants without a port-visible effect survive: the read enable of input buffer 9 held on in
-  BIST cycles, whose extra reads no compare sees, and, in the runs where the sign-off does not
-  prove it equivalent, the BIST clock gate's test enable held at 0, which only scan shift could
-  show and which no bench run may use, since scan shift scrambles the netlists that the gate
-  simulation runs.
+  present bench may pass 40 s too. The checks of run bench-checks-1 added no time that we could
+  measure (31 to 35 s before and after, side by side on a loaded machine).
 - The four-state bench runs keep the survivor units in two states from a random start, since
   four states cannot see that a window's first scores of the stale loop registers all saturate
   (`tools/README.rst`). X whose only way to the outputs runs through a unit's scoring shows there
   as a wrong decision, not as x.
-- Two assertions in the RTL (`survivor_loop.sv` and `traceback_engine.sv`) are held off only
-  while the internal reset is x or high. In two-state runs that start every register at random
-  (Verilator seeds 5 and 9 of 16 tried), the internal reset can start low before the reset is
-  applied, and they fire in the first nanosecond. The sign-off's runs and the bench's own seeds
-  pass.
-- The bench's time-out for an MBIST run that does not end has not been seen to fail on a bad
-  input.
 - The sign-off's drop figure counts each macro's Liberty power (6.45 and 3.30 mW at full rate)
   on top of the specification's 3.0 and 2.0 mW. At the specification's macro power (135 mW in
   all) the drop would be lower; the limit file's macro power misstates the requirement's intent.
@@ -93,7 +97,7 @@ Open:
 | Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-4 |
 | Utilization | 62% at the start | 62% outline, 66% routed | signoff-4 flow |
 | Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
-| Mutants | the sign-off's bars | 29 of 30 (two more equivalent), control 20 of 20; 28 of 30 with the bench of bench-time-1 | signoff-4, bench-time-1 |
+| Mutants | the sign-off's bars | 30 of 30 (one more equivalent), control 20 of 20 | bench-checks-1 |
 | Bench time | twelve runs under 40 s | 33.7 s in the sign-off's bench check | bench-time-1 |
 
 ## Using the repository
