@@ -38,7 +38,7 @@ also in scan shift, which no port shows in RTL, where scan_en drives nothing but
   (``[sim] models``), so the RTL and the synthesized netlist (cell ``ICGx1_ASAP7_75t_R``) count. The layout
   resized the gate to ``ICGx8DC_ASAP7_75t_SL``, which runs from the kit's model and counts nothing, so on the
   final netlist the bench only notes that no gate counted. There the scan shift check of every chain
-  (``make scan-sim``) covers the gate, since all 24 channels' command and compare flops are scan flops on the
+  (``make scan-sim``) covers the gate, since the channels' command and compare flops are scan flops on the
   BIST clock.
 
 .. list-table::
@@ -141,8 +141,8 @@ shortened.
 Gate simulation and coverage
 ----------------------------
 
-With the netlists of the release layout (``1_synth.v`` and ``final.v`` of signoff-4's build, copied into
-``build/psp_detector``):
+With the synthesized and final netlists of a finished layout of the same RTL from an earlier flow, copied into
+``build/psp_detector`` (the final netlist has 22,195 scan flops in 16 chains):
 
 ::
 
@@ -155,6 +155,11 @@ printed the full count of 300 BIST clock edges and the final netlist's runs the 
 Coverage read 99.643% of lines (1,674 of 1,680) and 99.504% of branches (602 of 605). The twelve runs also
 passed in the four-state simulator (``SIMULATOR=four-state tests/run_bench.sh``, SEED 1), with the same
 counts.
+
+The own checks that compile the macro models ran on that final netlist with the package in their file lists:
+``make scan-sim`` (16 chains of 1,387 to 1,388 flops shift their pattern through) and ``make four-state``
+passed. So did the unit benches that compile the models: memory 24 of 24, sequencer 24 of 24, control 12 of
+12.
 
 What was not checked
 --------------------
