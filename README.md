@@ -128,7 +128,7 @@ the reference model.
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `rtl/` | the RTL, one module per file |
 | `models/` | simulation models of the SRAM macros and of the clock-gate and AND-OR kit cells that the RTL instantiates |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench, and the package through which the macro and clock-gate models count accesses and edges for it |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | cases written by the model (inputs, expected decisions, configurations) |
 | `tests/unit/` | unit benches |
