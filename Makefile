@@ -295,6 +295,7 @@ CHECK_THREADS := 3
 CELL_MODELS = $(CHECKS_DIR)/cells.v
 MODEL_LIBS := $(LAYOUT_SEQ_LIBS) $(SLOW_LOGIC_LIBS)
 BLOCK_MODELS := $(wildcard models/*.sv)
+MODEL_PACKAGE := tb/bench_models.sv
 SLVT_LIMIT := 25
 
 # The models are remade only when the netlist or the generator changes. They leave out the macros and the
@@ -315,8 +316,8 @@ scan-sim: $(CELL_MODELS) $(SCAN_DESCRIPTION)
 	@mkdir -p $(SCAN_DIR)
 	@python3 scripts/scan_shift.py prepare --description $(SCAN_DESCRIPTION) --netlist $(BUILD_DIR)/final.v \
 	  --plan $(SCAN_DIR)/plan.txt --pattern $(SCAN_DIR)/pattern.hex --probes $(SCAN_DIR)/probes.sv
-	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_DIR)/probes.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) \
-	  > $(SCAN_DIR)/files.f
+	@printf '%s\n' tb/scan_shift_tb.sv $(SCAN_DIR)/probes.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(MODEL_PACKAGE) \
+	  $(BLOCK_MODELS) > $(SCAN_DIR)/files.f
 	@cycles=$$(awk '$$1 == "cycles" { print $$2 }' $(SCAN_DIR)/plan.txt); \
 	  $(call sim_command,scan_shift_tb,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log,$(SHIFT_PLUSARGS),$(CHECK_THREADS)) \
 	  || { tail -5 $(SCAN_DIR)/shift.log || true; \
@@ -328,7 +329,7 @@ four-state: CHECK = four-state
 four-state: RESET_DIR = $(CHECKS_DIR)/reset
 four-state: $(CELL_MODELS)
 	@mkdir -p $(RESET_DIR)
-	@printf '%s\n' tb/reset_state_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(BLOCK_MODELS) > $(RESET_DIR)/files.f
+	@printf '%s\n' tb/reset_state_tb.sv $(BUILD_DIR)/final.v $(CELL_MODELS) $(MODEL_PACKAGE) $(BLOCK_MODELS) > $(RESET_DIR)/files.f
 	@$(call sim_command,reset_state_tb,$(RESET_DIR)/files.f,$(RESET_DIR)/reset.log,,$(CHECK_THREADS)) \
 	  || { tail -5 $(RESET_DIR)/reset.log || true; \
 	       echo "FAIL four-state: the reset simulation did not run, see $(RESET_DIR)/reset.log"; exit 1; }

@@ -188,3 +188,23 @@ did not produce. The record of each run is the .rst file of its name.
      - 256, 124, 138, DRC4 (M4.S.2, inside both macros' abstracts)
      - -
      - -
+   * - mbist-timeout-1
+     - 10fc43c (bench), RTL copy with an MBIST run that never ends
+     - bench only: MBIST runs fail on their time-outs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-checks-1
+     - 10fc43c
+     - bench, mutants, coverage, gate simulation (layout of signoff-4)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
