@@ -32,11 +32,6 @@ model = ["models/fakeregfile_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
-# SIMULATION
-# The clock-gate model counts the edges that the BIST clock passes in the bench's scan shift.
-[sim]
-models = ["models/ICGx1_ASAP7_75t_R.sv"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
