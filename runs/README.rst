@@ -185,7 +185,7 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
-     - 256, 124, 138, DRC4 (M4.S.2, inside both macros' abstracts)
+     - 256, 124, 138, 166 (M4.S.2, inside both macros' abstracts)
      - -
      - -
    * - mbist-timeout-1
