@@ -59,5 +59,5 @@ the same 24 nm gap. No wire of ours changes that gap, and ``make macro-spacing``
 the default draw of signoff-4 had 62 of its 122 in the path-memory macros too.
 
 ``scripts/drc_markers.py`` was seen to fail once: with one marker added at (100.0, 60.0) um in a copy of the
-seed 2 markers it printed that marker as OUTSIDE and exited 1. Five draws with different windows cover at
-most 445 windows with repeats, so some windows were never drawn; we did not count how many.
+seed 2 markers it printed that marker as OUTSIDE and exited 1. The five runs drew 89 windows each, 445 draws
+in all, and windows repeat between draws, so some windows were never drawn; we did not count how many.
