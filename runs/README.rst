@@ -208,3 +208,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - release-1.0
+     - 4321cd2 (clean clone)
+     - synthesis to GDS, views, whole sign-off with the own checks and planted faults
+     - +37.2
+     - 0
+     - +5.8
+     - 0
+     - 122 (M4.S.2, inside both macros' abstracts)
+     - 114,965 standard cells
+     - 25,606
