@@ -9,12 +9,10 @@ ir_drop_pct = 2.4              # 3% at 1.25 times the peak workload's power; sta
 top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # M8 and M9 carry power from the bumps
 
-[power]
-# The sign-off adds this figure to each macro's own Liberty power. The kit's Liberty already gives
-# about 6.4 mW per 128x64 and 3.3 mW per 256x32 at full rate (clock-pin energy), above the 3.0 and
-# 2.0 mW that the specification assumes, so nothing is added.
-macro_mw.fakeregfile_128x64 = 0.0   # input buffer: Liberty's power alone, at least 3.0 mW at full rate
-macro_mw.fakeram7_256x32 = 0.0      # path memory: Liberty's power alone, at least 2.0 mW at full rate
+# POWER
+# No power is added to the macros: the sign-off analyses each at its Liberty power, about 6.45 mW per
+# 128x64 and 3.30 mW per 256x32 on the workload, above the 3.0 and 2.0 mW that the specification assumes.
+# The project's own check holds every macro to those figures.
 
 # CLOCKS
 [[timing.clock]]
