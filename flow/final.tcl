@@ -13,7 +13,7 @@ write_db $build_dir/final.odb
 write_verilog -remove_cells [concat $fill_cells TAPCELL_ASAP7_75t_R] $build_dir/final.v
 
 # GDS
-# Standard cells come from the kit's layouts. The macros have none: their cells carry the abstract of their LEF.
+# Standard cells come from the kit's layouts. The macros have none: each is an empty cell under its own name.
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set cell_gds [lmap vt {R L SL} { format "%s/gds/asap7sc7p5t_28_%s_220121a.gds" $platform_dir $vt }]
 puts [exec $python $repo_dir/flow/stream_gds.py \
@@ -22,5 +22,5 @@ puts [exec $python $repo_dir/flow/stream_gds.py \
   --tech $platform_dir/KLayout/asap7.lyt \
   --lef $tech_lef {*}$cell_lefs {*}$macro_lefs \
   --gds {*}$cell_gds \
-  --abstract $buffer_master $path_master \
+  --black-box $buffer_master $path_master \
   --top $design_top 2>@1]

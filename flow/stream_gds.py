@@ -10,14 +10,12 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' and macros' LEF")
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells")
-parser.add_argument("--abstract", nargs="*", default=[], help="macros with no layout: drawn from their LEF")
+parser.add_argument("--black-box", nargs="*", default=[], help="macros with no layout: written as empty cells")
 parser.add_argument("--top", required=True)
 arguments = parser.parse_args()
 
 # READ THE ROUTED DEF
-# Standard cells come from their layouts. A macro with no layout keeps the abstract that its LEF gives: the
-# outline and the pin shapes on the pin datatype with labels, and no drawn metal, so that the deck sees the
-# macro as a black box and the router's wires end on its pins.
+# Standard cells come from their layouts. The DEF's own pins are written on the pin datatype with labels.
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
@@ -35,50 +33,44 @@ top = layout.cell(arguments.top)
 if top is None:
     sys.exit(f"no top cell {arguments.top} in {arguments.def_file}")
 
-# MACRO ABSTRACTS
-# Each macro's LEF alone is read with LEF geometry always produced, and its shapes go into the macro's cell.
-for name in arguments.abstract:
+# MACROS AS BLACK BOXES
+# A macro with no layout is written as an empty cell under its own name, placed where the DEF puts it: the
+# integrator merges the kit's layout of that cell, and the sign-off takes its pins from the macro's LEF. The
+# shapes that the reader drew from the LEF are removed, so that no abstract counts as drawn metal.
+for name in arguments.black_box:
     target = layout.cell(name)
     if target is None:
         continue
-    lef_options = technology.load_layout_options
-    lef_config = lef_options.lefdef_config
-    lef_config.lef_files = [os.path.abspath(arguments.lef[0])]
-    lef_config.macro_resolution_mode = 1
-    lef_config.produce_obstructions = False
-    lef_options.lefdef_config = lef_config
-    macro_lefs = [path for path in arguments.lef[1:] if os.path.basename(path).startswith(name)]
-    if not macro_lefs:
-        sys.exit(f"no LEF for the macro {name}")
-    source_layout = db.Layout()
-    source_layout.dbu = layout.dbu
-    source_layout.read(macro_lefs[0], lef_options)
-    source = source_layout.cell(name)
-    if source is None:
-        sys.exit(f"{macro_lefs[0]} has no macro {name}")
-    target.clear()
-    target.copy_shapes(source)
+    for child in list(target.each_child_cell()):
+        layout.delete_cell_rec(child)
+    target.clear_shapes()
+    target.clear_insts()
 
 # CHECK THE CELLS
-# Every cell placed in the top is either drawn or one of the named abstracts.
+# Every cell placed in the top is either drawn or one of the named black boxes.
 empty = []
-abstract = []
+black_box = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if cell.name in arguments.abstract:
-        abstract.append(cell.name)
+    if cell.name in arguments.black_box:
+        black_box.append(cell.name)
     elif cell.is_empty():
         empty.append(cell.name)
 if empty:
     sys.exit("cells without a layout: " + " ".join(sorted(empty)))
-missing = sorted(set(arguments.abstract) - set(abstract))
+missing = sorted(set(arguments.black_box) - set(black_box))
 if missing:
     sys.exit("macros not found in the design: " + " ".join(missing))
 
 # WRITE
-# Only the top and the cells below it are written, without the unused library cells.
+# Only the top and the cells below it are written, without the unused library cells. No time stamps are
+# written, so that the same database always gives the same bytes.
 for index in list(layout.each_top_cell()):
     if index != top.cell_index():
         layout.delete_cell_rec(index)
-layout.write(arguments.out)
-print(f"GDS {arguments.out}: {len(list(top.each_child_cell()))} cells, abstracts {' '.join(sorted(abstract))}")
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+save.no_empty_cells = False
+layout.write(arguments.out, save)
+print(f"GDS {arguments.out}: {len(list(top.each_child_cell()))} cells, black boxes {' '.join(sorted(black_box))}")

@@ -1,7 +1,10 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
+
+from macro_rails import macro_rails
 
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
@@ -9,6 +12,8 @@ parser.add_argument("--macros", nargs="+", required=True, help="cell names of th
 parser.add_argument("--layer", type=int, default=40, help="GDS layer of M4")
 parser.add_argument("--pin-datatype", type=int, default=251)
 parser.add_argument("--spacing", type=float, default=0.040, help="end-to-end spacing of the layer in um")
+parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
+                    help="the kit's folder, with the macros' LEF and the layer map")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
 
@@ -17,25 +22,19 @@ layout = db.Layout()
 layout.read(arguments.gds)
 top = layout.top_cell()
 drawn = layout.find_layer(arguments.layer, 0)
-pins = layout.find_layer(arguments.layer, arguments.pin_datatype)
-if drawn is None or pins is None:
-    sys.exit(f"FAIL macro-spacing: {arguments.gds} has no layer {arguments.layer}/0 or its pin datatype")
+if drawn is None:
+    sys.exit(f"FAIL macro-spacing: {arguments.gds} has no layer {arguments.layer}/0")
 
 # SHAPES
-# Our metal is every drawn shape of the layer. A macro's supply rails are the long shapes among its pins; its
-# signal pins are left out, since each stands 24 nm from a rail inside the macro's own abstract.
+# Our metal is every drawn shape of the layer. The macros are empty cells in the GDS; their supply rails are
+# the long pin shapes of their LEF, placed at each instance. Their signal pins are left out, since each stands
+# 24 nm from a rail inside the macro's own abstract.
 wires = db.Region(top.begin_shapes_rec(drawn))
-rails = db.Region()
-macro_count = 0
-for name in arguments.macros:
-    cell = layout.cell(name)
-    if cell is None:
-        sys.exit(f"FAIL macro-spacing: no cell {name} in {arguments.gds}")
-    shapes = db.Region(cell.begin_shapes_rec(pins)).with_bbox_width(int(1.0 / layout.dbu), 10 ** 9, False)
-    for instance in top.each_inst():
-        if instance.cell_index == cell.cell_index():
-            rails += shapes.transformed(instance.trans)
-            macro_count += 1
+try:
+    rails, macro_count = macro_rails(layout, top, arguments.macros, arguments.platform, arguments.layer,
+                                     arguments.pin_datatype)
+except (LookupError, RuntimeError) as error:
+    sys.exit(f"FAIL macro-spacing: {error}")
 if macro_count == 0 or rails.is_empty():
     sys.exit("FAIL macro-spacing: no macro instance or no supply rail found")
 

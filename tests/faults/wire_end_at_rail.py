@@ -1,7 +1,11 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from macro_rails import macro_rails  # noqa: E402
 
 parser = argparse.ArgumentParser(description="Stretch one M4 wire end towards a macro's supply rail")
 parser.add_argument("gds", help="GDS, rewritten in place")
@@ -9,6 +13,8 @@ parser.add_argument("--macros", nargs="+", default=["fakeregfile_128x64", "faker
 parser.add_argument("--layer", type=int, default=40, help="GDS layer of M4")
 parser.add_argument("--pin-datatype", type=int, default=251)
 parser.add_argument("--gap", type=float, default=0.024, help="space left to the rail in um")
+parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"),
+                    help="the kit's folder, with the macros' LEF and the layer map")
 parser.add_argument("--search", type=float, default=0.200, help="farthest wire end taken, in um")
 arguments = parser.parse_args()
 
@@ -16,21 +22,12 @@ layout = db.Layout()
 layout.read(arguments.gds)
 top = layout.top_cell()
 drawn = layout.find_layer(arguments.layer, 0)
-pins = layout.find_layer(arguments.layer, arguments.pin_datatype)
-if drawn is None or pins is None:
-    sys.exit(f"{arguments.gds} has no layer {arguments.layer}/0 or its pin datatype")
+if drawn is None:
+    sys.exit(f"{arguments.gds} has no layer {arguments.layer}/0")
 
 # RAILS
-# The long pin shapes of each macro are its supply rails.
-rails = db.Region()
-for name in arguments.macros:
-    cell = layout.cell(name)
-    if cell is None:
-        continue
-    shapes = db.Region(cell.begin_shapes_rec(pins)).with_bbox_width(int(1.0 / layout.dbu), 10 ** 9, False)
-    for instance in top.each_inst():
-        if instance.cell_index == cell.cell_index():
-            rails += shapes.transformed(instance.trans)
+# The long pin shapes of each macro's LEF are its supply rails; the GDS holds the macros as empty cells.
+rails, _ = macro_rails(layout, top, arguments.macros, arguments.platform, arguments.layer, arguments.pin_datatype)
 if rails.is_empty():
     sys.exit(f"no supply rail of {' '.join(arguments.macros)} in {arguments.gds}")
 
