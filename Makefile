@@ -253,6 +253,19 @@ placement-picture: $(BUILD_DIR)/5_place.def
 	  || { tail -5 $(BUILD_DIR)/placement_picture.log; exit 1; }
 .PHONY: picture placement-picture
 
+# Static drop maps of both rails with the bumps (doc/images/drop_VDD.png, drop_VSS.png), drawn from the node
+# voltages of the sign-off's ir check.
+IR_REPORTS ?= $(BUILD_DIR)/signoff/ir
+
+drop-maps:
+	@for net in VDD VSS; do \
+	  test -s $(IR_REPORTS)/$$net.voltage.csv || { echo "no node voltages $(IR_REPORTS)/$$net.voltage.csv"; exit 1; }; \
+	  python3 scripts/drop_map.py $(IR_REPORTS)/$$net.voltage.csv --net $$net --sources $(BUILD_DIR)/power_sources.toml \
+	    --die $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(BUILD_DIR)/final.def) \
+	    --image doc/images/drop_$$net.png || exit 1; \
+	done
+.PHONY: drop-maps
+
 # SIGN-OFF
 # The whole sign-off command on the final layout, then the project's own checks. With RECORD=1 the run also
 # writes its main figures to runs/signoff.csv, which later runs are held to.
@@ -260,7 +273,7 @@ placement-picture: $(BUILD_DIR)/5_place.def
 signoff: views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check macro-power ir-drop || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check macro-power || status=1; \
 	exit $$status
 
 .PHONY: views signoff
@@ -364,11 +377,9 @@ clock-report:
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
 	  || { echo "FAIL clock-report: the report has no summary"; exit 1; }
 
-# Each macro's power and the static drop of each rail, from the instance power of the last sign-off run. They
-# stand in for the sign-off's power and ir checks while those stop on the locked macro power (signoff/pending).
+# Each macro's power on the workload, from the instance power report of the last sign-off run, against the
+# figure that the specification assumes for it.
 POWER_REPORT ?= $(BUILD_DIR)/signoff/power/instances.tsv
-IR_DIR = $(CHECKS_DIR)/ir
-IR_LIMIT := 2.4
 
 macro-power:
 	@test -s $(POWER_REPORT) || { echo "FAIL macro-power: no instance power report $(POWER_REPORT)"; exit 1; }
@@ -376,19 +387,6 @@ macro-power:
 	@status=0; python3 scripts/macro_power.py $(POWER_REPORT) --least fakeregfile_128x64 3.0 \
 	  --least fakeram7_256x32 2.0 > $(CHECKS_DIR)/macro_power.txt || status=1; \
 	  tail -3 $(CHECKS_DIR)/macro_power.txt; exit $$status
-
-ir-drop:
-	@test -s $(POWER_REPORT) || { echo "FAIL ir-drop: no instance power report $(POWER_REPORT)"; exit 1; }
-	@test -s $(BUILD_DIR)/final.odb || { echo "FAIL ir-drop: no final database $(BUILD_DIR)/final.odb"; exit 1; }
-	@mkdir -p $(IR_DIR)
-	@POWER=$(POWER_REPORT) OUT_DIR=$(IR_DIR) $(call pnr_command,scripts/ir_drop.tcl,$(IR_DIR)/ir_drop.log) > /dev/null \
-	  || { tail -5 $(IR_DIR)/ir_drop.log; echo "FAIL ir-drop: the drop analysis did not run, see $(IR_DIR)/ir_drop.log"; exit 1; }
-	@grep '^POWER' $(IR_DIR)/ir_drop.log
-	@status=0; for net in VDD VSS; do \
-	  python3 scripts/drop_map.py $(IR_DIR)/$$net.voltage.csv --net $$net --sources $(BUILD_DIR)/power_sources.toml \
-	    --die $$(awk '/^DIEAREA/ { print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000 }' $(BUILD_DIR)/final.def) \
-	    --limit $(IR_LIMIT) --image $(IR_DIR)/drop_$$net.png --verdict || status=1; \
-	done; exit $$status
 
 # The abstract and the timing model around the block alone against the final database with its parasitics, in
 # a session of its own for each side and corner: port slacks of the functional SDC, the ports on their edges,
@@ -425,7 +423,7 @@ view-check:
 	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) --modes $(MODES) \
 	  --report $(VIEW_CHECK_DIR)/report.txt
 
-.PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power ir-drop view-check
+.PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power view-check
 
 # FAULTS
 # The sign-off's fault entries damage built files in its own copy of the project. This one cuts a clock net in

@@ -218,3 +218,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside both macros' abstracts)
      - 114,965 standard cells
      - 25,606
+   * - power-ir-1
+     - 3c38ee9 (sign-off), layout of release-1.0
+     - sign-off power and ir under the renewed limits: 199.4 mW, drop VDD 1.98%, VSS 1.87%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

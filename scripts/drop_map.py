@@ -93,7 +93,6 @@ def main():
     parser.add_argument("--tile", type=float, default=1.0)
     parser.add_argument("--scale", type=int, default=4)
     parser.add_argument("--image")
-    parser.add_argument("--verdict", action="store_true", help="print PASS or FAIL against the limit")
     args = parser.parse_args()
 
     drops = read_voltages(args.voltages, args.net, args.supply)
@@ -110,11 +109,6 @@ def main():
         if not shutil.which("convert"):
             sys.exit("no picture: ImageMagick's convert is not installed")
         draw(args, drops, bumps, other_bumps, worst)
-    if args.verdict:
-        verdict = "PASS" if worst[2] <= args.limit else "FAIL"
-        print("%s ir-drop: %s %.2f%% against %.1f%%" % (verdict, args.net, worst[2], args.limit))
-        if verdict == "FAIL":
-            sys.exit(1)
 
 
 if __name__ == "__main__":
