@@ -306,9 +306,8 @@ earlier bump grid shared by both rails:
 
 Those grids were compared at 252 mW. At the present power the estimate on the placement of the release flow
 reads 1.50% on VDD and 1.44% on VSS with the shared array (192 mW). The estimate spreads the logic's power
-by area. ``make ir-drop`` solves the same grid on the final layout with each instance's power from the
-sign-off's workload, which stands in for the sign-off's own drop check while that check cannot run
-(``signoff/pending``). In run signoff-5 it reads VDD 2.16% and VSS 2.02% at 199.4 mW:
+by area. The sign-off's ir check solves the grid of the final layout with each instance's power from the
+workload (run power-ir-1, on the release layout) and reads VDD 1.98% and VSS 1.87% at 199.4 mW:
 
 .. list-table::
    :header-rows: 1
@@ -318,27 +317,27 @@ sign-off's workload, which stands in for the sign-off's own drop check while tha
      - Place
      - Nearest bump of the rail
    * - VDD
-     - 2.16% (15.1 mV)
-     - (185.3, 155.2) um, top edge between input buffers 8 and 9
-     - 48.6 um, at (226.8, 130.1) um
+     - 1.98% (13.9 mV)
+     - (168.1, 154.7) um, top edge between input buffers 8 and 9
+     - 48.0 um, at (126.8, 130.1) um
    * - VSS
-     - 2.02% (14.2 mV)
-     - (241.7, 10.3) um, east end of the path-memory row
-     - 67.9 um, at (176.8, 30.1) um
+     - 1.87% (13.1 mV)
+     - (2.5, 16.2) um, south-west corner of the die
+     - 68.3 um, at (26.8, 80.1) um
 
 Both worst points lie where the checkerboard leaves the rail's bumps farthest away. The array's corner bumps
 are VDD, so the die's corners are farthest from VSS, and the input-buffer row along the top edge draws the
-most between two VDD bumps 100 um apart. The maps show the worst drop in each 1 um tile, blue at none and red
+most, under a VSS bump of the top row and between two VDD bumps 100 um apart. The maps show the worst drop in each 1 um tile, blue at none and red
 at the 2.4% limit, with the rail's bumps as white squares, the other rail's as black squares and the worst
 point as a cross. The macros themselves have few supply terminals and show dark.
 
 .. figure:: images/drop_VDD.png
 
-   VDD drop in run signoff-5 (``make ir-drop``).
+   VDD drop in run power-ir-1 (the sign-off's node voltages, ``make drop-maps``).
 
 .. figure:: images/drop_VSS.png
 
-   VSS drop in run signoff-5 (``make ir-drop``).
+   VSS drop in run power-ir-1 (the sign-off's node voltages, ``make drop-maps``).
 
 Placement
 ---------

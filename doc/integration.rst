@@ -111,9 +111,8 @@ the die, so the block needs the chip's array to fall on these points:
      - VDD
 
 The block's own static drop is limited to 2.4% of 0.7 V at the workload's power (3% at 1.25
-times that power). At the workload's 199.4 mW the block's own drop analysis reads VDD 2.16% and
-VSS 2.02% with these bumps (``make ir-drop``, run signoff-5). The sign-off's drop check could
-not run on this layout (``signoff/pending``). Static drop adds over the levels of the hierarchy,
+times that power). At the workload's 199.4 mW the sign-off's drop check reads VDD 1.98% and VSS
+1.87% with these bumps (run power-ir-1). Static drop adds over the levels of the hierarchy,
 so the chip's grid, bumps and package must keep their share within the chip's limit less the
 block's 2.4%.
 
@@ -129,7 +128,9 @@ Views
 -----
 
 The abstract, the timing models and the SDC of each mode are in ``views/``, and the GDS, netlist and SPEF are
-built by ``make views``. :doc:`views` gives what was read from them. Two points need the chip's own
+built by ``make views``. In the GDS the 24 macros are empty cells named ``fakeregfile_128x64`` and
+``fakeram7_256x32``, so the chip's GDS merge must bring in their layout under those names. The block's own
+DRC and LVS take them as black boxes with their LEF pins. :doc:`views` gives what was read from them. Two points need the chip's own
 constraints:
 
 - The models' clock-to-output arcs carry no on-chip variation. Derate the block's delays as the chip's own

@@ -12,7 +12,7 @@ final layout whose netlist has the SHA-256 7c3b8d12.
    * - View
      - File
      - Kept in ``views/``
-   * - Layout with the 24 macros
+   * - Layout, with the 24 macros as empty cells
      - ``psp_detector.gds``
      - no (178 MB)
    * - Abstract
@@ -39,8 +39,10 @@ A corner session reads only that corner's Liberty and the final database, extrac
 and reads it back, and writes the timing model from the functional constraints without their
 ``set_driving_cell`` line. With both corners loaded the fast model would take the slow clock-to-output, and a
 driving cell on the clock input would be counted into every arc. The slow session also writes the abstract.
-The GDS is the flow's final GDS, in which the macros are drawn from their LEF abstracts, since the kit has
-no layout for them. The extraction rules of the kit have a single model, so both SPEF files carry the same
+The GDS is the flow's final GDS. The kit has no layout for the macros, so each is an empty cell under its
+own name (``fakeregfile_128x64``, ``fakeram7_256x32``) placed where the DEF puts it, and the integrator merges
+the macro's layout into that cell. The GDS carries no time stamps, so the same database always gives the same
+bytes. The extraction rules of the kit have a single model, so both SPEF files carry the same
 resistance and capacitance.
 
 A mode session writes that mode's SDC as one file that reads without the repository. The project's
