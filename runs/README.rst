@@ -218,3 +218,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside both macros' abstracts)
      - 114,965 standard cells
      - 25,606
+   * - slvt-share-1
+     - c5fa66a and 27dd869 (layouts of signoff-4 and signoff-5), reruns with the flow of 27dd869
+     - SLVT count after each stage, clock tree and routing repair rerun on both databases and on mixes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 114,907 and 114,965 standard cells
+     - -
