@@ -228,3 +228,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - slvt-share-1
+     - c5fa66a and 27dd869 (layouts of signoff-4 and signoff-5), reruns with the flow of 27dd869
+     - SLVT count after each stage, clock tree and routing repair rerun on both databases and on mixes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 114,907 and 114,965 standard cells
+     - -
