@@ -218,3 +218,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 122 (M4.S.2, inside both macros' abstracts)
      - 114,965 standard cells
      - 25,606
+   * - mutant26-1
+     - 3c38ee9, RTL copies with the BIST clock gate's pins tied
+     - bench, mutants: mutant 26 shows at no port, 29 of 30 and 20 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
