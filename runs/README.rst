@@ -219,7 +219,7 @@ did not produce. The record of each run is the .rst file of its name.
      - 114,965 standard cells
      - 25,606
    * - mutant26-1
-     - 3c38ee9, RTL copies with the BIST clock gate's pins tied
+     - 3c38ee9 and 802dc41, RTL copies with the BIST clock gate's pins tied
      - bench, mutants: mutant 26 shows at no port, 29 of 30 and 20 of 20 caught
      - -
      - -

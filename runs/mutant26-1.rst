@@ -9,24 +9,53 @@ but the sign-off's bench and mutant checks simulate the kit's model of the cell,
 looked for an effect of the mutant that the block's ports can show, and found none. This record gives the
 reasoning and the runs behind it. No check was added, and the RTL and the bench are unchanged.
 
-Sign-off run
-------------
+Sign-off runs
+-------------
 
-``signoff run signoff/psp_detector.toml --only bench,mutants --out build/signoff-m26-base -j 4`` at commit
-3c38ee9, on a machine that other work loaded (load average 6 to 18 of 15 cores), reported::
+We ran ``signoff run signoff/psp_detector.toml --only bench,mutants --out build/NAME -j 4`` at commit 3c38ee9
+and again at commit 802dc41, which adds only this record and its row in the table of runs, on a machine that
+other work loaded (load average 6 to 19 of 15 cores). The second run reported::
 
-   PASS  bench        17 of 17 items passed, 175 s
-         note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
-   PASS  mutants      2 of 2 items passed, 662 s
+   PASS  bench        17 of 17 items passed, 187 s
+         note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 680 s
          note: survivor 26 (all): rtl/clock_gate.sv:9: u_bist_clock.test_enable stuck at 0 at pin SE of
                u_bist_clock.u_cell
 
-The draw caught 29 of 30 (26 by a failing run, 3 by a hang), proved one more equivalent (mutant 27) and caught
-the control draw's 20 of 20. Mutant 26 is listed as survived in ``mutants/mutants.csv``, and the sign-off's
-proof for it (``mutants/proofs/proof26.log``, under a CPU limit of 20 s) wrote no answer. In run signoff-4 the
-same proof had found the mutant equivalent (``runs/bench-time-1.rst``). The bench time of 45 s is over the
-bench's 40 s budget under this load. The same bench read 29.2 to 31.2 s on a quieter machine
-(``runs/bench-checks-1.rst``), and nothing in the bench changed since.
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Bench runs
+     - Mutants, all (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - 3c38ee9
+     - 45 s
+     - 29 of 30, 1 more proved equivalent
+     - 20 of 20
+     - 26
+   * - 802dc41
+     - 44 s
+     - 29 of 30, 1 more proved equivalent
+     - 20 of 20
+     - 26
+
+Both runs gave the same verdict for each of the 50 mutants: 26 of the first draw caught by a failing run and 3
+by a hang, mutant 27 proved equivalent, and 16 of the control draw caught by a failing run and 4 by a hang.
+Mutant 26 is listed as survived in ``mutants/mutants.csv``, and the sign-off's proof for it
+(``mutants/proofs/proof26.log``, under a CPU limit of 20 s) wrote no answer in either run. In run signoff-4
+the same proof had found the mutant equivalent (``runs/bench-time-1.rst``). With the kit's model of the gate,
+the ``resets`` run prints::
+
+   [84700.301 ns] no clock-gate model counted edges in scan shift, so the BIST clock's test enable is not checked here
+
+The bench took 44 and 45 s, over its 40 s budget, under this load. Verilator's CPU time of the twelve runs
+added up to 43.7 and 44.7 s. Two more runs of the bench check alone at commit 802dc41 (``--only bench``) read
+43 s with ``-j 4`` and 40 s with ``-j 1``, at a load average of 10 to 15. There ``handshakes`` took 17.6 s and
+``resets`` 7.8 s, against 13 to 15 s and 5.5 to 6.6 s in ``runs/bench-checks-1.rst``, where the whole bench
+read 29.2 to 31.2 s. No file of the RTL, the bench, the models or the cases has changed since release 1.0,
+whose bench check read 30.1 s.
 
 Registers on the BIST clock
 ---------------------------
@@ -93,14 +122,17 @@ Two detectors side by side
 --------------------------
 
 To back the argument we simulated two copies of the detector on the same port stimulus, one from the RTL and
-one from a copy in the build folder in which ``rtl/clock_gate.sv`` connects ``.SE(1'b0)``. A harness in the
-build folder drove both with random samples, ``dec_ready`` and pass-through data, and with episodes of six
-kinds in random order: whole MBIST runs through the TAP, runs cut by ``rst_n`` (64 to 100 ns low, at a
-random point), scan-enable phases of 5 to 300 clk cycles in test mode, alone, inside a run and across a
-reset, and MBIST_STATUS reads. Two macros carried stuck-at cells (input buffer 3 row 100 bit 45, path-memory
-macro 18 row 17 bit 9). The harness compared every output at every falling edge of ``clk`` (``tdo`` while
-``tdo_en`` is high), and also sampled 18 BIST clock registers of the controller and of two channels.
-It used the project's clock-gate model with its counts off, which has the kit's function.
+one from a copy in the build folder in which ``rtl/clock_gate.sv`` connects ``.SE(1'b0)``, with the copy's top
+and gate modules renamed so that both could stand in one simulation. A harness in the build folder drove both
+with random samples, ``dec_ready`` and pass-through data, and with episodes of six kinds in random order:
+whole MBIST runs through the TAP, runs cut by ``rst_n`` (65 to 105 ns low, at a random point), scan-enable
+phases of 5 to 304 clk cycles in test mode, alone, inside a run and across a reset, and MBIST_STATUS reads.
+Two macros carried stuck-at cells (input buffer 3 row 100 bit 45, path-memory macro 18,
+``g_bank[2].g_macro[0]``, row 17 bit 9). The harness compared every output at every falling edge of ``clk``
+(``tdo`` while ``tdo_en`` is high), and also sampled 18 BIST clock registers of the controller and of two
+channels. It used the project's clock-gate model with its counts off, which has the kit's function. Two more
+copies tie the gate's pins otherwise. One never stops the BIST clock, and one never runs it, which shows that
+the harness sees a difference where an output changes.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +168,7 @@ The 370 MBIST_STATUS reads of the mutant's runs were equal in both copies: 306 r
    cycles with a port different 0
    PORTS EQUAL
 
-and the copy whose BIST clock never runs, at its first run's end::
+and the copy whose BIST clock never runs, at the end of its first run (3.97 us, printed in ps)::
 
    PORTS DIFFER at 3970000
    cycles with a port different 5748
@@ -151,4 +183,5 @@ What stays open
 - On the netlists the gate's test enable matters, since the channels' and the controller's flops are scan
   flops on the BIST clock. The scan shift check of the final netlist (``make scan-sim``) covers it there. It
   was not run for this record.
-- The bench time of the sign-off's bench check was read once here, at 45 s under a load average of 13 to 18.
+- The bench time of the sign-off's bench check was read here only under a load average of 10 to 19, at 40 to
+  45 s. We did not read it on a quiet machine.
