@@ -238,3 +238,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - 114,907 and 114,965 standard cells
      - -
+   * - mutant26-1
+     - 3c38ee9 and 802dc41, RTL copies with the BIST clock gate's pins tied
+     - bench, mutants: mutant 26 shows at no port, 29 of 30 and 20 of 20 caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
