@@ -354,13 +354,13 @@ slvt-share:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) --report $(CHECKS_DIR)/vt_share.txt $(BUILD_DIR)/final.v
 
-# Our M4 wire ends against the macros' M4 supply rails, at the layer's end-to-end spacing. The sign-off's deck
-# also counts the macros' own signal pins, which stand 24 nm from those rails inside the kit's abstract.
+# Our M4 wire ends against the macros' M4 supply rails, at the layer's end-to-end spacing. The GDS holds the
+# macros as empty cells, so the rails come from their LEF.
 macro-spacing:
 	@test -s $(BUILD_DIR)/final.gds || { echo "FAIL macro-spacing: no final GDS $(BUILD_DIR)/final.gds"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	$${PYTHON_EXE:-python3} scripts/macro_pin_spacing.py $(BUILD_DIR)/final.gds --macros fakeregfile_128x64 fakeram7_256x32 \
-	  --report $(CHECKS_DIR)/macro_spacing.txt
+	  --platform $(PLATFORM_DIR) --report $(CHECKS_DIR)/macro_spacing.txt
 
 # The report times every mode at every corner in sessions of their own, on the extracted wires.
 clock-report: THREADS := $(CHECK_THREADS)
