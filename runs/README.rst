@@ -248,3 +248,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - drc-seeds-2
+     - 3c38ee9 (GDS with the macros as black boxes), layout of release-1.0
+     - kit DRC on the default draw and seeds 1 to 4, LVS, routing
+     - -
+     - -
+     - -
+     - -
+     - 0 judged in every draw
+     - -
+     - -
