@@ -33,10 +33,9 @@ First review
        on this machine reads 3.1 to 6.4% against 2.4%.
      - Grid designed for the density from the first floorplan: M7, M8 and M9 straps up to
        2 um, sources over each bump's pad, drop analysed on the first placed design.
-     - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); ``make
-       ir-drop`` at the sign-off's instance power in run signoff-5: VDD 2.16%, VSS 2.02%
-       against 2.4% at 199.4 mW on the shared 50 um array. The sign-off's ``ir`` check stops
-       on the locked macro power in that run (``signoff/pending``).
+     - Drop estimates on placed designs (runs/layout-2.rst, the floorplan notes); the
+       sign-off's ``ir`` check on the shared 50 um array at 199.4 mW: VDD 1.98%, VSS 1.87%
+       against 2.4% (runs power-ir-1 and signoff-6).
    * - R3
      - major
      - A falling-edge TDO leaves 0 ns inside the block against a 10 ns output delay.
@@ -166,9 +165,9 @@ Second review
      - major
      - Two offset 50 um bump grids give each rail twice the bumps that a 50 um array allows.
      - VDD and VSS bumps alternate on one 50 um grid, and sign-off feeds each rail there.
-     - Drop estimate after placement and ``make ir-drop`` in run signoff-5 on one 50 um array
-       (8 VDD, 7 VSS bumps): VDD 2.16%, VSS 2.02%, with drop maps in the floorplan notes. The
-       sign-off's ``ir`` check could not run (``signoff/pending``).
+     - Drop estimate after placement, and the sign-off's ``ir`` check on one 50 um array (8 VDD,
+       7 VSS bumps) in runs power-ir-1 and signoff-6: VDD 1.98%, VSS 1.87%, with drop maps in the
+       floorplan notes.
    * - C5
      - major
      - A release synchronizer on ``trst_n`` makes the TAP miss the first two TMS values
@@ -183,3 +182,21 @@ Second review
        for every macro at full rate.
      - ``make macro-power`` on the sign-off's instance report in run signoff-5: every input
        buffer 6.45 mW, every path-memory macro 3.30 mW.
+   * - P2
+     - major
+     - The limits of P1 set the added macro power to 0.0 mW, which the power check refused
+       after the workload, so neither the sign-off's power nor its ir check ran on release 1.0.
+     - The key is left out of the limits, so the sign-off analyses each macro at its Liberty
+       power (6.45 and 3.30 mW on the workload); ``make macro-power`` holds each macro to the
+       specification's 3.0 and 2.0 mW. The stand-in ``make ir-drop`` is retired.
+     - Sign-off ``power`` and ``ir`` in runs power-ir-1 and signoff-6: 199.4 mW, VDD 1.98%,
+       VSS 1.87%; their pending rows removed.
+   * - D1
+     - major
+     - The GDS stream wrote each macro's LEF pins into its cell, so the sign-off read the kit's
+       macros as drawn layout and the 24 nm pin-to-rail gaps inside their abstracts counted as
+       the block's M4.S.2 markers.
+     - The macros are streamed as empty cells of their names, for the integrator's merge, and
+       the GDS carries no time stamps.
+     - Sign-off ``drc`` on the default draw and four more seeds with no judged marker, ``lvs``
+       and ``routing`` (run drc-seeds-2), the whole run signoff-6; the drc pending row removed.

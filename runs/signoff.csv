@@ -10,6 +10,7 @@ psp_detector,exceptions,38
 psp_detector,hold_slack_ns,0.005845
 psp_detector,max_delays_ns,23.851
 psp_detector,period_ns,0.851
+psp_detector,power_mw,199.406
 psp_detector,setup_slack_ns,0.037227
 psp_detector,synth_cells,100331
 psp_detector,timed_endpoints,183864

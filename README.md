@@ -12,73 +12,89 @@ ASAP7 (SS, 0.63 V, 100 C).
 
 ## Status
 
-Release 1.0 is cut from commit 4321cd2 (`doc/release-1.0.rst`). The design is **not signed off**:
-the whole sign-off ends in SIGNOFF OPEN, and the three checks open are on pending rows whose
-reasons name a limit of the sign-off command (below). The RTL is **frozen** at `NUM_SURVIVORS` = 8
-with the outline it fixed (core 249.26 x 155.79 um, die 253.58 x 160.11 um;
-`doc/specification.rst`, RTL freeze). The figures below come from `make signoff` on a clean clone
-of commit 4321cd2, which built the layout from the committed files with 8 threads and ran the
-whole sign-off and the own checks on it (run release-1.0, `runs/release-1.0.rst`). The same layout
-was built and signed off from the flow of commit 27dd869 in run signoff-5 (`runs/signoff-5.rst`),
-which wrote `runs/signoff.csv`. Later commits change only documents and run records.
+The whole sign-off gives **SIGNOFF PASS**: in run signoff-6, `make signoff RECORD=1` on the
+layout of the flow of commit 542791b ran every check in all four modes at both corners with an
+empty pending list (30 passed, not applicable: frozen, antenna, levels, record) and every own
+check passed (`runs/signoff-6.rst`). That run wrote `runs/signoff.csv`. Release 1.0 was cut
+from commit 4321cd2 (`doc/release-1.0.rst`), with power, ir and drc open. The RTL is
+**frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed (core 249.26 x 155.79 um, die
+253.58 x 160.11 um; `doc/specification.rst`, RTL freeze). The layout is the one of run
+signoff-5 and release 1.0 (the same DEF, byte for byte); only the GDS changed, which now holds
+the macros as black boxes.
 
 Closed:
 
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
-  with extracted parasitics: SIGNOFF OPEN, 28 checks passed, and power, ir and drc open on
-  their pending rows.
+  with extracted parasitics: SIGNOFF PASS, 30 checks passed (run signoff-6), with an empty pending list.
 - Setup and hold met in every mode and corner (sign-off slack 84 of 84 items; worst setup
-  +37.2 ps, worst hold +5.8 ps), no pin over the slew limit, every clock-domain crossing listed
-  and verified, LVS, routing, equivalence of the synthesized and final netlists, gate simulation
-  of all twelve bench runs on both netlists, coverage, and the goals: die 40,601 um2 (at most
-  40,602) and 881.32 MBd.
+  +37.2 ps, worst hold +5.8 ps). Paths through the macros rest on their typical-only timing
+  views, and one set of RC rules serves both corners, as the sign-off notes.
+- No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
+  limits fanout, so fanout is not checked.
+- Clock-domain crossings: the sign-off lists every crossing and checks each synchronizer by its
+  structure (crossings 16 of 16). It leaves Gray coding, pulse widths and the data's stability to
+  the bench, whose `handshakes` and `resets` runs assert each reset in steps across the apply,
+  snapshot and MBIST handshakes and check that nothing is lost or repeated. The crossings of scheme other (`rst_n`, `trst_n` and the scan outputs) are
+  listed with their reasons and not verified, and mode shift was not searched.
+- Power and drop by the sign-off on the workload: 199.4 mW with every pin's activity annotated
+  (from a run without cell delays, so glitch power is left out), static drop VDD 1.98% and VSS
+  1.87% against 2.4% on one 50 um bump array shared by both rails (8 VDD, 7 VSS), with the maps
+  in `doc/floorplan.rst`. The macros' power is their Liberty figure alone, so both are estimates.
+  Each macro draws at least the specification's figure (`make macro-power`: input buffers
+  6.45 mW against 3.0, path-memory macros 3.30 mW against 2.0).
+- Kit DRC with the macros streamed as black boxes taken as their LEF pins: no judged marker in
+  the default draw and four more (`runs/drc-seeds-2.rst`). Each draw covers 89 of the die's 442
+  windows of 10 um, and the markers of the 15 or 16 rules that stock blocks break too are not
+  judged.
+- LVS: the GDS's metal and vias traced to every cell pin and supply, with no device extracted
+  (the kit has no LVS deck) and the macros taken as their LEF pins. Routing: no open, short or
+  router violation; nets with a non-default rule were held to the LEF's spacing.
+- Equivalence of the synthesized and final netlists with `scan_en` and `test_mode` at 0, the scan
+  outputs left out; the RTL against the netlist likewise, where 160 of 69,418 compare points
+  rest on 20,000 random cycles instead of a proof. Gate simulation of all twelve bench runs on
+  both netlists, and coverage.
+- The goals: die 40,601 um2 (at most 40,602) and 881.32 MBd.
 - Placed slow-corner WNS before the clock tree: -16.5 ps, within the -43 ps target, with each
   survivor unit in a region of its own during global placement (`runs/placement-4.rst`).
-- Bumps on one 50 um array shared by both rails, VDD and VSS alternating (8 VDD, 7 VSS), as the
-  requirement and the plan have them. Static drop by the own check `make ir-drop` at the
-  sign-off's instance power of 199.4 mW: VDD 2.16% and VSS 2.02% against 2.4%, with drop maps in
-  `doc/floorplan.rst` (run signoff-5).
-- Every macro's power on the workload from the sign-off's instance report (`make macro-power`):
-  input buffers 6.45 mW (at least 3.0), path-memory macros 3.30 mW (at least 2.0).
 - Hand-off views: abstract LEF, Liberty models at the slow and fast corners and the SDC of each
   mode in `views/`, held to the rebuilt ones by the sign-off; `make view-check` finds the port
   slacks through the views within 5 ps of the flat layout's (`doc/views.rst`, `runs/views-1.rst`).
+  The GDS holds the 24 macros as empty cells of their names for the chip's merge, and carries no
+  time stamps, so a rebuild gives the same bytes.
 - Test hand-off: the scan description generated from the final database, which `make scan-sim`
   simulates flop by flop, and the scan, MBIST and TAP protocol (`doc/test.rst`).
 - The own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT
-  share (13.05%), clock report, wire ends beside the macros' rails, view check, macro power and
-  drop. The sign-off plants a fault for each of the first six, and each fails on it
-  (6 of 6 planted faults caught, run release-1.0).
+  share (13.05%), clock report, wire ends beside the macros' rails, view check and macro power.
+  The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, run signoff-6).
+- SLVT share explained: the setup repair on global routes sizes all cells at no price for
+  leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
+  the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
+  map that the repair after the clock tree reads (`runs/slvt-share-1.rst`). None of those cells
+  lies on a path under 50 ps of slack, which leaves room for a later recovery of leakage.
 - Bench: twelve runs, all passing in Verilator and in the four-state simulator, decisions
-  bit-exact against the reference model, workload 881.32 MBd; 30.1 s together in the
-  sign-off's bench check. The macro models count every macro's reads and writes over whole
-  MBIST runs against March C-, which sees input buffer 9's read enable held on in BIST cycles.
-  The bench's MBIST time-outs fail on a run that never ends (`runs/mbist-timeout-1.rst`), and the
-  two RTL assertions armed from the first reset pass sixteen random starts
-  (`runs/bench-checks-1.rst`).
-- Kit DRC on four more draws of windows: every judged marker lies inside a macro's own abstract
-  (`runs/drc-seeds-1.rst`).
+  bit-exact against the reference model, workload 881.32 MBd. The macro models count every
+  macro's reads and writes over whole MBIST runs against March C-, the bench's MBIST time-outs
+  fail on a run that never ends (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed
+  from the first reset pass sixteen random starts (`runs/bench-checks-1.rst`).
 - CI (`.ci/run`) refreshes the package lists before it installs a missing package.
 
 Open:
 
-- power and ir (`signoff/pending`, 'tool:'): the locked limits add 0.0 mW to each macro's Liberty
-  power, and the sign-off command 1.6d stops both checks with "power.macro_mw: fakeregfile_128x64
-  must be a macro of the layout, with a power above zero" once the workload has run. The sign-off
-  therefore gives no power figure and no drop figure for this layout. `make macro-power` and
-  `make ir-drop` read its instance power report in their place; on the layout of run signoff-4
-  the own drop check read about a third higher than the sign-off did at equal power.
-- drc (`signoff/pending`, 'tool:'): M4.S.2 markers (122 in the default draw, 124 to 256 in four
-  more) lie inside both macros' abstracts, where each signal pin on the track of an M4 supply
-  rail stands 24 nm from that rail in the kit's LEF. The sign-off reads the macro's pins and rails
-  as drawn metal; no wiring changes them. Our wire ends keep 40 nm from the rails, which
-  `make macro-spacing` checks in their place.
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
-  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20). No port shows it, since in the RTL scan_en does nothing else. The
-  bench's resets run counts the BIST clock's edges in scan shift through the project's model of
-  the kit's clock gate, which caught it while the sign-off was given that model (run
-  bench-checks-1). The sign-off keeps such models for own cells, so its runs now use the kit's
-  model, which counts nothing. On the final netlist the scan shift check covers the gate's flops.
+  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run signoff-6). The sign-off sets aside a mutant that shows only when a clock
+  gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
+  in time on this design. No output can show the mutant: every flop on the BIST clock is
+  reloaded by a run before a macro pin or the MBIST result reads it, and in the RTL `scan_en`
+  drives nothing but the gate. Two detectors side by side, one of them mutated, gave equal
+  outputs over 1.39 million clk cycles of MBIST runs, cut runs and scan-enable phases
+  (`runs/mutant26-1.rst`). The project's bench counts the gate's edges in scan shift through its
+  own model of the kit cell, which the sign-off does not use. On the final netlist the scan shift
+  check covers the gate's flops.
+- Bench time: the sign-off's bench check read 47 s for the twelve runs in run
+  signoff-6, against the 40 s that keeps its gate simulation and mutant runs short, while two
+  DRC draws ran beside it (30.1 s in release 1.0). In the CI run beside signoff-6 it stayed
+  under 40 s. Nothing in the RTL, the bench, the models or the cases changed in between;
+  `handshakes` takes 21.8 s and `resets` 9.0 s of the 47 s (`runs/mutant26-1.rst`).
 - The four-state bench runs keep the survivor units in two states from a random start, since
   four states cannot see that a window's first scores of the stale loop registers all saturate
   (`tools/README.rst`). X whose only way to the outputs runs through a unit's scoring shows there
@@ -88,31 +104,31 @@ Open:
   (`runs/scan-description-1.rst`).
 - The timing models cannot carry the resets' bounds, which are set apart from any clock, and
   their clock-to-output arcs carry no on-chip variation; the integration notes ask the chip to
-  bound and derate them (`doc/views.rst`).
-- The SLVT share rose from 6.49% (run signoff-4) to 13.05% on the same placement; we have not
-  looked into which repair made the difference.
+  bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
+  are timed by `set_max_delay` alone, with no port budget.
+- The drop is static; neither dynamic drop nor the macros' own grids are analysed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 881 MBd | 881.32 MBd | release-1.0 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps (84 of 84 items) | release-1.0 |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | release-1.0 |
+| Throughput | at least 881 MBd | 881.32 MBd | signoff-6 |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps (84 of 84 items) | signoff-6 |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | signoff-6 |
 | Placed WNS before the tree | at least -43 ps | -16.5 ps | placement-4 (same placement) |
-| Static drop at workload power | at most 2.4% | VDD 2.16%, VSS 2.02% (`make ir-drop`; the sign-off's check could not run) | signoff-5 |
-| Power at the workload | - | 199.4 mW (sum of the sign-off's instance report) | signoff-5 |
-| Macro power | at least 3.0 and 2.0 mW | 6.45 and 3.30 mW | signoff-5 |
-| Die area | at most 40,602 um2 | 40,601 um2 | release-1.0 |
-| SLVT share | at most 25% | 13.05% of 114,965 cells | release-1.0 |
-| Router DRC | none | 0 | release-1.0 |
-| Kit DRC | no class beyond a stock block's | 122 M4.S.2 inside the macros' abstracts | release-1.0, drc-seeds-1 |
-| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | release-1.0 |
-| Synthesized cells | about 82,000 | 100,331 at 8 survivors | release-1.0 |
-| Utilization | 62% at the start | 62% outline, 66% routed | release-1.0 |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | signoff-6, power-ir-1 |
+| Power at the workload | - | 199.4 mW, every pin annotated | signoff-6, power-ir-1 |
+| Macro power | at least 3.0 and 2.0 mW | 6.45 and 3.30 mW | signoff-6 |
+| Die area | at most 40,602 um2 | 40,601 um2 | signoff-6 |
+| SLVT share | at most 25% | 13.05% of 114,965 cells (cause in slvt-share-1) | signoff-6 |
+| Router DRC | none | 0 | signoff-6 |
+| Kit DRC | no class beyond a stock block's | none judged in the default draw and four more | signoff-6, drc-seeds-2 |
+| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | signoff-6 |
+| Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-6 |
+| Utilization | 62% at the start | 62% outline, 66% routed | signoff-6 |
 | Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
-| Mutants | the sign-off's bars | 29 of 30 caught, one more proved equivalent, control 20 of 20 | release-1.0 |
-| Bench time | twelve runs under 40 s | 30.1 s in the sign-off's bench check | release-1.0 |
+| Mutants | the sign-off's bars | 29 of 30 caught, one more proved equivalent, control 20 of 20 | signoff-6, mutant26-1 |
+| Bench time | twelve runs under 40 s | 47 s in the sign-off's bench check beside other runs (open) | signoff-6 |
 | Port slacks through the views | within the stated 5 ps of flat | 4.07 ps at most | views-1 |
 
 ## Using the repository
@@ -131,10 +147,11 @@ macros' rails (`make macro-spacing`). `make` alone builds the layout to the GDS 
 committed files, `make views` the hand-off views (GDS, LEF, Liberty for the slow and fast
 corners, netlist, SPEF, the SDC of each mode and the scan description, `doc/test.rst`), `make
 picture` the layout picture, and `make signoff` runs the whole sign-off with the own checks
-(`RECORD=1` renews `runs/signoff.csv`); `make bench` runs the twelve bench runs. Three own checks
+(`RECORD=1` renews `runs/signoff.csv`); `make bench` runs the twelve bench runs. Two own checks
 run only in `make signoff`: `make view-check` times the ports through the abstract and the timing
-models against the flat layout (`doc/views.rst`), and `make macro-power` and `make ir-drop` read
-each macro's power and solve each rail's drop from the sign-off's instance power report. The
+models against the flat layout (`doc/views.rst`), and `make macro-power` reads each macro's power
+from the sign-off's instance power report. `make drop-maps` draws the drop of each rail from the
+node voltages of the sign-off's ir check. The
 abstract, the models and the SDCs are also kept in `views/`, and the sign-off holds them to the
 ones just built; `make views update-views` renews them after a new layout.
 
