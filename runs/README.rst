@@ -258,3 +258,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged in every draw
      - -
      - -
+   * - signoff-6
+     - 542791b (flow and sign-off)
+     - final stage rerun (GDS with the macros as black boxes), whole sign-off: SIGNOFF PASS
+     - +37.2
+     - 0
+     - +5.8
+     - 0
+     - 0 judged
+     - 114,965 standard cells
+     - 25,606
