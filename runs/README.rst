@@ -268,3 +268,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged
      - 114,965 standard cells
      - 25,606
+   * - faults-2
+     - b1d5d29 with a trial fault entry, layout of release-1.0
+     - sign-off faults alone: the trial macro power fault could not run (report missing in the copy)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
