@@ -189,7 +189,7 @@ Second review
      - The key is left out of the limits, so the sign-off analyses each macro at its Liberty
        power (6.45 and 3.30 mW on the workload); ``make macro-power`` holds each macro to the
        specification's 3.0 and 2.0 mW. The stand-in ``make ir-drop`` is retired.
-     - Sign-off ``power`` and ``ir`` in runs power-ir-1 and signoff-6: 199.4 mW, VDD 1.98%,
+     - Sign-off ``power`` and ``ir`` in runs power-ir-1, signoff-6 and release-1.1: 199.4 mW, VDD 1.98%,
        VSS 1.87%; their pending rows removed.
    * - D1
      - major
@@ -199,4 +199,5 @@ Second review
      - The macros are streamed as empty cells of their names, for the integrator's merge, and
        the GDS carries no time stamps.
      - Sign-off ``drc`` on the default draw and four more seeds with no judged marker, ``lvs``
-       and ``routing`` (run drc-seeds-2), the whole run signoff-6; the drc pending row removed.
+       and ``routing`` (run drc-seeds-2), the whole runs signoff-6 and release-1.1; the drc pending
+       row removed.

@@ -278,3 +278,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - release-1.1
+     - b1d5d29 (clean clone)
+     - synthesis to GDS, views, whole sign-off with the own checks and planted faults: SIGNOFF PASS
+     - +37.2
+     - 0
+     - +5.8
+     - 0
+     - 0 judged
+     - 114,965 standard cells
+     - 25,606

@@ -12,20 +12,22 @@ ASAP7 (SS, 0.63 V, 100 C).
 
 ## Status
 
-The whole sign-off gives **SIGNOFF PASS**: in run signoff-6, `make signoff RECORD=1` on the
-layout of the flow of commit 542791b ran every check in all four modes at both corners with an
-empty pending list (30 passed, not applicable: frozen, antenna, levels, record) and every own
-check passed (`runs/signoff-6.rst`). That run wrote `runs/signoff.csv`. Release 1.0 was cut
-from commit 4321cd2 (`doc/release-1.0.rst`), with power, ir and drc open. The RTL is
-**frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed (core 249.26 x 155.79 um, die
-253.58 x 160.11 um; `doc/specification.rst`, RTL freeze). The layout is the one of run
-signoff-5 and release 1.0 (the same DEF, byte for byte); only the GDS changed, which now holds
-the macros as black boxes.
+Release 1.1 is cut from commit b1d5d29 (`doc/release-1.1.rst`) and is **signed off**: `make
+signoff` on a clean clone of that commit built the layout from the committed files with 8 threads
+and ran the whole sign-off in all four modes at both corners with an empty pending list, which
+gave SIGNOFF PASS (31 passed, not applicable: frozen, antenna, levels), and every own check
+passed (run release-1.1, `runs/release-1.1.rst`). Run signoff-6 on the same layout gave SIGNOFF
+PASS before it and wrote `runs/signoff.csv` (`runs/signoff-6.rst`). The layout is the one of
+release 1.0 (the same DEF and SPEF, byte for byte); the GDS now holds the macros as black boxes
+and repeats byte for byte. The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed
+(core 249.26 x 155.79 um, die 253.58 x 160.11 um; `doc/specification.rst`, RTL freeze). Later
+commits change only documents and run records.
 
 Closed:
 
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
-  with extracted parasitics: SIGNOFF PASS, 30 checks passed (run signoff-6), with an empty pending list.
+  with extracted parasitics: SIGNOFF PASS, 31 checks passed with an empty pending list (run
+  release-1.1; run signoff-6 passed 30, since its record check only wrote the figures).
 - Setup and hold met in every mode and corner (sign-off slack 84 of 84 items; worst setup
   +37.2 ps, worst hold +5.8 ps). Paths through the macros rest on their typical-only timing
   views, and one set of RC rules serves both corners, as the sign-off notes.
@@ -65,7 +67,7 @@ Closed:
   simulates flop by flop, and the scan, MBIST and TAP protocol (`doc/test.rst`).
 - The own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT
   share (13.05%), clock report, wire ends beside the macros' rails, view check and macro power.
-  The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, run signoff-6).
+  The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, runs signoff-6 and release-1.1).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -81,7 +83,7 @@ Closed:
 Open:
 
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
-  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run signoff-6). The sign-off sets aside a mutant that shows only when a clock
+  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run release-1.1). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
   in time on this design. No output can show the mutant: every flop on the BIST clock is
   reloaded by a run before a macro pin or the MBIST result reads it, and in the RTL `scan_en`
@@ -90,10 +92,10 @@ Open:
   (`runs/mutant26-1.rst`). The project's bench counts the gate's edges in scan shift through its
   own model of the kit cell, which the sign-off does not use. On the final netlist the scan shift
   check covers the gate's flops.
-- Bench time: the sign-off's bench check read 47 s for the twelve runs in run
-  signoff-6, against the 40 s that keeps its gate simulation and mutant runs short, while two
-  DRC draws ran beside it (30.1 s in release 1.0). In the CI run beside signoff-6 it stayed
-  under 40 s. Nothing in the RTL, the bench, the models or the cases changed in between;
+- Bench time: the sign-off's bench check read 47 s for the twelve runs in run signoff-6 and 46 s
+  in run release-1.1, against the 40 s that keeps its gate simulation and mutant runs short, with
+  DRC draws or the CI run beside them (30.1 s in release 1.0, also beside CI). Nothing in the RTL,
+  the bench, the models or the cases changed in between, and we did not find the cause;
   `handshakes` takes 21.8 s and `resets` 9.0 s of the 47 s (`runs/mutant26-1.rst`).
 - The four-state bench runs keep the survivor units in two states from a random start, since
   four states cannot see that a window's first scores of the stale loop registers all saturate
@@ -107,28 +109,31 @@ Open:
   bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
   are timed by `set_max_delay` alone, with no port budget.
 - The drop is static; neither dynamic drop nor the macros' own grids are analysed.
+- `make macro-power` has no planted fault in the sign-off's configuration; it was seen to fail by
+  hand on a report with one input buffer at 2.0 mW. An entry was tried, but the sign-off's copy of
+  the project lacked the report, which lies in a sign-off run's output folder (`runs/faults-2.rst`).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 881 MBd | 881.32 MBd | signoff-6 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps (84 of 84 items) | signoff-6 |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | signoff-6 |
+| Throughput | at least 881 MBd | 881.32 MBd | release-1.1 |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps (84 of 84 items) | release-1.1 |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | release-1.1 |
 | Placed WNS before the tree | at least -43 ps | -16.5 ps | placement-4 (same placement) |
-| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | signoff-6, power-ir-1 |
-| Power at the workload | - | 199.4 mW, every pin annotated | signoff-6, power-ir-1 |
-| Macro power | at least 3.0 and 2.0 mW | 6.45 and 3.30 mW | signoff-6 |
-| Die area | at most 40,602 um2 | 40,601 um2 | signoff-6 |
-| SLVT share | at most 25% | 13.05% of 114,965 cells (cause in slvt-share-1) | signoff-6 |
-| Router DRC | none | 0 | signoff-6 |
-| Kit DRC | no class beyond a stock block's | none judged in the default draw and four more | signoff-6, drc-seeds-2 |
-| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | signoff-6 |
-| Synthesized cells | about 82,000 | 100,331 at 8 survivors | signoff-6 |
-| Utilization | 62% at the start | 62% outline, 66% routed | signoff-6 |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | release-1.1, power-ir-1 |
+| Power at the workload | - | 199.4 mW, every pin annotated | release-1.1, power-ir-1 |
+| Macro power | at least 3.0 and 2.0 mW | 6.45 and 3.30 mW | release-1.1 |
+| Die area | at most 40,602 um2 | 40,601 um2 | release-1.1 |
+| SLVT share | at most 25% | 13.05% of 114,965 cells (cause in slvt-share-1) | release-1.1 |
+| Router DRC | none | 0 | release-1.1 |
+| Kit DRC | no class beyond a stock block's | none judged in the default draw and four more | release-1.1, drc-seeds-2 |
+| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | release-1.1 |
+| Synthesized cells | about 82,000 | 100,331 at 8 survivors | release-1.1 |
+| Utilization | 62% at the start | 62% outline, 66% routed | release-1.1 |
 | Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
-| Mutants | the sign-off's bars | 29 of 30 caught, one more proved equivalent, control 20 of 20 | signoff-6, mutant26-1 |
-| Bench time | twelve runs under 40 s | 47 s in the sign-off's bench check beside other runs (open) | signoff-6 |
+| Mutants | the sign-off's bars | 29 of 30 caught, one more proved equivalent, control 20 of 20 | release-1.1, mutant26-1 |
+| Bench time | twelve runs under 40 s | 46 s in the sign-off's bench check beside CI (open) | release-1.1 |
 | Port slacks through the views | within the stated 5 ps of flat | 4.07 ps at most | views-1 |
 
 ## Using the repository
