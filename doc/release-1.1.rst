@@ -120,6 +120,6 @@ release 1.0 and of runs signoff-5 and signoff-6, so the layout itself has not ch
 Known limits
 ------------
 
-The README's open list applies to this release: mutant 26, which no port shows, the bench's run time in the
-sign-off's bench check, the four-state setting of the survivor units, the untimed change of ``scan_en``, what
+The README's open list applies to this release: mutant 26, which no port shows, the bench's run time in a loaded
+whole run (46 s, 28.3 s alone), the four-state setting of the survivor units, the untimed change of ``scan_en``, what
 the timing models cannot carry, and the static-only drop analysis.

@@ -288,3 +288,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged
      - 114,965 standard cells
      - 25,606
+   * - bench-time-2
+     - d7a6f29 (bench of release 1.1)
+     - sign-off bench check alone on an idle machine: 28.3 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
