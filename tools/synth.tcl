@@ -52,7 +52,7 @@ if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
     foreach launch [all_clocks] {
         foreach capture [all_clocks] {
             if {$launch ne $capture} {
-                set_max_delay 851 -ignore_clock_latency -from $launch -to $capture
+                set_max_delay $::env(CLK_PERIOD_PS) -ignore_clock_latency -from $launch -to $capture
             }
         }
     }
