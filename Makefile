@@ -1,15 +1,31 @@
 DESIGN := psp_detector
 NUM_SURVIVORS ?= 8
-THREADS := 8
-BUILD_DIR := build/$(DESIGN)
-export BUILD_DIR THREADS
+
+# SPEED GRADES
+# Both grades are the same RTL, constraints and scripts, built in folders of their own. The clk period is the one
+# setting that differs: make takes it from the grade's design description, and every tool that reads the
+# constraints gets it as CLK_PERIOD_PS. psp_detector is the 1.175 GHz block of release 1.1. Each grade keeps a
+# fixed thread count, so that its runs repeat exactly, and the two together fill the machine's 15 cores.
+GRADES := psp_detector psp_detector_1250mhz
+GRADE ?= psp_detector
+DESCRIPTION_psp_detector := design.json
+DESCRIPTION_psp_detector_1250mhz := design_1250mhz.json
+THREADS_psp_detector := 8
+THREADS_psp_detector_1250mhz := 7
+DESCRIPTION := $(DESCRIPTION_$(GRADE))
+THREADS := $(THREADS_$(GRADE))
+$(if $(DESCRIPTION),,$(error GRADE=$(GRADE) is not one of $(GRADES)))
+CLK_PERIOD_PS := $(shell python3 -c 'import json, sys; print(round(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000))' $(DESCRIPTION))
+$(if $(filter-out 0,$(CLK_PERIOD_PS)),,$(error no clk period in $(DESCRIPTION)))
+BUILD_DIR := build/$(GRADE)
+export BUILD_DIR THREADS GRADE CLK_PERIOD_PS DESCRIPTION
 
 include tools/tools.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := final
+.DEFAULT_GOAL := all
 
 # SOURCES
 RTL := rtl/psp_pkg.sv $(sort $(filter-out rtl/psp_pkg.sv,$(wildcard rtl/*.sv)))
@@ -39,13 +55,31 @@ endef
 FORCE:
 .PHONY: FORCE
 
+# BOTH GRADES
+# make, make signoff and make ci run for each grade in a make of its own, the two side by side. Each grade's
+# output is printed when it ends.
+all: ; $(MAKE) -j 2 -Orecurse $(GRADES:%=all-%)
+$(GRADES:%=all-%): all-%:
+	$(MAKE) GRADE=$* final
+
+signoff: ; $(MAKE) -j 2 -Orecurse $(GRADES:%=signoff-%)
+$(GRADES:%=signoff-%): signoff-%:
+	$(MAKE) GRADE=$* signoff-grade
+
+ci: tools-check
+	$(MAKE) -j 2 -Orecurse $(GRADES:%=ci-%)
+$(GRADES:%=ci-%): ci-%:
+	$(MAKE) GRADE=$* ci-grade
+
+.PHONY: all signoff ci $(GRADES:%=all-%) $(GRADES:%=signoff-%) $(GRADES:%=ci-%)
+
 # SYNTHESIS
 RESETS := rst_n ring_rst_n trst_n
 SYNTH_SDC := constraints/$(DESIGN).func.sdc $(SDC_PARTS)
 SYNTH_DESIGN = $(call synth_command,$(DESIGN),NUM_SURVIVORS=$(NUM_SURVIVORS),constraints/$(DESIGN).func.sdc,$(BUILD_DIR)/1_synth.v,$(BUILD_DIR)/synth_stages,$(BUILD_DIR)/reports/synth,$(RESETS))
 
 $(BUILD_DIR)/1_synth.sha: FORCE
-	$(call stamp,$(SYNTH_DESIGN) $(SYNTH_VERSION),$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+	$(call stamp,CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(SYNTH_DESIGN) $(SYNTH_VERSION),$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk)
 
 # The flat copy of the functional SDC has its parts inlined, for tools that read one file.
 $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/1_synth.sdc &: $(BUILD_DIR)/1_synth.sha
@@ -62,7 +96,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # LAYOUT STAGES
 # Each flow script reads the previous stage's database from BUILD_DIR and writes its own .odb and .def.
-PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc
+PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc CLK_PERIOD_PS=$(CLK_PERIOD_PS)
 
 define flow_stage
 $(BUILD_DIR)/$(2).sha: $(3) FORCE
@@ -123,16 +157,17 @@ equivalence:
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, with the sign-off's own output folder.
 early: $(BUILD_DIR)/5_place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early -j $(THREADS)
+	signoff run signoff/$(GRADE).toml --early $(BUILD_DIR)/5_place.def --out $(BUILD_DIR)/early -j $(THREADS)
 .PHONY: early
 
 # BENCH
-# The testbench's own script builds it with Verilator and runs each plusargs entry of design.json.
+# The testbench's own script builds it with Verilator and runs each plusargs entry of the design description,
+# at its clk period: the grade's (make bench GRADE=psp_detector_1250mhz), or any other that DESCRIPTION names.
 bench:
 	@test -f tb/$(DESIGN)_tb.sv || { echo "tb/$(DESIGN)_tb.sv is missing: no bench to run"; exit 1; }
-	@test -f design.json || { echo "design.json is missing: it lists the bench's sources and runs"; exit 1; }
+	@test -f $(DESCRIPTION) || { echo "$(DESCRIPTION) is missing: it lists the bench's sources and runs"; exit 1; }
 	@test -f tests/run_bench.sh || { echo "tests/run_bench.sh is missing: nothing runs the bench"; exit 1; }
-	BENCH_OUT=$(abspath $(BUILD_DIR))/bench THREADS=$(THREADS) bash tests/run_bench.sh
+	BENCH_OUT=$(abspath $(BUILD_DIR))/bench DESCRIPTION=$(DESCRIPTION) THREADS=$(THREADS) bash tests/run_bench.sh
 .PHONY: bench
 
 # TRIAL SYNTHESIS
@@ -188,7 +223,7 @@ VIEWS_DIR := $(BUILD_DIR)/views
 # The scan description gives the chains, their elements and the test protocol of the final layout. It is
 # remade only when the database, the generator or the test modes' constraints change, and make scan-sim
 # simulates the final netlist against it. The chain table of doc/test.rst is written with it.
-SCAN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN).scan
+SCAN_DESCRIPTION := $(VIEWS_DIR)/$(GRADE).scan
 SCAN_TABLE := $(VIEWS_DIR)/scan_chains.inc
 SCAN_SDC := constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).capture.sdc
 
@@ -209,7 +244,7 @@ scan-description: $(SCAN_DESCRIPTION)
 
 views: $(FINAL) $(SCAN_DESCRIPTION)
 	@mkdir -p $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/$(DESIGN).* $(VIEWS_DIR)/$(DESIGN)_*
+	@rm -f $(VIEWS_DIR)/$(GRADE).* $(VIEWS_DIR)/$(GRADE)_*
 	@for corner in slow fast; do \
 	  echo "views: $$corner corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
 	  CORNER=$$corner $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$corner.log) > /dev/null \
@@ -220,16 +255,16 @@ views: $(FINAL) $(SCAN_DESCRIPTION)
 	  MODE=$$mode $(call pnr_command,flow/views.tcl,$(VIEWS_DIR)/views_$$mode.log) > /dev/null \
 	    || { tail -20 $(VIEWS_DIR)/views_$$mode.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-	    $(MODES:%=$(DESIGN).%.sdc); do \
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(GRADE).gds
+	cp $(BUILD_DIR)/final.v $(VIEWS_DIR)/$(GRADE).v
+	@for view in $(GRADE).lef $(GRADE)_slow.lib $(GRADE)_fast.lib $(GRADE)_slow.spef $(GRADE)_fast.spef \
+	    $(MODES:%=$(GRADE).%.sdc); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "views: $(VIEWS_DIR)/$$view was not written"; exit 1; }; \
 	done
 	@ls $(VIEWS_DIR)
 
 # The interface views that the repository keeps in views/, renewed from the last build after a new layout.
-INTERFACE_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(MODES:%=$(DESIGN).%.sdc)
+INTERFACE_VIEWS := $(GRADE).lef $(GRADE)_slow.lib $(GRADE)_fast.lib $(MODES:%=$(GRADE).%.sdc)
 
 update-views:
 	@for view in $(INTERFACE_VIEWS); do \
@@ -267,16 +302,16 @@ drop-maps:
 .PHONY: drop-maps
 
 # SIGN-OFF
-# The whole sign-off command on the final layout, then the project's own checks. With RECORD=1 the run also
-# writes its main figures to runs/signoff.csv, which later runs are held to.
+# The whole sign-off command on the grade's final layout, then the project's own checks. With RECORD=1 the run
+# also writes its main figures to runs/signoff.csv, which later runs are held to.
 # Its verdict is kept while the own checks run, and make fails if either failed.
-signoff: views
+signoff-grade: views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
+	signoff run signoff/$(GRADE).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check macro-power || status=1; \
 	exit $$status
 
-.PHONY: views signoff
+.PHONY: views signoff-grade
 
 # OWN CHECKS
 # Slack of the last layout stage in each mode (setup at the slow corner, hold at the fast one), held against
@@ -292,7 +327,7 @@ slack:
 	    $(call pnr_command,scripts/stage_slack.tcl,$(BUILD_DIR)/reports/slack_$$mode.log) > /dev/null || exit 1; \
 	done
 	@echo "slack of $(SLACK_STAGE):"
-	python3 scripts/check_slack.py $(BUILD_DIR)/reports/slack.txt signoff/pending
+	python3 scripts/check_slack.py $(BUILD_DIR)/reports/slack.txt signoff/pending $(GRADE)
 
 check-floorplan: $(BUILD_DIR)/5_place.odb
 	$(call pnr_command,scripts/check_floorplan.tcl,$(BUILD_DIR)/reports/check_floorplan.log) > /dev/null \
@@ -396,12 +431,12 @@ VIEW_TOLERANCE := 5.0
 view-check: THREADS := $(CHECK_THREADS)
 view-check: VIEW_CHECK_DIR = $(CHECKS_DIR)/views
 view-check:
-	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-	    $(MODES:%=$(DESIGN).%.sdc); do \
+	@for view in $(GRADE).lef $(GRADE)_slow.lib $(GRADE)_fast.lib $(GRADE)_slow.spef $(GRADE)_fast.spef \
+	    $(MODES:%=$(GRADE).%.sdc); do \
 	  test -s $(VIEWS_DIR)/$$view || { echo "FAIL view-check: no $(VIEWS_DIR)/$$view, run make views"; exit 1; }; \
 	done
 	@mkdir -p $(VIEW_CHECK_DIR)
-	@python3 scripts/view_check.py prepare --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc --lib $(VIEWS_DIR)/$(DESIGN)_slow.lib \
+	@python3 scripts/view_check.py prepare --sdc $(VIEWS_DIR)/$(GRADE).func.sdc --lib $(VIEWS_DIR)/$(GRADE)_slow.lib \
 	  --dir $(VIEW_CHECK_DIR)
 	@for corner in slow fast; do for side in budget flat views; do \
 	  rm -f $(VIEW_CHECK_DIR)/$$side.$$corner.txt; \
@@ -419,8 +454,9 @@ view-check:
 	    || { tail -5 $(VIEW_CHECK_DIR)/mode.$$mode.slow.log | cut -c1-300; \
 	         echo "FAIL view-check: the $$mode constraints did not read at the slow corner"; exit 1; }; \
 	done
-	@python3 scripts/view_check.py compare --views $(VIEWS_DIR) --dir $(VIEW_CHECK_DIR) --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  --netlist $(VIEWS_DIR)/$(DESIGN).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) --modes $(MODES) \
+	@python3 scripts/view_check.py compare --views $(VIEWS_DIR) --dir $(VIEW_CHECK_DIR) --lef $(VIEWS_DIR)/$(GRADE).lef \
+	  --netlist $(VIEWS_DIR)/$(GRADE).v --sources flow/power_sources.toml --tolerance $(VIEW_TOLERANCE) --modes $(MODES) \
+	  --grade $(GRADE) --clk-period $(CLK_PERIOD_PS) \
 	  --report $(VIEW_CHECK_DIR)/report.txt
 
 .PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power view-check
@@ -439,13 +475,13 @@ cut-clock-net:
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_function -j $(THREADS)
 
 # CONTINUOUS INTEGRATION
 # The sign-off's function checks, the flow from RTL to GDS, the early sign-off on the placed design, the
 # floorplan and scan check, slack of the finished layout against the pending list, equivalence of the finished
 # netlist with the RTL, and the own checks of the final netlist and GDS.
-ci: tools-check function
+ci-grade: function
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check-floorplan
@@ -453,7 +489,7 @@ ci: tools-check function
 	$(MAKE) equivalence
 	$(MAKE) -k scan-sim four-state slvt-share clock-report macro-spacing
 
-.PHONY: slack check-floorplan function ci
+.PHONY: slack check-floorplan function ci-grade
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -1,7 +1,8 @@
 set constraints [file dirname [info script]]
+source $constraints/clock_period.sdc
 
 # CLOCKS
-create_clock -name clk -period 851 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 

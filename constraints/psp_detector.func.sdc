@@ -1,7 +1,8 @@
 set constraints [file dirname [info script]]
+source $constraints/clock_period.sdc
 
 # CLOCKS
-create_clock -name clk -period 851 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 8000 [get_ports ring_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 
@@ -23,7 +24,7 @@ source $constraints/scan_ports.sdc
 # rst_n reaches the asynchronous clears of its reset synchronizer and, through the test-mode bypass that
 # synthesis merges into the reset logic beyond the reach of case analysis, the synchronous resets of the clk
 # domain. It is asynchronous in functional use, so all of it is bounded by one clk period rather than timed.
-set_max_delay 851 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n is asynchronous in the same way, bounded by one ring_clk period.

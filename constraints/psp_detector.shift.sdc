@@ -1,4 +1,5 @@
 set constraints [file dirname [info script]]
+source $constraints/clock_period.sdc
 
 # CLOCKS
 # The tester drives clk and ring_clk with one 200 MHz waveform, so the two are timed together here.

@@ -1,5 +1,6 @@
 # CLOCK
-create_clock -name clk -period 851 [get_ports clk]
+source [file dirname [info script]]/clock_period.sdc
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early -cell_delay 0.95

@@ -5,6 +5,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set netlist_file $build_dir/1_synth.v
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$repo_dir/constraints/psp_detector.func.sdc"}]
 set design_top psp_detector
+# The speed grade names the build folder, the views and the constraints' period; psp_detector is the
+# 1.175 GHz block.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "psp_detector"}]
 
 # THREADS
 # Eight at most, so that other runs on the machine keep their share.

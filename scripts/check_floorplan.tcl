@@ -166,7 +166,7 @@ check pass_through_height [expr {$uneven == 0 && $high == 0}] \
   "pt_in in the lower west edge and pt_out at the same height east ($uneven bits apart, $high bits high)"
 
 # ROUTING LAYERS
-set limits [open $repo_dir/signoff/psp_detector.limits.toml]
+set limits [open $repo_dir/signoff/$grade.limits.toml]
 set limits_text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $limits_text -> limit_top

@@ -1,7 +1,8 @@
 import re
 import sys
 
-report_path, pending_path = sys.argv[1], sys.argv[2]
+# The rows are keyed by the grade, so that a miss listed for one grade never excuses the other.
+report_path, pending_path, grade = sys.argv[1], sys.argv[2], sys.argv[3]
 
 listed = set()
 with open(pending_path) as pending:
@@ -22,7 +23,7 @@ with open(report_path) as report:
         lines += 1
         mode = match.group(1)
         for kind, value in (("setup", float(match.group(2))), ("hold", float(match.group(3)))):
-            key = f"flow_slack_{kind}_{mode}"
+            key = f"flow_slack_{kind}_{mode}_{grade}"
             if value >= 0:
                 print(f"pass {key}: {value:.1f} ps")
             elif key in listed:

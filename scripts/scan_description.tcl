@@ -162,7 +162,8 @@ if {$off_chain > 0} { error "$off_chain scan flops are on no chain" }
 # Clocks and held ports of the shift and capture modes, as their constraints state them.
 proc mode_protocol {sdc_file} {
   set file [open $sdc_file]
-  set text [read $file]
+  # The grade's clk period, which the constraints take from CLK_PERIOD_PS, is written in.
+  set text [string map [list {$clk_period} $::env(CLK_PERIOD_PS)] [read $file]]
   close $file
   set clocks {}
   set held {}

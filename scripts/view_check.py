@@ -227,7 +227,7 @@ def compare(arguments):
     faults += lef_faults
     netlist = netlist_ports(arguments.netlist)
     for corner in arguments.corners:
-        pins = set(liberty_pins(f'{arguments.views}/psp_detector_{corner}.lib'))
+        pins = set(liberty_pins(f'{arguments.views}/{arguments.grade}_{corner}.lib'))
         for name, other in (('abstract', lef_pins), ('netlist', netlist)):
             if pins != other:
                 faults.append(f'{corner} model and {name} differ in ports: '
@@ -285,9 +285,11 @@ def compare(arguments):
 
     # Each mode's SDC read alone: the source's clocks, and no warning from the reading on
     for mode in arguments.modes:
+        # The clocks as the constraints plan them, with the grade's clk period written in
         with open(f'constraints/psp_detector.{mode}.sdc') as file:
+            text = file.read().replace('$clk_period', str(arguments.clk_period))
             planned = {name: float(period) for name, period in
-                       re.findall(r'^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)', file.read(), re.M)}
+                       re.findall(r'^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)', text, re.M)}
         clocks = {}
         slack = None
         with open(f'{arguments.dir}/mode.{mode}.slow.txt') as file:
@@ -299,7 +301,7 @@ def compare(arguments):
                     slack = (float(words[1]), float(words[2]))
         with open(f'{arguments.dir}/mode.{mode}.slow.log') as file:
             log = file.read()
-        after = log[log.find(f'psp_detector.{mode}.sdc'):]
+        after = log[log.find(f'{arguments.grade}.{mode}.sdc'):]
         warnings = [line for line in after.splitlines() if 'WARNING' in line or 'ERROR' in line]
         if warnings:
             faults.append(f'{mode}: {len(warnings)} warnings reading its SDC, first {warnings[0][:160]}')
@@ -336,6 +338,8 @@ def main():
     second.add_argument('--corners', nargs='+', default=['slow', 'fast'])
     second.add_argument('--modes', nargs='+', default=['func'])
     second.add_argument('--tolerance', type=float, required=True)
+    second.add_argument('--grade', required=True, help='the grade whose views are checked, as they are named')
+    second.add_argument('--clk-period', type=float, required=True, help='the grade\'s clk period in ps')
     second.add_argument('--report', required=True)
     arguments = parser.parse_args()
     prepare(arguments) if arguments.command == 'prepare' else compare(arguments)

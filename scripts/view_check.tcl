@@ -13,8 +13,8 @@ if {$side eq "mode"} {
   set mode $::env(CHECK_MODE)
   foreach lib $libs { read_liberty $lib }
   read_db $build_dir/final.odb
-  read_spef $views_dir/psp_detector_$corner.spef
-  read_sdc $views_dir/psp_detector.$mode.sdc
+  read_spef $views_dir/${grade}_$corner.spef
+  read_sdc $views_dir/$grade.$mode.sdc
   set out [open $work_dir/mode.$mode.$corner.txt w]
   foreach clock [all_clocks] {
     set edges [lmap edge [$clock waveform] { format %.0f [expr {$edge * 1e12}] }]
@@ -30,15 +30,15 @@ if {$side eq "mode"} {
 # in a wrapper that passes every port straight through, as the chip would place it.
 if {$side eq "views"} {
   foreach lib $libs { read_liberty $lib }
-  read_liberty $views_dir/psp_detector_$corner.lib
+  read_liberty $views_dir/${grade}_$corner.lib
   read_lef $tech_lef
-  read_lef $views_dir/psp_detector.lef
+  read_lef $views_dir/$grade.lef
   read_verilog $work_dir/wrapper.v
   link_design psp_detector_wrapper
 } else {
   foreach lib $libs { read_liberty $lib }
   read_db $build_dir/final.odb
-  read_spef $views_dir/psp_detector_$corner.spef
+  read_spef $views_dir/${grade}_$corner.spef
 }
 read_sdc $work_dir/$side.sdc
 

@@ -7,21 +7,26 @@ def = "build/psp_detector/final.def"
 gds = "build/psp_detector/final.gds"
 
 # MODES
+# The constraints take the clk period in ps from CLK_PERIOD_PS: 851 for this grade, as in design.json.
 [[mode]]
 name = "func"
 sdc = ["constraints/psp_detector.func.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/psp_detector.shift.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/psp_detector.capture.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/psp_detector.mbist.sdc"]
+vars = { CLK_PERIOD_PS = "851" }
 
 # MACROS
 [[macro]]

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds the top-level testbench with Verilator and runs every plusargs entry of design.json.
 # Usage: tests/run_bench.sh [--no-build] [NAME_PATTERN]   (run from the project's root)
+# DESCRIPTION names the design description (default design.json): its sources, runs and clk period.
 # SIMULATOR=four-state runs each entry in the four-state simulator instead (tools/simulate.sh), with seed SEED.
 set -u
 
@@ -15,7 +16,8 @@ fi
 pattern=${1:-.}
 
 mkdir -p "$out"
-python3 - "$root/design.json" "$out" <<'EOF'
+description=${DESCRIPTION:-design.json}
+python3 - "$root/$description" "$out" <<'EOF'
 import json, sys
 design = json.load(open(sys.argv[1]))
 with open(sys.argv[2] + "/files.f", "w") as handle:
