@@ -263,8 +263,11 @@ views: $(FINAL) $(SCAN_DESCRIPTION)
 	done
 	@ls $(VIEWS_DIR)
 
-# The interface views that the repository keeps in views/, renewed from the last build after a new layout.
+# The interface views that the repository keeps in views/, and the chain table of the test notes, renewed from
+# the last build after a new layout.
 INTERFACE_VIEWS := $(GRADE).lef $(GRADE)_slow.lib $(GRADE)_fast.lib $(MODES:%=$(GRADE).%.sdc)
+CHAIN_TABLE_psp_detector := doc/scan_chains.inc
+CHAIN_TABLE_psp_detector_1250mhz := doc/scan_chains_1250mhz.inc
 
 update-views:
 	@for view in $(INTERFACE_VIEWS); do \
@@ -272,6 +275,7 @@ update-views:
 	done
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(INTERFACE_VIEWS)) views/
+	cp $(SCAN_TABLE) $(CHAIN_TABLE_$(GRADE))
 .PHONY: update-views
 
 # PICTURE

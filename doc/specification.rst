@@ -305,6 +305,51 @@ and every survivor takes these phase-detector outputs.
 The loop cannot grow past 12 stages. Long paths are split across stage boundaries, never by
 adding a stage.
 
+Budget at 800 ps
+~~~~~~~~~~~~~~~~
+
+The 1.25 GHz grade (``psp_detector_1250mhz``) is the same RTL with clk at 800 ps. Its stage budget,
+worked through as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 851 ps grade
+     - 800 ps grade
+   * - Period
+     - 851
+     - 800
+   * - Setup uncertainty
+     - 25
+     - 25
+   * - Scan flop setup
+     - 36
+     - 36
+   * - Clock-to-output of the launching flop
+     - 113
+     - 113
+   * - Skew and 5% clock derate
+     - 41
+     - 41
+   * - Left for logic and wire after the 5% data derate
+     - about 600
+     - about 550
+
+The flow's worst loop paths of release 1.1 (``start_energy_s4`` and the units' extension energies) had about
++30 ps at 851 ps, so the grade starts about 22 ps short there and must win it by sizing, SLVT and placement,
+since the RTL is frozen.
+
+The port budgets are absolute, so a port path loses the whole 51 ps. In the flat functional timing of release
+1.1 (``doc/views.rst``), ``dec_ready`` had +41 ps of setup slack and ``smp_valid`` +54 ps, which become about
+-10 ps and +3 ps at 800 ps. Every other port keeps at least 36 ps (``pt_out`` +87 ps, ``pt_in`` +100 ps). The
+first register behind ``dec_ready`` and ``smp_valid`` is placed at its pin and sized first.
+
+A macro read starts at the macro's clock pin with 218 ps of clock-to-output (240 ps with the 10% derate of a
+typical-only view), which leaves about 460 ps for the logic behind it at 800 ps. A write ends at a 50 ps setup,
+which leaves about 570 ps for the logic ahead of it. Hold does not depend on the period: the same tree, margin
+and macro hold times (50 ps) hold at both grades.
+
 Test
 ----
 

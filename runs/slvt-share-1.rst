@@ -50,7 +50,7 @@ on global routes, which swaps flavours for free, turned the difference into 7,55
 Counts by stage
 ---------------
 
-``python3 scripts/vt_by_stage.py /var/cache/psp_build5/psp_detector /var/cache/psp_build6/psp_detector``,
+``python3 scripts/vt_by_stage.py build-signoff-4/psp_detector build/psp_detector``, with the build folder of run signoff-4 linked as ``build-signoff-4`` beside ``build``, which held run signoff-5;
 standard cells without taps, fillers and decaps. Synthesis to scan swap, and 7_route to final, give the same
 counts.
 

@@ -68,6 +68,9 @@ committed = "views/psp_detector.lef"
 built = "build/psp_detector_1250mhz/views/psp_detector_1250mhz.lef"
 
 # The interface views in views/ are written by make views from the final layout.
+[[rebuilt]]
+committed = "views/psp_detector_1250mhz.lef"
+built = "build/psp_detector_1250mhz/views/psp_detector_1250mhz.lef"
 
 [[rebuilt]]
 committed = "views/psp_detector_1250mhz_slow.lib"
