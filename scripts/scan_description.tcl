@@ -159,14 +159,16 @@ foreach inst [[block] getInsts] {
 if {$off_chain > 0} { error "$off_chain scan flops are on no chain" }
 
 # PROTOCOL
-# Clocks and held ports of the shift and capture modes, as their constraints state them.
-proc mode_protocol {sdc_file} {
+# Clocks and held ports of the shift and capture modes, as their constraints state them, and the ports that
+# the tester holds in a mode although its constraints time them.
+proc mode_protocol {sdc_file {tester_held {}}} {
   set file [open $sdc_file]
   # The grade's clk period, which the constraints take from CLK_PERIOD_PS, is written in.
   set text [string map [list {$clk_period} $::env(CLK_PERIOD_PS)] [read $file]]
   close $file
   set clocks {}
   set held {}
+  set timed {}
   foreach line [split $text \n] {
     if {[regexp {^create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)(?:\s+-waveform\s+\{(\S+)\s+(\S+)\})?\s+\[get_ports\s+(\S+)\]} \
           $line -> name period rise fall port]} {
@@ -177,9 +179,15 @@ proc mode_protocol {sdc_file} {
       lappend clocks [format {{"port": "%s", "period_ps": %s, "rise_ps": %s, "fall_ps": %s}} $port $period $rise $fall]
     } elseif {[regexp {^set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
       lappend held [format {"%s": %s} $port $value]
+    } elseif {[regexp {^set_input_delay\s.*-max\s.*\[get_ports\s+(\S+)\]} $line -> port]} {
+      lappend timed $port
     }
   }
   if {[llength $clocks] == 0 || [llength $held] == 0} { error "$sdc_file gives no clock or no held port" }
+  dict for {port value} $tester_held {
+    if {$port ni $timed} { error "$sdc_file has no input delay on $port, which the tester holds at $value" }
+    lappend held [format {"%s": %s} $port $value]
+  }
   return [format {{"constraints": "%s", "clocks": [%s], "case": {%s}}} [file tail $sdc_file] [join $clocks {, }] [join $held {, }]]
 }
 
@@ -189,7 +197,9 @@ puts $file "\{"
 puts $file {  "generated": "by scripts/scan_description.tcl from the final layout; do not edit",}
 puts $file [format {  "design": "%s",} $design_top]
 puts $file [format {  "layout": "%s",} [file tail $layout]]
-puts $file [format {  "shift": %s,} [mode_protocol [dict get $mode_sdcs shift]]]
+# The shift constraints time scan_en from its port, so that its fall before a capture is checked, but it is
+# held at 1 through a load and still belongs with the shift mode's held ports.
+puts $file [format {  "shift": %s,} [mode_protocol [dict get $mode_sdcs shift] {scan_en 1}]]
 puts $file [format {  "capture": %s,} [mode_protocol [dict get $mode_sdcs capture]]]
 puts $file {  "held": {"test_mode": 1, "trst_n": 0, "tms": 1},}
 puts $file {  "held_in_shift": {"rst_n": 1, "ring_rst_n": 1},}
