@@ -412,6 +412,19 @@ clock-report:
 	@grep -E '^PASS clock-report' $(CLOCK_DIR)/clock_report.txt \
 	  || { echo "FAIL clock-report: the report has no summary"; exit 1; }
 
+# Every scan flop's and clock gate's SE pin timed from scan_en in shift mode, on the final database with the
+# views' parasitics.
+scan-enable: THREADS := $(CHECK_THREADS)
+scan-enable:
+	@test -s $(BUILD_DIR)/final.odb || { echo "FAIL scan-enable: no final database $(BUILD_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@REPORT=$(CHECKS_DIR)/scan_enable.txt SHIFT_SDC=constraints/$(DESIGN).shift.sdc \
+	  $(call pnr_command,scripts/scan_enable_report.tcl,$(CHECKS_DIR)/scan_enable.log) > /dev/null \
+	  || { grep -s -E '^FAIL|UNTIMED' $(CHECKS_DIR)/scan_enable.txt | head -12 || true; \
+	       echo "FAIL scan-enable: see $(CHECKS_DIR)/scan_enable.log"; exit 1; }
+	@grep -E '^(slow|fast) ' $(CHECKS_DIR)/scan_enable.txt
+	@tail -1 $(CHECKS_DIR)/scan_enable.txt
+
 # Each macro's power on the workload, from the instance power report of the last sign-off run, against the
 # figure that the specification assumes for it.
 POWER_REPORT ?= $(BUILD_DIR)/signoff/power/instances.tsv
@@ -459,7 +472,7 @@ view-check:
 	  --grade $(GRADE) --clk-period $(CLK_PERIOD_PS) \
 	  --report $(VIEW_CHECK_DIR)/report.txt
 
-.PHONY: scan-sim four-state slvt-share clock-report macro-spacing macro-power view-check
+.PHONY: scan-sim four-state slvt-share clock-report scan-enable macro-spacing macro-power view-check
 
 # FAULTS
 # The sign-off's fault entries damage built files in its own copy of the project. This one cuts a clock net in
