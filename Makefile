@@ -308,7 +308,7 @@ drop-maps:
 signoff-grade: views
 	status=0; \
 	signoff run signoff/$(GRADE).toml --out $(BUILD_DIR)/signoff -j $(THREADS) $(if $(RECORD),--record) || status=1; \
-	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report macro-spacing view-check macro-power || status=1; \
+	$(MAKE) -k slack check-floorplan scan-sim four-state slvt-share clock-report scan-enable macro-spacing view-check macro-power || status=1; \
 	exit $$status
 
 .PHONY: views signoff-grade
