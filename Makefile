@@ -504,7 +504,7 @@ ci-grade: function
 	$(MAKE) check-floorplan
 	$(MAKE) slack
 	$(MAKE) equivalence
-	$(MAKE) -k scan-sim four-state slvt-share clock-report macro-spacing
+	$(MAKE) -k scan-sim four-state slvt-share clock-report scan-enable macro-spacing
 
 .PHONY: slack check-floorplan function ci-grade
 

@@ -4,6 +4,34 @@ Integration notes
 These notes are for the chip team that places ``psp_detector``. The modem carries four
 copies, one per carrier, each with its own clocks' branches, resets and ring position.
 
+Speed grades
+------------
+
+The block comes in two grades, built from the same RTL, constraints and scripts, which differ only in the
+clk period that the layout was closed and signed off at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - clk
+     - Decisions
+     - Views
+   * - ``psp_detector``
+     - 1.175 GHz (851 ps)
+     - 881 MBd
+     - ``views/psp_detector*``
+   * - ``psp_detector_1250mhz``
+     - 1.25 GHz (800 ps)
+     - 937.5 MBd
+     - ``views/psp_detector_1250mhz*``
+
+Both grades are the cell ``psp_detector`` and are pin-compatible: the same outline (253.584 x 160.110 um),
+pin shapes, pin order, macro places and bump points. The faster grade's abstract equals
+``views/psp_detector.lef`` byte for byte, which its sign-off checks, so the chip can take either grade
+without a change to its floorplan or routing. The grades differ in their timing models, SDCs, netlists and
+layouts inside the outline, in power and in the drop, as the sections below give.
+
 Placement and neighbours
 ------------------------
 
@@ -20,6 +48,7 @@ Port budgets
 Each budget is the part of the period that the block leaves outside itself, for the wire and
 the neighbour's own logic, measured from the clk edge at the mean arrival of the block's port
 registers. Hold is checked against an outside delay of 0.
+The budgets outside the block are the same for both grades, so the faster grade keeps 51 ps less inside.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +60,15 @@ registers. Hold is checked against an outside delay of 0.
    * - ``smp_valid``, ``smp_data`` in, ``smp_ready`` out
      - clk
      - 300 ps
-     - 551 ps
+     - 551 ps (500 ps at 800 ps)
    * - ``pt_in`` in, ``pt_out`` out
      - clk
      - 380 ps
-     - 471 ps
+     - 471 ps (420 ps at 800 ps)
    * - ``dec_ready`` in, ``dec_valid``, ``dec_data`` out
      - clk
      - 400 ps
-     - 451 ps
+     - 451 ps (400 ps at 800 ps)
    * - ``ring_in_*`` in, ``ring_out_*`` out
      - ring_clk
      - 4 ns
@@ -58,7 +87,7 @@ registers. Hold is checked against an outside delay of 0.
 Clocks and resets
 -----------------
 
-- ``clk`` must reach the block at 1.175 GHz, ``ring_clk`` at 125 MHz and ``tck`` at 50 MHz,
+- ``clk`` must reach the block at 1.175 GHz (1.25 GHz for ``psp_detector_1250mhz``), ``ring_clk`` at 125 MHz and ``tck`` at 50 MHz,
   unrelated to each other. In scan shift the tester drives ``clk`` and ``ring_clk`` from one
   200 MHz waveform.
 - The minimum reset lengths are 64 ns for ``rst_n``, 32 ns for ``ring_rst_n`` and 10 ns for
@@ -135,6 +164,6 @@ constraints:
 
 - The models' clock-to-output arcs carry no on-chip variation. Derate the block's delays as the chip's own
   cells are derated (5% in the block's SDC).
-- ``rst_n``, ``ring_rst_n`` and ``trst_n`` are bounded apart from any clock inside the block (851 ps, 8 ns and
-  10 ns in functional use), which a timing model cannot carry. Bound them from their sources at chip level,
+- ``rst_n``, ``ring_rst_n`` and ``trst_n`` are bounded apart from any clock inside the block (one clk period,
+  851 ps or 800 ps by grade, 8 ns and 10 ns in functional use), which a timing model cannot carry. Bound them from their sources at chip level,
   leaving the block the share that :doc:`views` gives.

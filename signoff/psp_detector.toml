@@ -201,3 +201,10 @@ build = "python3 tests/faults/wire_end_at_rail.py build/psp_detector/final.gds"
 command = "make macro-spacing"
 says = "FAIL macro-spacing: 1 wire ends closer than 40 nm"
 needs = ["build/psp_detector/final.gds"]
+
+[[fault]]
+name = "scan_enable_held"
+patch = "tests/faults/scan_enable_held.patch"
+command = "make scan-enable"
+says = "FAIL scan-enable: an enable pin is not found or not timed from scan_en"
+needs = ["build/psp_detector/final.odb", "build/psp_detector/views/psp_detector_slow.spef", "build/psp_detector/views/psp_detector_fast.spef"]

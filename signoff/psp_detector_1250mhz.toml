@@ -209,3 +209,10 @@ build = "python3 tests/faults/wire_end_at_rail.py build/psp_detector_1250mhz/fin
 command = "make macro-spacing GRADE=psp_detector_1250mhz"
 says = "FAIL macro-spacing: 1 wire ends closer than 40 nm"
 needs = ["build/psp_detector_1250mhz/final.gds"]
+
+[[fault]]
+name = "scan_enable_held"
+patch = "tests/faults/scan_enable_held.patch"
+command = "make scan-enable GRADE=psp_detector_1250mhz"
+says = "FAIL scan-enable: an enable pin is not found or not timed from scan_en"
+needs = ["build/psp_detector_1250mhz/final.odb", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.spef", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.spef"]

@@ -9,8 +9,6 @@ create_clock -name tck -period 20000 [get_ports tck]
 # TEST CONTROLS
 # Test mode on, so the reset ports bypass their synchronizers and the clock gates follow the scan enable.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable high, so every scan flop takes the chain and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # CLOCK TREE
 set_propagated_clock [all_clocks]
@@ -43,6 +41,13 @@ set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
 set_input_delay {*}$tester -min 0 [get_ports scan_in*]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
 set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# SCAN ENABLE
+# scan_en is high through a load but is left free here, so that its tree to the SE pins of the scan flops and
+# the clock gate is timed with the tester's budget, like scan_in. Its fall ahead of a capture must settle
+# within one shift period.
+set_input_delay {*}$tester -max 2000 [get_ports scan_en]
+set_input_delay {*}$tester -min 0 [get_ports scan_en]
 
 # OTHER CLK PORTS
 set_input_delay {*}$tester -max 2000 [get_ports {smp_valid smp_data* dec_ready pt_in*}]
