@@ -116,12 +116,18 @@ Ports
      - clk, ring_clk
      - S
      - scan chains, used in shift mode
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - S
+     - scan shift enable, changed within 2 ns after a rising edge of the shift clock
+   * - ``test_mode``
      - in
      - 1
      - static
      - S
-     - scan shift enable, test mode
+     - test mode
    * - ``clk``, ``ring_clk``, ``tck``
      - in
      - 1

@@ -39,7 +39,8 @@ ports and every element in shift order, and states the protocol of the two test 
      - Contents
    * - ``shift``, ``capture``
      - each mode's constraints file, its clocks (port, period, rising and falling edge in ps) and the ports
-       that it holds constant
+       held constant in the mode, among them ``scan_en`` at 1 in shift, which the shift constraints time
+       from its port but the tester holds through a load
    * - ``held``
      - ports held in both modes: ``test_mode`` 1, ``trst_n`` 0, ``tms`` 1
    * - ``held_in_shift``
@@ -115,8 +116,14 @@ the paths between the two clocks only as the crossings that the functional mode 
 held data), so a capture that pulses both clocks must not count on a value that crosses between them in the
 same capture. Pulsing one of the two clocks in each capture avoids this.
 
-``scan_en`` changes while both clocks are low. Neither mode times its change, because each holds it
-constant, so the tester allows a whole shift period (5 ns) before the next edge.
+``scan_en`` changes within 2 ns after a rising edge, like ``scan_in``, and the next edge of either clock
+comes no sooner than one shift period (5 ns) after that edge. The first capture pulse therefore follows the
+last shift edge by at least 5 ns, and the first shift edge follows the last capture pulse by as much. The
+shift constraints time ``scan_en`` with this budget from its port to the SE pin of every scan flop and of
+the BIST clock gate, for setup and hold. In the sign-off of run scan-enable-1 the worst setup slack of
+these 22,196 pins is +1,645.9 ps (slow corner) and the worst hold slack +19.6 ps (fast corner), so a
+change settles at every pin before that next edge and leaves what the flops take at the edge before it
+undisturbed.
 
 Holding ``trst_n`` low keeps the TAP in Test-Logic-Reset, so every tck flop, and each signal that the TAP
 sends into the clk domain, holds its reset value during a pattern. The reset synchronizers' first stages are

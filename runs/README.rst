@@ -298,3 +298,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - scan-enable-1
+     - 08f1f4f (layout of release-1.1)
+     - sign-off timing group alone, with scan_en timed in shift mode: 8 of 8 checks passed
+     - +37.2
+     - -
+     - +5.8
+     - -
+     - -
+     - -
+     - -

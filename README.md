@@ -65,9 +65,17 @@ Closed:
   time stamps, so a rebuild gives the same bytes.
 - Test hand-off: the scan description generated from the final database, which `make scan-sim`
   simulates flop by flop, and the scan, MBIST and TAP protocol (`doc/test.rst`).
+- `scan_en` is timed in shift mode from its port, with the tester's 2 ns, to the SE pins of all
+  22,195 scan flops and of the BIST clock gate: worst setup +1,645.9 ps at the slow corner and
+  worst hold +19.6 ps at the fast corner on the release layout (run scan-enable-1). The shift
+  period that the test notes ask between the last shift edge and the first capture pulse rests
+  on it.
 - The own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT
   share (13.05%), clock report, wire ends beside the macros' rails, view check and macro power.
   The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, runs signoff-6 and release-1.1).
+  `make scan-enable`, which holds every SE pin to a timed path from `scan_en` in shift mode, joined
+  them later; it fails by hand on the shift constraints that held `scan_en` at 1 (run scan-enable-1)
+  and has no planted fault in the sign-off's configuration yet.
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -98,9 +106,6 @@ Open:
   four states cannot see that a window's first scores of the stale loop registers all saturate
   (`tools/README.rst`). X whose only way to the outputs runs through a unit's scoring shows there
   as a wrong decision, not as x.
-- No mode times a change of `scan_en`, which both test modes hold constant, nor the delay of its
-  tree to the scan flops. The test notes ask the tester for a whole shift period after a change
-  (`runs/scan-description-1.rst`).
 - The timing models cannot carry the resets' bounds, which are set apart from any clock, and
   their clock-to-output arcs carry no on-chip variation; the integration notes ask the chip to
   bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
