@@ -173,6 +173,16 @@ macro leaves.
 The first synthesis has 18,564 clk flops, 621 ring_clk flops and the TAP's tck flops with their asynchronous
 clear. The macros' clock pins sit at the top of their west edges, in the pin channels.
 
+The BIST clock gate (``u_bist_clock.u_cell``) hangs two buffers below the clk port, under the root buffer,
+and the tree of the flops that it gates is built below it. Its own clock pin is therefore about 270 ps
+ahead of the registers at the slow corner. The clock report gives clk a setup skew of 281.1 ps in func mode
+(run scan-enable-1), against a spread of 44.5 ps over the registers and macros. The figure is not a skew
+between two registers. The timer reports the worst pair of every timed check, and here that is the gate's
+enable check, from the clock pin of ``u_mbist.busy`` (391.3 ps, late) to the gate's own clock pin
+(124.8 ps, early). The 5% derate adds about 25 ps of it and the setup uncertainty 25 ps, and the common
+path returns 10.4 ps. No macro clock pin takes part. The enable check itself passes with +350.0 ps in func
+mode at the slow corner in the sign-off of the same run.
+
 Scan
 ----
 
