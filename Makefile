@@ -242,6 +242,8 @@ $(SCAN_DESCRIPTION) $(SCAN_TABLE) &: $(VIEWS_DIR)/scan.sha
 scan-description: $(SCAN_DESCRIPTION)
 .PHONY: scan-description
 
+# The scan description reads the final database, so the two are made in order under make -j.
+.NOTPARALLEL: views
 views: $(FINAL) $(SCAN_DESCRIPTION)
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $(VIEWS_DIR)/$(GRADE).* $(VIEWS_DIR)/$(GRADE)_*
