@@ -281,9 +281,12 @@ update-views:
 .PHONY: update-views
 
 # PICTURE
-# The routed layout for the README and the floorplan notes (doc/images/routed.png), drawn by OpenROAD.
+# The routed layout of each grade for the README, the floorplan notes and the release notes, drawn by OpenROAD.
+PICTURE_psp_detector := doc/images/routed.png
+PICTURE_psp_detector_1250mhz := doc/images/routed_1250mhz.png
+
 picture: $(FINAL)
-	DEF_FILE=$(BUILD_DIR)/final.def IMAGE_FILE=doc/images/routed.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(BUILD_DIR)/final.def IMAGE_FILE=$(PICTURE_$(GRADE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
 
