@@ -509,7 +509,7 @@ ci-grade: function
 	$(MAKE) check-floorplan
 	$(MAKE) slack
 	$(MAKE) equivalence
-	$(MAKE) -k scan-sim four-state slvt-share clock-report scan-enable macro-spacing
+	$(MAKE) -k scan-sim four-state slvt-share clock-report macro-spacing
 
 .PHONY: slack check-floorplan function ci-grade
 

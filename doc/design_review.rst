@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work by readers who had no part in it, each
+The plan was reviewed twice before design work, and the plan of the 1.25 GHz grade once more with release 1.1, by readers who had no part in it, each
 working concrete cases through it. This table keeps every finding, its fix and the test or
 run that covers it. Status gives what has been run so far; the README gives the commit.
 
@@ -201,3 +201,77 @@ Second review
      - Sign-off ``drc`` on the default draw and four more seeds with no judged marker, ``lvs``
        and ``routing`` (run drc-seeds-2), the whole runs signoff-6 and release-1.1; the drc pending
        row removed.
+
+Review of the 1.25 GHz grade and of release 1.1
+-----------------------------------------------
+
+The plan for the 1.25 GHz grade, with both limits files and the project at release 1.1, was read for
+failures against the budgets, at the limits and across mode changes. S1 comes from reading release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - major
+     - Bench, gate simulation, power workload and throughput take clk's period from one design description.
+       At 0.851 ns the grade's workload reads 881 MBd against its 937 MBd goal; at 0.800 ns the released
+       block's power, record and throughput fail. The view check and the scan description read the period
+       as SDC text, and the integration notes bound ``rst_n`` at 851 ps.
+     - Each grade has its own design description, named by its own sign-off configuration. The period is
+       set there once and reaches every constraint as ``CLK_PERIOD_PS``. The view check, the scan
+       description and the views write it in, and the integration notes give the bound by grade.
+     - RELEASE_G1
+   * - G2
+     - major
+     - The stage budget at 800 ps was scaled from 600 ps and its start taken from the sign-off's slack, not
+       the flow's. The port budgets are absolute, so ``dec_ready`` goes to about -10 ps and ``smp_valid`` to
+       +3 ps.
+     - Budget worked out at about 550 ps in the specification (Loop pipeline, Budget at 800 ps), with the
+       port and macro paths.
+     - RELEASE_G2
+   * - G3
+     - minor
+     - The project's own slack rows are keyed by mode alone, so a miss listed for the grade would excuse
+       the released block in CI.
+     - ``make slack`` keys its rows by grade (``flow_slack_setup_func_psp_detector_1250mhz``); sign-off rows
+       use the full configuration name.
+     - CI's slack check of each grade (run ci-2); ``signoff/pending`` is empty.
+   * - G4
+     - minor
+     - One full-size flow already took CI 30 to 40 minutes, and a second was not planned.
+     - Both grades' flows and checks run side by side in CI, on 8 and 7 threads.
+     - RELEASE_G4
+   * - G5
+     - minor
+     - Pin compatibility rested on the die area alone, which a wrong outline or reordered pins would pass.
+     - Goals on the die's width and height in the grade's limits, and the grade's built abstract held to
+       ``views/psp_detector.lef`` by a ``[[rebuilt]]`` entry.
+     - The abstracts were equal byte for byte, and a pin moved by one track failed the entry (run grades-1);
+       RELEASE_G5
+   * - S1
+     - major
+     - No mode timed ``scan_en``: both test modes held it constant, so its tree to the SE pins of 22,195 scan
+       flops and the clock gate's test enable was never timed.
+     - The shift mode leaves ``scan_en`` free with the tester's 2 ns budget, as for ``scan_in``. No
+       exception was needed. ``make scan-enable`` fails unless every SE pin has a setup and a hold path from
+       the port at both corners.
+     - Release 1.1 layout: 22,196 pins timed, worst hold +19.6 ps (fast), setup +1,645.9 ps (run
+       scan-enable-1). RELEASE_S1
+   * - M1
+     - minor
+     - The clock report printed a clk setup skew of 281.1 ps beside a sink spread of 44.5 ps, with no pins
+       named.
+     - The pair and the cause are named in the clocking notes of the floorplan.
+     - Run scan-enable-1 (the BIST clock gate's enable check, from ``u_mbist.busy`` to the gate's clock pin);
+       RELEASE_M1
+   * - M2
+     - minor
+     - A run record named this machine's build folders by absolute path.
+     - Named relative to the repository.
+     - ``runs/slvt-share-1.rst``

@@ -18,6 +18,10 @@ sign-off holds it equal to the one rebuilt from the layout it judges.
 
 .. include:: scan_chains.inc
 
+The 1.25 GHz grade has its own layout and so its own stitching, with the same 16 chains, flops and ports:
+
+.. include:: scan_chains_1250mhz.inc
+
 A bit applied to ``scan_in[k]`` before rising edge n shows at ``scan_out[k]`` before edge n + L, where L is
 the chain's length, inverted where the table says so. A whole load therefore takes 1,388 shift cycles.
 
@@ -63,7 +67,8 @@ chains in the netlist through the buffers and inverters that repair left on them
 We do not commit the description. It has 22,307 lines, and its order follows the placement, so every new
 layout rewrites most of them, and no reviewer can check such a list by reading it. It is rebuilt from the
 database in 2 s, and ``make scan-sim`` proves it against the final netlist. What a reviewer can use is the
-chain table above, which is committed as ``doc/scan_chains.inc`` and held to the rebuilt one by the sign-off.
+chain tables above, which are committed as ``doc/scan_chains.inc`` and ``doc/scan_chains_1250mhz.inc`` and held to
+the rebuilt ones by each grade's sign-off.
 
 Scan protocol
 -------------
@@ -86,7 +91,7 @@ domains directly, and it lets ``scan_en`` open the BIST clock gate during a load
      - 0
    * - ``clk``
      - 200 MHz, rising at 0 and falling at 2.5 ns, one waveform with ``ring_clk``
-     - capture pulses at 1.175 GHz (0.851 ns apart)
+     - capture pulses at 1.175 GHz (0.851 ns apart), or 1.25 GHz (0.800 ns) for the faster grade
    * - ``ring_clk``
      - the same waveform as ``clk``
      - capture pulses at 125 MHz (8 ns apart)

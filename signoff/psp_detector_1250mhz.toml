@@ -112,6 +112,14 @@ to = ["scan_out"]
 modes = ["func", "capture", "mbist"]
 reason = "scan outputs carry data only in shift mode, where clk and ring_clk are one waveform"
 
+# Shift mode times scan_en from its port, so it is searched for crossings as the other modes are.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["shift"]
+reason = "in shift the tester drives clk and ring_clk from one waveform, so a chain's last ring_clk flop reaches scan_out on the common edge, and the shift constraints time it against the tester"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config.u_apply_sender.request", "u_config.u_apply_receiver.acknowledge", "u_config.u_snapshot_sender.request", "u_config.u_snapshot_receiver.acknowledge", "u_config.cfg_run", "u_mbist_sync.u_start_receiver.acknowledge", "u_mbist_sync.u_status_sender.request", "u_tap.start_request", "u_tap.status_acknowledge"]
@@ -139,8 +147,8 @@ reason = "asynchronous assertion, release through the synchronizer of the ring_c
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["capture"]
-reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets as data"
+modes = ["capture", "shift"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives the resets as data, held still through a load"
 
 [[crossing]]
 scheme = "other"
