@@ -382,6 +382,19 @@ regions, followed by the scan stitching, ``repair_design`` and detailed placemen
 The survivor band stays under the 65% at which the plan would revise the macro arrangement (R5). Overall
 utilization after placement is 64.9% of the core, macros and taps included.
 
+The 1.25 GHz grade
+------------------
+
+The grade keeps the outline, the rows, the macro places, the pins, the grid and the bump points, and redoes
+synthesis, placement, the tree, repair and routing at 800 ps with the same scripts. Its placed WNS was
+-44.0 ps at 800 ps (-16.5 ps for the released block at 851 ps), on the extension energies of survivor unit 5,
+and the repairs after the tree and on global routes closed it with 8.06% SLVT (run grades-1).
+
+.. figure:: images/routed_1250mhz.png
+   :width: 100%
+
+   Routed layout of the 1.25 GHz grade (run grades-1, ``make picture GRADE=psp_detector_1250mhz``).
+
 Checks
 ------
 
