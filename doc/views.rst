@@ -184,6 +184,11 @@ Note these limits of the models:
   pins, using the flat slack below for the part inside the block.
 - The ``area`` of the cell is 25,178 um2 at the slow corner, the area of its cells and macros, not the die
   area of 40,602 um2.
+- An input pin's capacitance is its whole port net, cells and wire, in one lump. Flat, the wire's resistance
+  hides part of that capacitance from the driver outside, so an input whose first cell lies far from the pin
+  arrives later through the model. With the SDC's driving cell at the slow corner, ``clk`` (68.4 um to its
+  first buffer) arrives 2.8 ps late, and in the 1.25 GHz grade ``ring_clk`` (98.6 um) arrives 4.5 ps late
+  (run views-2).
 
 Port budgets
 ------------
@@ -431,10 +436,16 @@ SDC reads with a warning or other clocks. The three bounded inputs are listed an
 The check compared 1,340 setup and hold slacks at each corner. The worst difference in views-1 was 4.07 ps
 (``pt_out[15]`` setup, slow), where the views are pessimistic. Where they are optimistic they err by at most
 2.74 ps (``dec_ready`` setup, fast). The ports of one interface differ by nearly the same amount, 2 to 4 ps,
-with inputs and outputs on opposite sides, and we have not traced the cause. The tolerance of 5 ps, a fifth of
-the setup uncertainty, covers it with about 1 ps to spare. The check took 38 seconds on 4 threads after
-``make views``. It is one of the own checks of ``make signoff``, and not of ``make ci``, which does not build
-the views.
+with inputs and outputs on opposite sides. Run views-2 traced this to the lumped pin capacitance of the clock
+inputs (limits above). With no driving cell on the clocks, every port but a few ring inputs with long port
+nets of their own is within 0.85 ps. The tolerance of 5 ps, a fifth of the setup uncertainty, covers the
+block with about 1 ps to spare. The check took 38 seconds on 4 threads after ``make views``. It is one of
+the own checks of ``make signoff``, and not of ``make ci``, which does not build the views.
+
+The 1.25 GHz grade fails the check. Its ``ring_clk`` root buffer lies 98.6 um from the pin, against 3.9 um in
+the block, so the model's pin carries 14.36 fF in place of 2.68 fF. The ring ports but ``ring_in_data[9]``
+are 3.3 to 5.1 ps off the flat run, the worst -5.12 ps at ``ring_out_data[4]`` (setup, slow), and 16 ports
+exceed the tolerance. The views are right for that layout, which was left as it is (run views-2).
 
 The check was seen to fail three times on bad input: with the fast model in place of the slow one (1,308
 faults, worst 348.6 ps, the project's ``[[fault]]`` entry), with a pin moved 1 um inside and the M4

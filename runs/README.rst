@@ -308,3 +308,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - views-2
+     - cba4636 (layouts of grades-1)
+     - view check of both grades: the 1.25 GHz grade fails by 5.12 ps on ``ring_out`` (its ``ring_clk`` root lies 98.6 um from the pin), the block passes at 4.07 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

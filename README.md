@@ -110,6 +110,10 @@ Open:
   their clock-to-output arcs carry no on-chip variation; the integration notes ask the chip to
   bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
   are timed by `set_max_delay` alone, with no port budget.
+- `make view-check` fails on the 1.25 GHz grade. Its `ring_clk` root buffer lies 98.6 um from
+  the pin, and a model pin holds the whole port net as one capacitance, so through the models
+  the ring registers are clocked 4.5 ps later than in the flat layout. The worst port is 5.12 ps
+  off (`ring_out_data[4]` setup, slow), against the 5 ps tolerance (`runs/views-2.rst`).
 - The drop is static; neither dynamic drop nor the macros' own grids are analysed.
 - `make macro-power` has no planted fault in the sign-off's configuration; it was seen to fail by
   hand on a report with one input buffer at 2.0 mW. An entry was tried, but the sign-off's copy of
