@@ -318,3 +318,23 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - grades-1
+     - b2b6744 (both grades)
+     - 1.175 GHz block rebuilt to views, byte-identical to release 1.1; 1.25 GHz grade synthesis to views at 800 ps
+     - +9.9 (flow, 800 ps)
+     - 0
+     - 0
+     - 0
+     - 0 router
+     - 115,066 standard cells
+     - 25,518
+   * - ci-2
+     - cba4636 (clean clone)
+     - ``.ci/run`` with both grades side by side: exit 0 in 40.9 minutes
+     - +30.5 and +4.8 (flow)
+     - -
+     - +6.2 and +9.2 (flow)
+     - -
+     - -
+     - -
+     - -
