@@ -2,29 +2,60 @@
 
 `psp_detector` is one carrier's faster-than-Nyquist QPSK detector for a Ka-band satellite
 gateway modem. An M-algorithm trellis with eight survivors, each tracking its own carrier
-phase, decides 3 symbols every 4 cycles at 1.175 GHz (881 MBd) from the matched filter's
-samples and sends each decision with the winning path's phase to the outer decoder. The block
-also carries the equalizer's 256-bit bus across itself in two register stages, and has full
-scan, March C- memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in
-ASAP7 (SS, 0.63 V, 100 C).
+phase, decides 3 symbols every 4 cycles from the matched filter's samples and sends each
+decision with the winning path's phase to the outer decoder. The block also carries the
+equalizer's 256-bit bus across itself in two register stages, and has full scan, March C-
+memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7 (SS, 0.63 V,
+100 C) in two pin-compatible speed grades from the same RTL, constraints and scripts:
+`psp_detector` at 1.175 GHz (881 MBd) and `psp_detector_1250mhz` at 1.25 GHz (937.5 MBd).
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of the 1.175 GHz grade](doc/images/routed.png)
+
+| Target | Limit 1.175 GHz | psp_detector | Limit 1.25 GHz | psp_detector_1250mhz | Runs |
+|---|---|---|---|---|---|
+| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.1; grades-signoff-1 |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +17.5 ps | release-1.1; grades-signoff-1 |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +6.8 ps | release-1.1; grades-signoff-1 |
+| Placed WNS before the tree | about 5% of the period | -16.5 ps (1.9%) | about 5% of the period | -44.0 ps (5.5%) | placement-4; grades-1 |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.1; grades-signoff-1 |
+| Power at the workload | - | 199.4 mW | - | 211 mW | release-1.1; grades-signoff-1 |
+| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.1; grades-1 |
+| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.06% of 115,066 cells | release-1.1; grades-1 |
+| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.1; grades-signoff-1 |
+| Scan chains | 16 within 2% | 1,387 to 1,388 flops | 16 within 2% | 1,387 to 1,388 flops | release-1.1; ci-2 |
+| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +19.6 ps, setup +1,645.9 ps | slack at least 0 | hold +16.2 ps (own check) | scan-enable-1; grades-signoff-1 |
+| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | **5.12 ps, missed** | views-1; views-2 |
+| Mutants | the sign-off's bars | 29 of 30, control 20 of 20 | the same | passed (2 of 2 items) | release-1.1; grades-signoff-1 |
 
 ## Status
 
-Release 1.1 is cut from commit b1d5d29 (`doc/release-1.1.rst`) and is **signed off**: `make
-signoff` on a clean clone of that commit built the layout from the committed files with 8 threads
-and ran the whole sign-off in all four modes at both corners with an empty pending list, which
-gave SIGNOFF PASS (31 passed, not applicable: frozen, antenna, levels), and every own check
-passed (run release-1.1, `runs/release-1.1.rst`). Run signoff-6 on the same layout gave SIGNOFF
-PASS before it and wrote `runs/signoff.csv` (`runs/signoff-6.rst`). The layout is the one of
-release 1.0 (the same DEF and SPEF, byte for byte); the GDS now holds the macros as black boxes
-and repeats byte for byte. The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed
-(core 249.26 x 155.79 um, die 253.58 x 160.11 um; `doc/specification.rst`, RTL freeze). Later
-commits change only documents and run records.
+Release 1.1 of the 1.175 GHz grade is cut from commit b1d5d29 (`doc/release-1.1.rst`) and is
+**signed off** (run release-1.1). Its layout is unchanged since: rebuilt from the grades'
+common scripts, its GDS, DEF, both SPEF files and its views are byte-identical to release 1.1
+(run grades-1). The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed.
+
+The 1.25 GHz grade is built and closed at 800 ps, but release 1.2 is **not cut**, because the
+grade's view check misses its 5 ps tolerance by 0.12 ps (below). Its whole sign-off on a clean
+clone of commit cba4636 (run grades-signoff-1) passed every check that had ended when this
+README was written (see Open for the verdict). The figures in this README come from the runs
+that the tables name, on commits up to cba4636; later commits change only documents and run
+records.
 
 Closed:
 
+- Two speed grades from one set of scripts: the clk period is set once for each grade, in its
+  design description (`design.json`, `design_1250mhz.json`), and reaches every constraint,
+  bound and script as `CLK_PERIOD_PS`. Each grade has its own sign-off configuration, build
+  folder, views and slack rows (`signoff/psp_detector_1250mhz.toml`, run grades-1).
+- The 1.25 GHz grade closed by the unchanged flow at 800 ps: placed WNS -44.0 ps, repaired with
+  8.06% SLVT, no router violation, its finished netlist equivalent to the RTL (run grades-1);
+  sign-off slack 84 of 84 items, setup +17.5 ps and hold +6.8 ps, power 211 mW, drop VDD 2.04%
+  and VSS 2.00%, DRC, LVS, routing, crossings, bench at 937.50 MBd, gate simulation and
+  mutants passing (run grades-signoff-1). The budget at 800 ps is worked out in
+  `doc/specification.rst` (Loop pipeline).
+- Pin compatibility: the grade's abstract equals `views/psp_detector.lef` byte for byte, and its
+  sign-off holds it so; a pin moved by one track fails that entry (run grades-1). Its limits hold
+  the die's width and height.
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
   with extracted parasitics: SIGNOFF PASS, 31 checks passed with an empty pending list (run
   release-1.1; run signoff-6 passed 30, since its record check only wrote the figures).
@@ -34,10 +65,10 @@ Closed:
 - No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
   limits fanout, so fanout is not checked.
 - Clock-domain crossings: the sign-off lists every crossing and checks each synchronizer by its
-  structure (crossings 16 of 16). It leaves Gray coding, pulse widths and the data's stability to
+  structure (crossings 16 of 16 at release 1.1, 19 of 19 for the 1.25 GHz grade with shift mode searched). It leaves Gray coding, pulse widths and the data's stability to
   the bench, whose `handshakes` and `resets` runs assert each reset in steps across the apply,
   snapshot and MBIST handshakes and check that nothing is lost or repeated. The crossings of scheme other (`rst_n`, `trst_n` and the scan outputs) are
-  listed with their reasons and not verified, and mode shift was not searched.
+  listed with their reasons and not verified. With `scan_en` timed, shift mode is searched too.
 - Power and drop by the sign-off on the workload: 199.4 mW with every pin's activity annotated
   (from a run without cell delays, so glitch power is left out), static drop VDD 1.98% and VSS
   1.87% against 2.4% on one 50 um bump array shared by both rails (8 VDD, 7 VSS), with the maps
@@ -67,7 +98,8 @@ Closed:
   simulates flop by flop, and the scan, MBIST and TAP protocol (`doc/test.rst`).
 - `scan_en` is timed in shift mode from its port, with the tester's 2 ns, to the SE pins of all
   22,195 scan flops and of the BIST clock gate: worst setup +1,645.9 ps at the slow corner and
-  worst hold +19.6 ps at the fast corner on the release layout (run scan-enable-1). The shift
+  worst hold +19.6 ps at the fast corner on the release layout (run scan-enable-1), and hold
+  +16.2 ps in the 1.25 GHz grade by `make scan-enable`. The shift
   period that the test notes ask between the last shift edge and the first capture pulse rests
   on it.
 - The own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT
@@ -75,7 +107,7 @@ Closed:
   The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, runs signoff-6 and release-1.1).
   `make scan-enable`, which holds every SE pin to a timed path from `scan_en` in shift mode, joined
   them later; it fails by hand on the shift constraints that held `scan_en` at 1 (run scan-enable-1)
-  and has no planted fault in the sign-off's configuration yet.
+  and both configurations now plant a fault for it (`scan_enable_held`).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -88,10 +120,28 @@ Closed:
   macro's reads and writes over whole MBIST runs against March C-, the bench's MBIST time-outs
   fail on a run that never ends (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed
   from the first reset pass sixteen random starts (`runs/bench-checks-1.rst`).
-- CI (`.ci/run`) refreshes the package lists before it installs a missing package.
+- CI (`.ci/run`) refreshes the package lists before it installs a missing package, and builds
+  and checks both grades side by side: exit 0 in 40.9 minutes beside a whole sign-off (run ci-2).
+- The clock report's clk setup skew (281.1 ps, 255.6 ps in the grade) is the BIST clock gate's
+  enable check, from `u_mbist.busy` to the gate's own clock pin, not a skew between registers
+  (`doc/floorplan.rst`, Clocking).
 
 Open:
 
+- Release 1.2 is not cut. The 1.25 GHz grade's `make view-check` fails: its `ring_clk` root
+  buffer lies 98.6 um from the pin, a model pin holds that whole port net as one capacitance,
+  and so through the models the ring registers are clocked 4.5 ps later than flat. The worst
+  port is 5.12 ps off (`ring_out_data[4]` setup, slow) against the 5 ps tolerance, on ports with
+  over 3.4 ns of slack (run views-2). The fix is a clock root beside its port, a layout change
+  that the frozen 1.175 GHz layout (whose `clk` root lies 68.4 um from its pin) would not share.
+- The whole sign-off of the 1.175 GHz grade with `scan_en` timed and the shift crossings listed
+  (commit cba4636, `RECORD=1`) was still running when this README was written; its verdict is in
+  `runs/grades-signoff-1.rst` once it ends. Until a recorded run, its `record` check compares
+  with the figures of release 1.1, which the timed `scan_en` moves (timed endpoints 183,864 to
+  206,060, exceptions 38 to 37).
+- `make signoff` runs both grades' sign-offs side by side. With CI beside them the machine ran
+  out of memory and killed both (first clean-clone attempt); alone, the two peaked at about
+  44 of 47 GB, so they were run in turn with an overlap (run grades-signoff-1).
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
   mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run release-1.1). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
@@ -110,37 +160,10 @@ Open:
   their clock-to-output arcs carry no on-chip variation; the integration notes ask the chip to
   bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
   are timed by `set_max_delay` alone, with no port budget.
-- `make view-check` fails on the 1.25 GHz grade. Its `ring_clk` root buffer lies 98.6 um from
-  the pin, and a model pin holds the whole port net as one capacitance, so through the models
-  the ring registers are clocked 4.5 ps later than in the flat layout. The worst port is 5.12 ps
-  off (`ring_out_data[4]` setup, slow), against the 5 ps tolerance (`runs/views-2.rst`).
 - The drop is static; neither dynamic drop nor the macros' own grids are analysed.
 - `make macro-power` has no planted fault in the sign-off's configuration; it was seen to fail by
   hand on a report with one input buffer at 2.0 mW. An entry was tried, but the sign-off's copy of
   the project lacked the report, which lies in a sign-off run's output folder (`runs/faults-2.rst`).
-
-## Targets and results
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | at least 881 MBd | 881.32 MBd | release-1.1 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps (84 of 84 items) | release-1.1 |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | release-1.1 |
-| Placed WNS before the tree | at least -43 ps | -16.5 ps | placement-4 (same placement) |
-| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | release-1.1, power-ir-1 |
-| Power at the workload | - | 199.4 mW, every pin annotated | release-1.1, power-ir-1 |
-| Macro power | at least 3.0 and 2.0 mW | 6.45 and 3.30 mW | release-1.1 |
-| Die area | at most 40,602 um2 | 40,601 um2 | release-1.1 |
-| SLVT share | at most 25% | 13.05% of 114,965 cells (cause in slvt-share-1) | release-1.1 |
-| Router DRC | none | 0 | release-1.1 |
-| Kit DRC | no class beyond a stock block's | none judged in the default draw and four more | release-1.1, drc-seeds-2 |
-| Scan chains | 16, within 2% | 16, 1,387 to 1,388 (0.07%) flops, 5 lockup latches | release-1.1 |
-| Synthesized cells | about 82,000 | 100,331 at 8 survivors | release-1.1 |
-| Utilization | 62% at the start | 62% outline, 66% routed | release-1.1 |
-| Outline | 1.6:1 | core 249.26 x 155.79 um, die 253.58 x 160.11 um | RTL freeze |
-| Mutants | the sign-off's bars | 29 of 30 caught, one more proved equivalent, control 20 of 20 | release-1.1, mutant26-1 |
-| Bench time | twelve runs under 40 s | 28.3 s alone; 46 s in the whole run beside CI | bench-time-2, release-1.1 |
-| Port slacks through the views | within the stated 5 ps of flat | 4.07 ps at most | views-1 |
 
 ## Using the repository
 
@@ -148,18 +171,21 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size from
-RTL to GDS, the sign-off's early check on the placed design, the floorplan and scan check, the
-slack of the finished layout in each mode against `signoff/pending`, equivalence of the finished
+It runs, for each grade in a make of its own and the two side by side, the sign-off command's
+lock, design, bench and mutant checks, the flow at full size from RTL to GDS, the sign-off's early check on the placed design, the floorplan and scan check, the
+slack of the finished layout in each mode against the grade's own rows in `signoff/pending`, equivalence of the finished
 netlist with the RTL, and the own checks: scan shift through every chain, flop by flop against
 the scan description (`make scan-sim`), the four-state reset check (`make four-state`), the SLVT
 share (`make slvt-share`), the clock report (`make clock-report`) and the wire ends beside the
-macros' rails (`make macro-spacing`). `make` alone builds the layout to the GDS from the
-committed files, `make views` the hand-off views (GDS, LEF, Liberty for the slow and fast
+macros' rails (`make macro-spacing`). `make` alone builds both grades' layouts to the GDS from
+the committed files. Every other target works on one grade, `psp_detector` unless
+`GRADE=psp_detector_1250mhz` is given, in `build/GRADE`: `make views` the hand-off views (GDS, LEF, Liberty for the slow and fast
 corners, netlist, SPEF, the SDC of each mode and the scan description, `doc/test.rst`), `make
-picture` the layout picture, and `make signoff` runs the whole sign-off with the own checks
-(`RECORD=1` renews `runs/signoff.csv`); `make bench` runs the twelve bench runs. Two own checks
-run only in `make signoff`: `make view-check` times the ports through the abstract and the timing
+picture` the layout picture, and `make signoff` runs the whole sign-off of both grades side by side with the own checks
+(`RECORD=1` renews `runs/signoff.csv`, and `make signoff-GRADE` runs one grade); `make bench`
+runs the twelve bench runs at the grade's period (`DESCRIPTION` names another design
+description). Three own checks run only in `make signoff`: `make scan-enable` holds every SE pin
+to a timed path from `scan_en` in shift mode, `make view-check` times the ports through the abstract and the timing
 models against the flat layout (`doc/views.rst`), and `make macro-power` reads each macro's power
 from the sign-off's instance power report. `make drop-maps` draws the drop of each rail from the
 node voltages of the sign-off's ir check. The
@@ -180,10 +206,10 @@ the reference model.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | cases written by the model (inputs, expected decisions, configurations) |
 | `tests/unit/` | unit benches |
-| `constraints/` | SDC for the func, shift, capture and mbist modes |
+| `constraints/` | SDC for the func, shift, capture and mbist modes, shared by both grades |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | the project's own checks and pictures |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `views/` | the interface views of the final layout (abstract, timing models, SDC of each mode), generated by `make views` |
+| `signoff/` | sign-off configuration and locked limits of each grade, and the pending list |
+| `views/` | the interface views of each grade's final layout (abstract, timing models, SDC of each mode), generated by `make views` |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools: make includes, synthesis script, equivalence job, simulator commands |
