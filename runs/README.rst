@@ -338,3 +338,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - grades-signoff-1
+     - cba4636 (clean clone, both grades)
+     - whole sign-off of the 1.25 GHz grade: 29 passed, faults 6 of 7 (the view check's fault, pending); own checks but the view check pass
+     - +17.5 (800 ps)
+     - 0
+     - +6.8
+     - 0
+     - 0 judged
+     - 115,066 standard cells
+     - 17,661 (sign-off cell area)
