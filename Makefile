@@ -57,12 +57,17 @@ FORCE:
 
 # BOTH GRADES
 # make, make signoff and make ci run for each grade in a make of its own, the two side by side. Each grade's
-# output is printed when it ends.
+# output is printed when it ends. The two whole sign-offs together ran out of the machine's 47 GB, so make
+# signoff builds both layouts and views side by side and then signs off one grade after the other.
 all: ; $(MAKE) -j 2 -Orecurse $(GRADES:%=all-%)
 $(GRADES:%=all-%): all-%:
 	$(MAKE) GRADE=$* final
 
-signoff: ; $(MAKE) -j 2 -Orecurse $(GRADES:%=signoff-%)
+signoff:
+	$(MAKE) -j 2 -Orecurse $(GRADES:%=views-%)
+	status=0; for grade in $(GRADES); do $(MAKE) GRADE=$$grade signoff-grade || status=1; done; exit $$status
+$(GRADES:%=views-%): views-%:
+	$(MAKE) GRADE=$* views
 $(GRADES:%=signoff-%): signoff-%:
 	$(MAKE) GRADE=$* signoff-grade
 
@@ -71,7 +76,7 @@ ci: tools-check
 $(GRADES:%=ci-%): ci-%:
 	$(MAKE) GRADE=$* ci-grade
 
-.PHONY: all signoff ci $(GRADES:%=all-%) $(GRADES:%=signoff-%) $(GRADES:%=ci-%)
+.PHONY: all signoff ci $(GRADES:%=all-%) $(GRADES:%=views-%) $(GRADES:%=signoff-%) $(GRADES:%=ci-%)
 
 # SYNTHESIS
 RESETS := rst_n ring_rst_n trst_n
