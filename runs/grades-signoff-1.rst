@@ -15,8 +15,10 @@ record below comes from the third.
   ``scan_out``, with no entry for shift. Commit cba4636 lists both for shift with their reasons.
 - cba4636: pulled into the same checkout, whose stamps kept both layouts. ``make signoff-psp_detector_1250mhz
   RECORD=1`` ran first, beside CI (run ci-2), and ``make signoff-psp_detector RECORD=1`` started once CI had
-  ended, so the two sign-offs overlapped for about an hour. With the two alone, free memory fell to 3 GB
-  during the grade's routing check.
+  ended. With the two sign-offs alone, free memory fell to 3 GB during the grade's routing check, and 37
+  minutes in the kernel killed the 1.175 GHz sign-off process (12.7 GB), after lock, rebuilt (9 of 9), size,
+  design, placement, structure, grid, bench, coverage, equiv and crossings (19 of 19) had passed. The grade's
+  sign-off ran to its end. ``make signoff`` now signs off one grade after the other.
 
 The 1.25 GHz grade
 ------------------

@@ -135,14 +135,15 @@ Open:
   port is 5.12 ps off (`ring_out_data[4]` setup, slow) against the 5 ps tolerance, on ports with
   over 3.4 ns of slack (run views-2). The fix is a clock root beside its port, a layout change
   that the frozen 1.175 GHz layout (whose `clk` root lies 68.4 um from its pin) would not share.
-- The whole sign-off of the 1.175 GHz grade with `scan_en` timed and the shift crossings listed
-  (commit cba4636, `RECORD=1`) was still running when this README was written; its verdict is in
-  `runs/grades-signoff-1.rst` once it ends. Until a recorded run, its `record` check compares
-  with the figures of release 1.1, which the timed `scan_en` moves (timed endpoints 183,864 to
-  206,060, exceptions 38 to 37).
-- `make signoff` runs both grades' sign-offs side by side. With CI beside them the machine ran
-  out of memory and killed both (first clean-clone attempt); alone, the two peaked at about
-  44 of 47 GB, so they were run in turn with an overlap (run grades-signoff-1).
+- No whole sign-off of the 1.175 GHz grade has run yet with `scan_en` timed and the shift
+  crossings listed. Both attempts in run grades-signoff-1 were killed when the machine ran out of
+  memory beside the other grade's sign-off, after lock, rebuilt, size, design, placement,
+  structure, grid, bench, coverage, equiv and crossings (19 of 19) had passed. Until a recorded
+  run, its `record` check compares with the figures of release 1.1, which the timed `scan_en`
+  moves (timed endpoints 183,864 to 206,060, exceptions 38 to 37), so it would fail there.
+- `make signoff` was meant to run both grades' sign-offs side by side, but the two together
+  exceed the machine's 47 GB, so it now builds both layouts side by side and signs off one grade
+  after the other (run grades-signoff-1). That order has not yet run from a clean clone.
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
   mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run release-1.1). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
