@@ -14,7 +14,7 @@ Clocks and resets
      - Frequency
      - Domain
    * - ``clk``
-     - 1.175 GHz (0.851 ns)
+     - 1.175 GHz (0.851 ns), 1.25 GHz (0.800 ns) in ``psp_detector_1250mhz``
      - sample and decision streams, pass-through, trellis, MBIST
    * - ``ring_clk``
      - 125 MHz
