@@ -32,15 +32,19 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 Release 1.1 of the 1.175 GHz grade is cut from commit b1d5d29 (`doc/release-1.1.rst`) and is
 **signed off** (run release-1.1). Its layout is unchanged since: rebuilt from the grades'
 common scripts, its GDS, DEF, both SPEF files and its views are byte-identical to release 1.1
-(run grades-1). The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed.
+(run grades-1). Its constraints have changed since only where shift mode now times `scan_en`,
+and no whole sign-off has yet finished on them (Open). The RTL is **frozen** at
+`NUM_SURVIVORS` = 8 with the outline it fixed.
 
 The 1.25 GHz grade is built and closed at 800 ps, but it is **not signed off** and release 1.2
 is **not cut**, because the grade's view check misses its 5 ps tolerance by 0.12 ps (below). Its
 whole sign-off on a clean clone of commit cba4636 passed 29 checks and failed only the planted
 fault of that view check, which cannot fail a check that already fails (run grades-signoff-1).
-That item now stands in `signoff/pending` under the grade's configuration name. The figures in this README come from the runs
-that the tables name, on commits up to cba4636; later commits change only documents and run
-records.
+That item now stands in `signoff/pending` under the grade's configuration name.
+
+The figures in this README come from the runs that the tables name, on commits up to cba4636.
+Later commits add that pending row, make `make signoff` sign the grades off in turn, and change
+documents and run records.
 
 Closed:
 
