@@ -51,3 +51,6 @@ netlist and GDS.
 
 No pending row was listed for either grade, so neither slack check rested on the other's rows. The scan
 enable check is not part of CI, since it reads the views' parasitics, which CI does not build.
+
+The same CI on a clean clone of commit fb7e6a0, in which ``make signoff`` signs the grades off in turn, ended
+with exit 0 after 2,679 s (44.7 minutes), beside the whole sign-off of the 1.175 GHz grade.
