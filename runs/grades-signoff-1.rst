@@ -102,3 +102,23 @@ Own checks of the grade, on its final layout:
 
 The grade's macros draw more than at 1.175 GHz (6.45 and 3.30 mW), since their Liberty power counts
 each access at the faster clock.
+
+The 1.175 GHz grade
+-------------------
+
+After the two killed attempts, ``make signoff-psp_detector RECORD=1`` ran alone in the same checkout at
+cba4636, beside CI on a clean clone of fb7e6a0 (run ci-2), and wrote the block's figures to
+``runs/signoff.csv``::
+
+   PASS  lock, rebuilt (9 of 9), size, design (14 of 14), placement, structure (7 of 7), grid (7 of 7),
+         bench (17 of 17), coverage, equiv (6 of 6), crossings (19 of 19), lvs (7 of 7), rtl (7 of 7),
+         gatesim (24 of 24), macros (11 of 11), parasitics, electrical (25 of 25), slack (84 of 84),
+         corners (17 of 17), power (5 of 5), drc (3 of 3), mutants, ir (2 of 2), routing (6 of 6),
+         exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40), goals, faults (7 of 7)
+   N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF PASS psp_detector: 30 passed
+
+Setup (+37.2 ps), hold (+5.8 ps), power (199.41 mW) and 881.32 MBd equal release 1.1's. The timed endpoints
+rise from 183,864 to 206,060 with the SE pins, and the exceptions fall from 38 to 37. The planted fault of
+the scan enable check is the seventh fault, and it was caught. The own checks of this run were still
+running when this record was written.

@@ -33,8 +33,9 @@ Release 1.1 of the 1.175 GHz grade is cut from commit b1d5d29 (`doc/release-1.1.
 **signed off** (run release-1.1). Its layout is unchanged since: rebuilt from the grades'
 common scripts, its GDS, DEF, both SPEF files and its views are byte-identical to release 1.1
 (run grades-1). Its constraints have changed since only where shift mode now times `scan_en`,
-and no whole sign-off has yet finished on them (Open). The RTL is **frozen** at
-`NUM_SURVIVORS` = 8 with the outline it fixed.
+and its whole sign-off on them, from the same clean clone of cba4636 with `RECORD=1`, gave
+SIGNOFF PASS with 30 checks passed, faults 7 of 7, setup +37.2 ps and hold +5.8 ps (run
+grades-signoff-1). The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed.
 
 The 1.25 GHz grade is built and closed at 800 ps, but it is **not signed off** and release 1.2
 is **not cut**, because the grade's view check misses its 5 ps tolerance by 0.12 ps (below). Its
@@ -139,15 +140,11 @@ Open:
   port is 5.12 ps off (`ring_out_data[4]` setup, slow) against the 5 ps tolerance, on ports with
   over 3.4 ns of slack (run views-2). The fix is a clock root beside its port, a layout change
   that the frozen 1.175 GHz layout (whose `clk` root lies 68.4 um from its pin) would not share.
-- No whole sign-off of the 1.175 GHz grade has run yet with `scan_en` timed and the shift
-  crossings listed. Both attempts in run grades-signoff-1 were killed when the machine ran out of
-  memory beside the other grade's sign-off, after lock, rebuilt, size, design, placement,
-  structure, grid, bench, coverage, equiv and crossings (19 of 19) had passed. Until a recorded
-  run, its `record` check compares with the figures of release 1.1, which the timed `scan_en`
-  moves (timed endpoints 183,864 to 206,060, exceptions 38 to 37), so it would fail there.
 - `make signoff` was meant to run both grades' sign-offs side by side, but the two together
   exceed the machine's 47 GB, so it now builds both layouts side by side and signs off one grade
-  after the other (run grades-signoff-1). That order has not yet run from a clean clone.
+  after the other (run grades-signoff-1). That order has not yet run as one `make signoff`
+  from a clean clone; in run grades-signoff-1 the two sign-offs ran from one clean clone by hand,
+  the 1.175 GHz one alone after two attempts beside the grade's were killed for memory.
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
   mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run release-1.1). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
