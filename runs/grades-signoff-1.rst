@@ -120,5 +120,6 @@ cba4636, beside CI on a clean clone of fb7e6a0 (run ci-2), and wrote the block's
 
 Setup (+37.2 ps), hold (+5.8 ps), power (199.41 mW) and 881.32 MBd equal release 1.1's. The timed endpoints
 rise from 183,864 to 206,060 with the SE pins, and the exceptions fall from 38 to 37. The planted fault of
-the scan enable check is the seventh fault, and it was caught. The own checks of this run were still
-running when this record was written.
+the scan enable check is the seventh fault, and it was caught. Every own check then passed (make
+exit 0 after 7,168 s): slack, floorplan, scan shift (5 lockup latches), four-state, SLVT 13.05%, clock
+report, scan enable, wire ends, view check and macro power.
