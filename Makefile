@@ -12,6 +12,9 @@ DESCRIPTION_psp_detector := design.json
 DESCRIPTION_psp_detector_1250mhz := design_1250mhz.json
 THREADS_psp_detector := 8
 THREADS_psp_detector_1250mhz := 7
+# One layout setting is the grade's own: a buffer at each clock pin ahead of the tree's root (flow/cts.tcl),
+# which keeps the clock port nets short for the timing models. The 1.175 GHz layout is frozen as released.
+CLOCK_PORT_BUFFERS_psp_detector_1250mhz := 1
 DESCRIPTION := $(DESCRIPTION_$(GRADE))
 THREADS := $(THREADS_$(GRADE))
 $(if $(DESCRIPTION),,$(error GRADE=$(GRADE) is not one of $(GRADES)))
@@ -101,7 +104,7 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # LAYOUT STAGES
 # Each flow script reads the previous stage's database from BUILD_DIR and writes its own .odb and .def.
-PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+PNR_ENV = SDC_FILE=constraints/$(DESIGN).func.sdc CLK_PERIOD_PS=$(CLK_PERIOD_PS)$(if $(CLOCK_PORT_BUFFERS_$(GRADE)), CLOCK_PORT_BUFFERS=1)
 
 define flow_stage
 $(BUILD_DIR)/$(2).sha: $(3) FORCE

@@ -32,6 +32,44 @@ clock_tree_synthesis \
   -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 
+# CLOCK PORT BUFFERS (1.25 GHz grade)
+# The tree builder places each root buffer where its tree needs it, which can be 100 um from the clock's pin.
+# A timing model gives its clock pin one capacitance, so a chip's driver then pays for all of that port net,
+# which its resistance partly hides in flat timing, and the model clocks the registers late. With
+# CLOCK_PORT_BUFFERS set, a buffer at each clock's pin drives the builder's root, so that the port net is a
+# few microns long. The 1.175 GHz block is frozen as released and leaves it unset.
+if {[info exists ::env(CLOCK_PORT_BUFFERS)] && $::env(CLOCK_PORT_BUFFERS) eq "1"} {
+  set port_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+  set core [[block] getCoreArea]
+  foreach clock_port {clk ring_clk tck} {
+    set bterm [[block] findBTerm $clock_port]
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} { error "clock port $clock_port drives [llength $loads] pins, not one root" }
+    set root_pin [lindex $loads 0]
+    set buffer_name clkbuf_port_$clock_port
+    set buffer [odb::dbInst_create [block] $port_buffer_master $buffer_name]
+    set net [odb::dbNet_create [block] ${buffer_name}_out]
+    $net setSigType CLOCK
+    $root_pin disconnect
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $root_pin connect $net
+    set pin_box [$bterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$port_buffer_master getWidth] / 2}]
+    if {[$pin_box yMax] <= [$core yMin]} {
+      set y [$core yMin]
+    } elseif {[$pin_box yMin] >= [$core yMax]} {
+      set y [expr {[$core yMax] - [$port_buffer_master getHeight]}]
+    } else {
+      error "clock port $clock_port is not on the bottom or top edge"
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS %s at the pin of %s drives %s" $buffer_name $clock_port [[$root_pin getInst] getName]]
+  }
+}
+
 # The platform's setRC gives clock wires a blend of layers; the tree's wires are estimated on M5.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
