@@ -394,10 +394,17 @@ synthesis, placement, the tree, repair and routing at 800 ps with the same scrip
 -44.0 ps at 800 ps (-16.5 ps for the released block at 851 ps), on the extension energies of survivor unit 5,
 and the repairs after the tree and on global routes closed it with 8.06% SLVT (run grades-1).
 
+One layout setting is the grade's own. The tree builder placed the grade's ``ring_clk`` root 98.6 um from
+its pin, which the timing models cannot follow (:doc:`views`, run views-2). In the grade the tree step
+therefore puts a buffer (BUFx24) at each clock pin, ahead of the builder's root, so that each clock's port
+net ends beside its pin. The released block's layout is frozen and has none. With the buffers the grade's
+flow ends with setup +15.1 ps and hold +7.3 ps on the finished layout and 8.03% SLVT of 115,189 cells, and
+its view check passes (run clock-ports-1).
+
 .. figure:: images/routed_1250mhz.png
    :width: 100%
 
-   Routed layout of the 1.25 GHz grade (run grades-1, ``make picture GRADE=psp_detector_1250mhz``).
+   Routed layout of the 1.25 GHz grade (run clock-ports-1, ``make picture GRADE=psp_detector_1250mhz``).
 
 Checks
 ------

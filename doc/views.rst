@@ -187,8 +187,9 @@ Note these limits of the models:
 - An input pin's capacitance is its whole port net, cells and wire, in one lump. Flat, the wire's resistance
   hides part of that capacitance from the driver outside, so an input whose first cell lies far from the pin
   arrives later through the model. With the SDC's driving cell at the slow corner, ``clk`` (68.4 um to its
-  first buffer) arrives 2.8 ps late, and in the 1.25 GHz grade ``ring_clk`` (98.6 um) arrives 4.5 ps late
-  (run views-2).
+  first buffer) arrives 2.8 ps late. In the 1.25 GHz grade's first layout ``ring_clk`` (98.6 um) arrived
+  4.5 ps late (run views-2); the grade's flow now puts a buffer at each clock pin, ahead of the tree's root
+  (run clock-ports-1).
 
 Port budgets
 ------------
@@ -442,10 +443,15 @@ nets of their own is within 0.85 ps. The tolerance of 5 ps, a fifth of the setup
 block with about 1 ps to spare. The check took 38 seconds on 4 threads after ``make views``. It is one of
 the own checks of ``make signoff``, and not of ``make ci``, which does not build the views.
 
-The 1.25 GHz grade fails the check. Its ``ring_clk`` root buffer lies 98.6 um from the pin, against 3.9 um in
-the block, so the model's pin carries 14.36 fF in place of 2.68 fF. The ring ports but ``ring_in_data[9]``
-are 3.3 to 5.1 ps off the flat run, the worst -5.12 ps at ``ring_out_data[4]`` (setup, slow), and 16 ports
-exceed the tolerance. The views are right for that layout, which was left as it is (run views-2).
+The 1.25 GHz grade's first layout failed the check. Its ``ring_clk`` root buffer lay 98.6 um from the pin,
+against 3.9 um in the block, so the model's pin carried 14.36 fF in place of 2.68 fF. The ring ports but
+``ring_in_data[9]`` were 3.3 to 5.1 ps off the flat run, the worst -5.12 ps at ``ring_out_data[4]`` (setup,
+slow), and 16 ports exceeded the tolerance (run views-2). The grade's tree step now puts a buffer at each
+clock pin (``clkbuf_port_clk``, ``clkbuf_port_ring_clk``, ``clkbuf_port_tck``) ahead of the builder's root,
+so that each clock's port net ends at the pin. On that layout the grade passes: the ``ring_out`` ports are
+within 0.93 ps, ``pt_out`` within 1.43 ps, and the worst difference is -2.55 ps at ``ring_in_data[9]``
+(setup, fast), whose own port net is long (run clock-ports-1). The 1.175 GHz block's layout is frozen as
+released and has no such buffers.
 
 The check was seen to fail three times on bad input: with the fast model in place of the slow one (1,308
 faults, worst 348.6 ps, the project's ``[[fault]]`` entry), with a pin moved 1 um inside and the M4

@@ -37,7 +37,7 @@ set_load 10 [get_ports {dec_valid dec_data* pt_out*}]
 
 
 # PORTS
-set outside [list -clock clk -reference_pin [get_pins {u_loop.u_selector.upper_wins_s6[251]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_output.raw_row[16]$_DFF_P_/CLK}]]
 
 # SAMPLE INPUT
 # The matched filter abuts the west edge.
@@ -81,7 +81,7 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports trst_n]
 
-set tester [list -clock clk -reference_pin [get_pins {u_loop.u_selector.upper_wins_s6[251]$_DFF_P_/CLK}]]
+set tester [list -clock clk -reference_pin [get_pins {u_output.raw_row[16]$_DFF_P_/CLK}]]
 
 # SCAN PORTS
 # The ports keep the tester's budget of the shift mode, so they are constrained and keep their hold checks.

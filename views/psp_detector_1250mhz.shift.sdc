@@ -36,7 +36,7 @@ set_load 10 [get_ports {dec_valid dec_data* pt_out*}]
 
 
 # SCAN PORTS
-set tester [list -clock clk -reference_pin [get_pins {u_loop.u_selector.upper_wins_s6[251]$_DFF_P_/CLK}]]
+set tester [list -clock clk -reference_pin [get_pins {u_output.raw_row[16]$_DFF_P_/CLK}]]
 set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
 set_input_delay {*}$tester -min 0 [get_ports scan_in*]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
