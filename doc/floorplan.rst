@@ -183,9 +183,10 @@ enable check, from the clock pin of ``u_mbist.busy`` (391.3 ps, late) to the gat
 path returns 10.4 ps. No macro clock pin takes part. The enable check itself passes with +350.0 ps in func
 mode at the slow corner in the sign-off of the same run.
 
-The 1.25 GHz grade's clock report gives 255.6 ps for the same pair: ``u_mbist.busy`` at 357.8 ps less the
-gate's clock pin at 117.4 ps, plus 25 ps of uncertainty, less 9.8 ps of common path (func, slow, own checks
-of the grade's layout in run grades-signoff-1).
+The 1.25 GHz grade's clock report gives 258.3 ps for the same pair: ``u_mbist.busy`` at 372.0 ps less the
+gate's clock pin at 126.8 ps, plus 25 ps of uncertainty, less 11.9 ps of common path (func, slow, own checks
+of the grade's layout with clock port buffers, run clock-ports-1; 255.6 ps on its first layout, run
+grades-signoff-1).
 
 Scan
 ----

@@ -348,3 +348,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged
      - 115,066 standard cells
      - 17,661 (sign-off cell area)
+   * - clock-ports-1
+     - 0895245 (both grades)
+     - 1.25 GHz grade to views with a buffer at each clock pin; view check passes (-2.55 ps); 1.175 GHz block rebuilt byte-identical to release 1.1
+     - +15.1 (flow, 800 ps)
+     - 0
+     - +7.3 (flow)
+     - 0
+     - 0 router
+     - 115,189 standard cells
+     - 25,550
