@@ -7,8 +7,11 @@ copies, one per carrier, each with its own clocks' branches, resets and ring pos
 Speed grades
 ------------
 
-The block comes in two grades, built from the same RTL, constraints and scripts, which differ only in the
-clk period that the layout was closed and signed off at.
+The block comes in two grades, built from the same RTL, constraints and scripts, which differ in the clk
+period that the layout was closed and signed off at, and in one layout setting: the faster grade has a
+buffer at each clock pin ahead of its clock tree, so that each clock's port net ends beside its pin and its
+timing model's clock pins carry little wire (:doc:`views`). In the released grade the root buffers of
+``clk`` and ``tck`` lie 68 and 41 um from their pins.
 
 .. list-table::
    :header-rows: 1

@@ -358,3 +358,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 router
      - 115,189 standard cells
      - 25,550
+   * - ci-3
+     - b8a0dbb (clean clone)
+     - ``.ci/run`` with both grades side by side: exit 0 in 46.0 minutes, beside a whole sign-off
+     - +30.5 and +15.1 (flow)
+     - -
+     - +6.2 and +7.3 (flow)
+     - -
+     - -
+     - -
+     - -
