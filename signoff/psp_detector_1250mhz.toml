@@ -186,7 +186,7 @@ name = "fast_model_as_slow"
 build = "cp build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.lib build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.lib"
 command = "make view-check GRADE=psp_detector_1250mhz"
 says = "FAIL view-check"
-needs = ["build/psp_detector_1250mhz/final.odb", "build/psp_detector_1250mhz/views/psp_detector.lef", "build/psp_detector_1250mhz/views/psp_detector.v", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.lib", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.lib", "build/psp_detector_1250mhz/views/psp_detector_slow.spef", "build/psp_detector_1250mhz/views/psp_detector_fast.spef"]
+needs = ["build/psp_detector_1250mhz/final.odb", "build/psp_detector_1250mhz/views/psp_detector_1250mhz.lef", "build/psp_detector_1250mhz/views/psp_detector_1250mhz.v", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.lib", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.lib", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.spef", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.spef"]
 
 # Each own check is run on a copy of the project with one bad input planted, and must fail on it with the text
 # under says, having passed on the clean copy.
