@@ -144,8 +144,9 @@ the die, so the block needs the chip's array to fall on these points:
 
 The block's own static drop is limited to 2.4% of 0.7 V at the workload's power (3% at 1.25
 times that power). At the workload's 199.4 mW the sign-off's drop check reads VDD 1.98% and VSS
-1.87% with these bumps (run power-ir-1). The 1.25 GHz grade draws 211 mW on the same workload and
-reads VDD 2.04% and VSS 2.00% with the same bumps (run grades-signoff-1). Static drop adds over the levels of the hierarchy,
+1.87% with these bumps (run power-ir-1). The 1.25 GHz grade draws 211.09 mW on the same workload and
+reads VDD 2.04% and VSS 2.00% with the same bumps (run release-1.2; 210.9 mW on its first layout, run
+grades-signoff-1). Static drop adds over the levels of the hierarchy,
 so the chip's grid, bumps and package must keep their share within the chip's limit less the
 block's 2.4%.
 

@@ -13,39 +13,40 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 
 | Target | Limit 1.175 GHz | psp_detector | Limit 1.25 GHz | psp_detector_1250mhz | Runs |
 |---|---|---|---|---|---|
-| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.1; grades-signoff-1 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +17.5 ps | release-1.1; grades-signoff-1 |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +6.8 ps | release-1.1; grades-signoff-1 |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | **FAIL**, 29 passed: one planted fault's file list, mended in 032e2cd, whose faults check passes 7 of 7 | release-1.2 |
+| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2 |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2 |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2 |
 | Placed WNS before the tree | about 5% of the period | -16.5 ps (1.9%) | about 5% of the period | -44.0 ps (5.5%) | placement-4; grades-1 |
-| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.1; grades-signoff-1 |
-| Power at the workload | - | 199.4 mW | - | 211 mW | release-1.1; grades-signoff-1 |
-| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.1; grades-1 |
-| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.06% of 115,066 cells | release-1.1; grades-1 |
-| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.1; grades-signoff-1 |
-| Scan chains | 16 within 2% | 1,387 to 1,388 flops | 16 within 2% | 1,387 to 1,388 flops | release-1.1; ci-2 |
-| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +19.6 ps, setup +1,645.9 ps | slack at least 0 | hold +16.2 ps (own check) | scan-enable-1; grades-signoff-1 |
-| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | **5.12 ps, missed** | views-1; views-2 |
-| Mutants | the sign-off's bars | 29 of 30, control 20 of 20 | the same | passed (2 of 2 items) | release-1.1; grades-signoff-1 |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.2 |
+| Power at the workload | - | 199.41 mW | - | 211.09 mW | release-1.2 |
+| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.2 |
+| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.03% of 115,189 cells | release-1.2 |
+| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.2 |
+| Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2 |
+| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2 (`make scan-enable`) |
+| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | passed (2 of 2 items) | release-1.2 |
 
 ## Status
 
-Release 1.1 of the 1.175 GHz grade is cut from commit b1d5d29 (`doc/release-1.1.rst`) and is
-**signed off** (run release-1.1). Its layout is unchanged since: rebuilt from the grades'
-common scripts, its GDS, DEF, both SPEF files and its views are byte-identical to release 1.1
-(run grades-1). Its constraints have changed since only where shift mode now times `scan_en`,
-and its whole sign-off on them, from the same clean clone of cba4636 with `RECORD=1`, gave
-SIGNOFF PASS with 30 checks passed, faults 7 of 7, setup +37.2 ps and hold +5.8 ps (run
-grades-signoff-1). The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed.
+Release 1.1 of the 1.175 GHz grade is **signed off** (run release-1.1). Release 1.2, which adds
+the 1.25 GHz grade, is **not cut yet**: it waits for one `make signoff` on a clean clone of the
+current sign-off configuration.
 
-The 1.25 GHz grade is built and closed at 800 ps, but it is **not signed off** and release 1.2
-is **not cut**, because the grade's view check misses its 5 ps tolerance by 0.12 ps (below). Its
-whole sign-off on a clean clone of commit cba4636 passed 29 checks and failed only the planted
-fault of that view check, which cannot fail a check that already fails (run grades-signoff-1).
-That item now stands in `signoff/pending` under the grade's configuration name.
+- `make signoff RECORD=1` on a clean clone of commit 2ad7508 rebuilt both layouts (the 1.175 GHz
+  block's GDS, DEF and both SPEF files with release 1.1's checksums) and gave SIGNOFF PASS for
+  `psp_detector` (30 passed, faults 7 of 7) with every own check passing. For
+  `psp_detector_1250mhz` it gave SIGNOFF FAIL with 29 passed: only the planted view-check fault
+  failed, because that entry's list of files to copy named the 1.175 GHz block's views. Every
+  own check of the grade passed (run release-1.2).
+- Commit 032e2cd names the grade's own files; the grade's faults check then passed 7 of 7 on the
+  same layout. The grade's whole sign-off has not yet passed at any commit: at 032e2cd only its
+  faults check has run.
 
-The figures in this README come from the runs that the tables name, on commits up to cba4636.
-Later commits add that pending row, make `make signoff` sign the grades off in turn, and change
-documents and run records.
+The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
+README come from the runs that the table and the lists name, on commits up to 032e2cd; the
+commits after it add run records and documents only.
 
 Closed:
 
@@ -53,38 +54,37 @@ Closed:
   design description (`design.json`, `design_1250mhz.json`), and reaches every constraint,
   bound and script as `CLK_PERIOD_PS`. Each grade has its own sign-off configuration, build
   folder, views and slack rows (`signoff/psp_detector_1250mhz.toml`, run grades-1).
-- The 1.25 GHz grade closed by the unchanged flow at 800 ps: placed WNS -44.0 ps, repaired with
-  8.06% SLVT, no router violation, its finished netlist equivalent to the RTL (run grades-1);
-  sign-off slack 84 of 84 items, setup +17.5 ps and hold +6.8 ps, power 211 mW, drop VDD 2.04%
-  and VSS 2.00%, DRC, LVS, routing, crossings, bench at 937.50 MBd, gate simulation and
-  mutants passing (run grades-signoff-1). The budget at 800 ps is worked out in
-  `doc/specification.rst` (Loop pipeline).
+- The 1.25 GHz grade closed at 800 ps: placed WNS -44.0 ps (run grades-1), repaired with 8.03%
+  SLVT, no router violation, its finished netlist equivalent to the RTL (run clock-ports-1). The
+  budget at 800 ps is worked out in `doc/specification.rst` (Loop pipeline). The grade has one
+  layout setting of its own: a buffer at each clock pin ahead of the tree's root, which keeps the
+  clock port nets short for the timing models; without it the grade's `ring_clk` root lay 98.6 um
+  from its pin and the view check missed by 0.12 ps (runs views-2 and clock-ports-1). The
+  released block's frozen layout has no such buffers.
 - Pin compatibility: the grade's abstract equals `views/psp_detector.lef` byte for byte, and its
   sign-off holds it so; a pin moved by one track fails that entry (run grades-1). Its limits hold
   the die's width and height.
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
-  with extracted parasitics: SIGNOFF PASS, 31 checks passed with an empty pending list (run
-  release-1.1; run signoff-6 passed 30, since its record check only wrote the figures).
-- Setup and hold met in every mode and corner (sign-off slack 84 of 84 items; worst setup
-  +37.2 ps, worst hold +5.8 ps). Paths through the macros rest on their typical-only timing
-  views, and one set of RC rules serves both corners, as the sign-off notes.
+  with extracted parasitics, with an empty pending list: SIGNOFF PASS for the 1.175 GHz block, and
+  every check but the one planted fault above for the grade (run release-1.2).
+  Paths through the macros rest on their typical-only timing views, and one set of RC rules
+  serves both corners, as the sign-off notes.
 - No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
   limits fanout, so fanout is not checked.
 - Clock-domain crossings: the sign-off lists every crossing and checks each synchronizer by its
-  structure (crossings 16 of 16 at release 1.1, 19 of 19 for the 1.25 GHz grade with shift mode searched). It leaves Gray coding, pulse widths and the data's stability to
-  the bench, whose `handshakes` and `resets` runs assert each reset in steps across the apply,
-  snapshot and MBIST handshakes and check that nothing is lost or repeated. The crossings of scheme other (`rst_n`, `trst_n` and the scan outputs) are
-  listed with their reasons and not verified. With `scan_en` timed, shift mode is searched too.
-- Power and drop by the sign-off on the workload: 199.4 mW with every pin's activity annotated
-  (from a run without cell delays, so glitch power is left out), static drop VDD 1.98% and VSS
-  1.87% against 2.4% on one 50 um bump array shared by both rails (8 VDD, 7 VSS), with the maps
-  in `doc/floorplan.rst`. The macros' power is their Liberty figure alone, so both are estimates.
-  Each macro draws at least the specification's figure (`make macro-power`: input buffers
-  6.45 mW against 3.0, path-memory macros 3.30 mW against 2.0).
-- Kit DRC with the macros streamed as black boxes taken as their LEF pins: no judged marker in
-  the default draw and four more (`runs/drc-seeds-2.rst`). Each draw covers 89 of the die's 442
-  windows of 10 um, and the markers of the 15 or 16 rules that stock blocks break too are not
-  judged.
+  structure (crossings 19 of 19 in both grades, with shift mode searched now that `scan_en` is
+  timed). It leaves Gray coding, pulse widths and the data's stability to the bench, whose
+  `handshakes` and `resets` runs assert each reset in steps across the apply, snapshot and MBIST
+  handshakes and check that nothing is lost or repeated. The crossings of scheme other (`rst_n`,
+  `trst_n` and the scan outputs) are listed with their reasons and not verified.
+- Power and drop by the sign-off on each grade's workload, with every pin's activity annotated
+  (from a run without cell delays, so glitch power is left out), static drop on one 50 um bump
+  array shared by both rails (8 VDD, 7 VSS), with the maps in `doc/floorplan.rst`. The macros'
+  power is their Liberty figure alone, so both are estimates. Each macro draws at least the
+  specification's figure (`make macro-power`).
+- Kit DRC with the macros streamed as black boxes taken as their LEF pins: no judged marker
+  (`runs/drc-seeds-2.rst` for other draws). Each draw covers 89 of the die's 442 windows of
+  10 um, and the markers of the 15 or 16 rules that stock blocks break too are not judged.
 - LVS: the GDS's metal and vias traced to every cell pin and supply, with no device extracted
   (the kit has no LVS deck) and the macros taken as their LEF pins. Routing: no open, short or
   router violation; nets with a non-default rule were held to the LEF's spacing.
@@ -92,61 +92,57 @@ Closed:
   outputs left out; the RTL against the netlist likewise, where 160 of 69,418 compare points
   rest on 20,000 random cycles instead of a proof. Gate simulation of all twelve bench runs on
   both netlists, and coverage.
-- The goals: die 40,601 um2 (at most 40,602) and 881.32 MBd.
-- Placed slow-corner WNS before the clock tree: -16.5 ps, within the -43 ps target, with each
-  survivor unit in a region of its own during global placement (`runs/placement-4.rst`).
-- Hand-off views: abstract LEF, Liberty models at the slow and fast corners and the SDC of each
-  mode in `views/`, held to the rebuilt ones by the sign-off; `make view-check` finds the port
-  slacks through the views within 5 ps of the flat layout's (`doc/views.rst`, `runs/views-1.rst`).
+- Placed slow-corner WNS before the clock tree of the 1.175 GHz block: -16.5 ps, within the
+  -43 ps target, with each survivor unit in a region of its own during global placement
+  (`runs/placement-4.rst`).
+- Hand-off views of each grade: abstract LEF, Liberty models at the slow and fast corners and
+  the SDC of each mode in `views/`, held to the rebuilt ones by the sign-off; `make view-check`
+  finds the port slacks through the views within 5 ps of the flat layout's (`doc/views.rst`).
   The GDS holds the 24 macros as empty cells of their names for the chip's merge, and carries no
   time stamps, so a rebuild gives the same bytes.
 - Test hand-off: the scan description generated from the final database, which `make scan-sim`
   simulates flop by flop, and the scan, MBIST and TAP protocol (`doc/test.rst`).
 - `scan_en` is timed in shift mode from its port, with the tester's 2 ns, to the SE pins of all
-  22,195 scan flops and of the BIST clock gate: worst setup +1,645.9 ps at the slow corner and
-  worst hold +19.6 ps at the fast corner on the release layout (run scan-enable-1), and hold
-  +16.2 ps in the 1.25 GHz grade by `make scan-enable`. The shift
-  period that the test notes ask between the last shift edge and the first capture pulse rests
-  on it.
-- The own checks on the final netlist, database and GDS: scan shift, four-state reset, SLVT
-  share (13.05%), clock report, wire ends beside the macros' rails, view check and macro power.
-  The sign-off plants a fault for each of the first six, and each fails on it (6 of 6 planted faults caught, runs signoff-6 and release-1.1).
-  `make scan-enable`, which holds every SE pin to a timed path from `scan_en` in shift mode, joined
-  them later; it fails by hand on the shift constraints that held `scan_en` at 1 (run scan-enable-1)
-  and both configurations now plant a fault for it (`scan_enable_held`).
+  22,195 scan flops and of the BIST clock gate, with no exception. The sign-off's slack lists of
+  the release layout gave worst setup +1,645.9 ps (slow) and worst hold +19.6 ps (fast) on these
+  paths (run scan-enable-1); `make scan-enable`, on the views' parasitics, gives the figures of
+  the table in both grades (run release-1.2). The shift period that the test notes ask between
+  the last shift edge and the first capture pulse rests on it.
+- The own checks on each grade's final netlist, database and GDS: slack, floorplan, scan shift,
+  four-state reset, SLVT share, clock report, scan enable, wire ends beside the macros' rails,
+  view check and macro power, all passing on both grades (run release-1.2). Each sign-off plants a
+  fault for seven of them, and each fails on it (faults 7 of 7 for the 1.175 GHz block in run
+  release-1.2, and for the grade at 032e2cd).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
   map that the repair after the clock tree reads (`runs/slvt-share-1.rst`). None of those cells
   lies on a path under 50 ps of slack, which leaves room for a later recovery of leakage.
 - Bench: twelve runs, all passing in Verilator and in the four-state simulator, decisions
-  bit-exact against the reference model, workload 881.32 MBd, 28.3 s together in the sign-off's
-  bench check on an idle machine (run bench-time-2). Whole runs that share the machine read 46
-  to 47 s (runs signoff-6 and release-1.1), over the sign-off's 40 s. The macro models count every
-  macro's reads and writes over whole MBIST runs against March C-, the bench's MBIST time-outs
-  fail on a run that never ends (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed
-  from the first reset pass sixteen random starts (`runs/bench-checks-1.rst`).
+  bit-exact against the reference model, workload 881.32 MBd and 937.50 MBd at the grades'
+  periods. The macro models count every macro's reads and writes over whole MBIST runs against
+  March C-, the bench's MBIST time-outs fail on a run that never ends
+  (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed from the first reset pass
+  sixteen random starts (`runs/bench-checks-1.rst`).
 - CI (`.ci/run`) refreshes the package lists before it installs a missing package, and builds
-  and checks both grades side by side: exit 0 in 40.9 minutes beside a whole sign-off (run ci-2).
-- The clock report's clk setup skew (281.1 ps, 255.6 ps in the grade) is the BIST clock gate's
+  and checks both grades side by side: exit 0 in 46.0 minutes beside a whole sign-off (run ci-3).
+- The clock report's clk setup skew (281.1 ps, 258.3 ps in the grade) is the BIST clock gate's
   enable check, from `u_mbist.busy` to the gate's own clock pin, not a skew between registers
   (`doc/floorplan.rst`, Clocking).
 
 Open:
 
-- Release 1.2 is not cut. The 1.25 GHz grade's `make view-check` fails: its `ring_clk` root
-  buffer lies 98.6 um from the pin, a model pin holds that whole port net as one capacitance,
-  and so through the models the ring registers are clocked 4.5 ps later than flat. The worst
-  port is 5.12 ps off (`ring_out_data[4]` setup, slow) against the 5 ps tolerance, on ports with
-  over 3.4 ns of slack (run views-2). The fix is a clock root beside its port, a layout change
-  that the frozen 1.175 GHz layout (whose `clk` root lies 68.4 um from its pin) would not share.
-- `make signoff` was meant to run both grades' sign-offs side by side, but the two together
-  exceed the machine's 47 GB, so it now builds both layouts side by side and signs off one grade
-  after the other (run grades-signoff-1). That order has not yet run as one `make signoff`
-  from a clean clone; in run grades-signoff-1 the two sign-offs ran from one clean clone by hand,
-  the 1.175 GHz one alone after two attempts beside the grade's were killed for memory.
+- Release 1.2 is not cut. Its condition is one `make signoff` on a clean clone that gives SIGNOFF
+  PASS for both grades with every own check passing. The clean clone of 2ad7508 came one
+  configuration entry short (above), and the command has not yet run on a clean clone of 032e2cd.
+  That takes about 4.2 hours on this machine (run release-1.2). The release notes are written
+  for it (`doc/release-1.2.rst`) and say what is still to run.
+- `make signoff` signs the two grades off one after the other, not side by side as asked: the
+  two sign-offs together exceeded the machine's 47 GB, and the kernel killed them (run
+  grades-signoff-1). It builds both layouts and views side by side. The release run took
+  251 minutes in all, 115 and 117 of them for the two sign-offs with their own checks (run release-1.2).
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
-  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, run release-1.1). The sign-off sets aside a mutant that shows only when a clock
+  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, in both release runs 1.1 and 1.2). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
   in time on this design. No output can show the mutant: every flop on the BIST clock is
   reloaded by a run before a macro pin or the MBIST result reads it, and in the RTL `scan_en`
@@ -167,6 +163,8 @@ Open:
 - `make macro-power` has no planted fault in the sign-off's configuration; it was seen to fail by
   hand on a report with one input buffer at 2.0 mW. An entry was tried, but the sign-off's copy of
   the project lacked the report, which lies in a sign-off run's output folder (`runs/faults-2.rst`).
+- The bench check read 46 to 47 s in whole runs that share the machine (runs signoff-6 and
+  release-1.1), over the sign-off's 40 s, against 28.3 s alone (run bench-time-2).
 
 ## Using the repository
 
@@ -184,7 +182,7 @@ macros' rails (`make macro-spacing`). `make` alone builds both grades' layouts t
 the committed files. Every other target works on one grade, `psp_detector` unless
 `GRADE=psp_detector_1250mhz` is given, in `build/GRADE`: `make views` the hand-off views (GDS, LEF, Liberty for the slow and fast
 corners, netlist, SPEF, the SDC of each mode and the scan description, `doc/test.rst`), `make
-picture` the layout picture, and `make signoff` runs the whole sign-off of both grades side by side with the own checks
+picture` the layout picture, and `make signoff` builds both grades side by side and then runs the whole sign-off of each with its own checks, one grade after the other
 (`RECORD=1` renews `runs/signoff.csv`, and `make signoff-GRADE` runs one grade); `make bench`
 runs the twelve bench runs at the grade's period (`DESCRIPTION` names another design
 description). Three own checks run only in `make signoff`: `make scan-enable` holds every SE pin
