@@ -1,9 +1,10 @@
 Release 1.2 (not cut yet)
 =========================
 
-These are the notes of release 1.2 as far as its release run has gone. The release is not cut: its
-condition, one ``make signoff`` on a clean clone that gives SIGNOFF PASS for both grades with every own
-check passing, has not yet been met in one command (below and run release-1.2).
+These are the notes of release 1.2 as far as its release run has gone. Both grades have SIGNOFF PASS with
+every own check passing, but the release is not cut: its condition, one ``make signoff`` on a clean clone
+that gives SIGNOFF PASS for both grades with every own check passing, has not yet been met in one command
+(below and run release-1.2).
 
 Release 1.2 of ``psp_detector`` adds the speed grade ``psp_detector_1250mhz`` at 1.25 GHz (800 ps,
 937.5 MBd) beside the 1.175 GHz block of release 1.1, from the same frozen RTL at ``NUM_SURVIVORS`` = 8, the
@@ -13,7 +14,8 @@ byte-identical to ``views/psp_detector.lef``. The 1.175 GHz block's layout is re
 The grade's layout has one setting of its own, a buffer at each clock pin ahead of its clock tree
 (:doc:`floorplan`).
 
-The figures below come from ``make signoff RECORD=1`` on a clean clone of commit 2ad7508 (run release-1.2).
+The figures below come from ``make signoff RECORD=1`` on a clean clone of commit 2ad7508, and for the grade
+from its sign-off at 032e2cd in the same clone (run release-1.2).
 It synthesized both grades, built both layouts to the GDS side by side (8 and 7 threads) and wrote their
 views, then ran the whole sign-off and every own check of the 1.175 GHz block, and then those of the grade.
 The two sign-offs run one after the other because side by side they exceeded the machine's 47 GB (run
@@ -48,12 +50,20 @@ Sign-off verdicts
    N/A   frozen, antenna, levels, record
    SIGNOFF FAIL psp_detector_1250mhz (not signed off): 29 passed; failed: faults
 
-   psp_detector_1250mhz, at 032e2cd, faults alone (signoff run --only faults)
-   PASS  faults       7 of 7 items passed
+   psp_detector_1250mhz, at 032e2cd, in the same clone
+   PASS  lock, rebuilt (10 of 10), size, placement (4 of 4), design (14 of 14), structure (7 of 7),
+         grid (7 of 7), bench (17 of 17), equiv (6 of 6), rtl (7 of 7), coverage, crossings (19 of 19),
+         lvs (7 of 7), macros (11 of 11), power (5 of 5), parasitics, electrical (25 of 25),
+         slack (84 of 84), corners (17 of 17), gatesim (24 of 24), ir (2 of 2), drc (3 of 3),
+         mutants, routing (6 of 6), exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40),
+         goals (6 of 6), faults (7 of 7)
+   N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF PASS psp_detector_1250mhz: 30 passed; not applicable: frozen, antenna, levels, record
 
-Every own check of both grades passed. The grade's failed fault is a fault in the sign-off configuration: its
-entry named the 1.175 GHz block's view files, so the view check on the sign-off's clean copy found no
-netlist (run release-1.2). The grade's whole sign-off has not yet passed at any commit.
+Every own check of both grades passed, at both commits. The grade's failed fault at 2ad7508 was a fault in
+the sign-off configuration: its entry named the 1.175 GHz block's view files, so the view check on the
+sign-off's clean copy found no netlist. Commit 032e2cd names the grade's files, and the grade's whole
+sign-off then passed in the same clone, on the layout and views it had built (run release-1.2).
 
 The record check wrote each grade's figures to ``runs/signoff.csv`` (the 1.175 GHz block's equal those of
 run grades-signoff-1) and compared none. The sign-off's notes say what its checks leave out (crossings by
@@ -191,7 +201,7 @@ Targets of ``psp_detector_1250mhz`` (1.25 GHz)
      - ``make scan-enable``; sign-off slack
    * - Mutants
      - 85% of 30, 70% of 20 control
-     - passed (2 of 2 items)
+     - 29 of 30 caught, one more proved equivalent, control 20 of 20; survivor 26
      - sign-off mutants
    * - Port slacks through the views
      - within 5 ps of the flat layout

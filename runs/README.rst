@@ -370,7 +370,7 @@ did not produce. The record of each run is the .rst file of its name.
      - -
    * - release-1.2
      - 2ad7508 (clean clone, both grades); grade's fault entry mended in 032e2cd
-     - ``make signoff RECORD=1``: 1.175 GHz block SIGNOFF PASS (30 passed); grade 29 passed, faults 6 of 7 (the entry's file list); every own check of both passes
+     - ``make signoff RECORD=1``: 1.175 GHz block SIGNOFF PASS (30 passed); grade 29 passed, faults 6 of 7 (the entry's file list); at 032e2cd in the same clone the grade SIGNOFF PASS (30 passed); every own check of both passes
      - +37.2 and +30.7
      - 0
      - +5.8 and +2.6

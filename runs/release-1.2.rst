@@ -110,15 +110,41 @@ on the same layout in the working checkout then passed 7 of 7 in 415 s, with the
 The grade again, at 032e2cd
 ---------------------------
 
-A partial sign-off of the grade's same layout in the working checkout at 2ad7508 (``--only
-slack,power,ir``, 2 threads, beside the release run) read setup +30.7 ps, hold +2.6 ps, 211.09 mW, and drop
-VDD 2.04% and VSS 2.00%. The grade's whole sign-off at 032e2cd was started in the release clone after a pull
-and has no verdict in this record.
+In the release clone, after ``git pull`` of 032e2cd, ``make signoff-psp_detector_1250mhz RECORD=1`` ran from
+06:22 to 08:21 (118 minutes) on 7 threads. It wrote the views again (the sign-off's rebuilt check found them
+equal to ``views/``) and ran the grade's whole sign-off and own checks on the layout that the clone had built
+at 2ad7508. It ended with exit 0::
+
+   PASS  lock, rebuilt (10 of 10), size, placement (4 of 4), design (14 of 14), structure (7 of 7),
+         grid (7 of 7), bench (17 of 17), equiv (6 of 6), rtl (7 of 7), coverage, crossings (19 of 19),
+         lvs (7 of 7), macros (11 of 11), power (5 of 5), parasitics, electrical (25 of 25),
+         slack (84 of 84), corners (17 of 17), gatesim (24 of 24), ir (2 of 2), drc (3 of 3),
+         mutants, routing (6 of 6), exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40),
+         goals (6 of 6), faults (7 of 7)
+   N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF PASS psp_detector_1250mhz: 30 passed; not applicable: frozen, antenna, levels, record
+
+- Setup +30.7 ps (func, slow) and hold +2.6 ps (``scan_in[0]`` to the first flop of chain 0, fast), both the
+  same as at 2ad7508. Power 211.09 mW at 100% of 467,636 pins annotated; drop VDD 2.04% and VSS 2.00%.
+- 937.50 MBd; die 253.58 x 160.11 um (goals 6 of 6); 0 router violations.
+- Mutants 29 of 30 caught (survivor 26, one more proved equivalent), control 20 of 20.
+- Faults 7 of 7, the planted fast model among them.
+- Own checks all passed: slack, floorplan 15 of 15, scan shift (4 lockup latches), four-state, SLVT 8.03%,
+  clock report (258.3 ps), scan enable, wire ends, view check (-2.55 ps), macro power (6.86 and 3.50 to
+  3.51 mW).
+
+``runs/signoff.csv`` holds the grade's figures of this run: against run grades-signoff-1, setup rose from
++17.5 to +30.7 ps, hold fell from +6.8 to +2.6 ps, power rose from 210.94 to 211.09 mW and cell area from
+17,660.5 to 17,692.6 um2, all from the clock port buffers' layout.
+
+The free memory of the machine was sampled every 30 s during this sign-off: the machine used up to 28.1 GB
+with the grade's sign-off as the only large job, 60% of the 47 GB. Two such runs side by side would not fit,
+which is why ``make signoff`` runs them in turn.
 
 What this run does not show
 ---------------------------
 
-The one command ``make signoff`` has not run on a clean clone of 032e2cd, which the release asks for; the
-grade's sign-off at that commit ran in the clone of 2ad7508 after a pull, on the layouts and views that the
-clone had built. Commit 032e2cd changes only the grade's sign-off configuration, which no layout or view
-step reads.
+Both grades have SIGNOFF PASS with every own check passing, but not from one command on one clean clone:
+``make signoff`` has not run on a clean clone of 032e2cd, which the release asks for. The grade's sign-off at
+that commit ran in the clone of 2ad7508 after a pull, on the layouts and views that the clone had built.
+Commit 032e2cd changes only the grade's sign-off configuration, which no layout or view step reads.

@@ -18,16 +18,16 @@ psp_detector,wire_length_um,984157
 psp_detector_1250mhz,bench_steady_end_ns,10490.8
 psp_detector_1250mhz,bench_steady_start_ns,5575.6
 psp_detector_1250mhz,bench_throughput_mbd,937.5
-psp_detector_1250mhz,cell_area_um2,17660.5
+psp_detector_1250mhz,cell_area_um2,17692.6
 psp_detector_1250mhz,core_area_um2,38832.8
 psp_detector_1250mhz,die_area_um2,40601.3
 psp_detector_1250mhz,excepted_endpoints,9688
 psp_detector_1250mhz,exceptions,37
-psp_detector_1250mhz,hold_slack_ns,0.006843
+psp_detector_1250mhz,hold_slack_ns,0.002634
 psp_detector_1250mhz,max_delays_ns,23.8
 psp_detector_1250mhz,period_ns,0.8
-psp_detector_1250mhz,power_mw,210.941
-psp_detector_1250mhz,setup_slack_ns,0.017514
+psp_detector_1250mhz,power_mw,211.086
+psp_detector_1250mhz,setup_slack_ns,0.030667
 psp_detector_1250mhz,synth_cells,100429
 psp_detector_1250mhz,timed_endpoints,206056
-psp_detector_1250mhz,wire_length_um,982083
+psp_detector_1250mhz,wire_length_um,982062

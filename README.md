@@ -13,7 +13,7 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 
 | Target | Limit 1.175 GHz | psp_detector | Limit 1.25 GHz | psp_detector_1250mhz | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | **FAIL**, 29 passed: one planted fault's file list, mended in 032e2cd, whose faults check passes 7 of 7 | release-1.2 |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | PASS, 30 passed (at 032e2cd) | release-1.2 |
 | Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2 |
 | Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2 |
 | Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2 |
@@ -26,13 +26,13 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 | Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2 |
 | `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2 (`make scan-enable`) |
 | Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | passed (2 of 2 items) | release-1.2 |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | 29 of 30 (survivor 26), control 20 of 20 | release-1.2 |
 
 ## Status
 
-Release 1.1 of the 1.175 GHz grade is **signed off** (run release-1.1). Release 1.2, which adds
-the 1.25 GHz grade, is **not cut yet**: it waits for one `make signoff` on a clean clone of the
-current sign-off configuration.
+Release 1.1 of the 1.175 GHz grade is **signed off** (run release-1.1). Both grades of release
+1.2 now have SIGNOFF PASS with every own check passing, but release 1.2 is **not cut yet**: it
+waits for the two sign-offs to pass from one `make signoff` on one clean clone.
 
 - `make signoff RECORD=1` on a clean clone of commit 2ad7508 rebuilt both layouts (the 1.175 GHz
   block's GDS, DEF and both SPEF files with release 1.1's checksums) and gave SIGNOFF PASS for
@@ -40,9 +40,9 @@ current sign-off configuration.
   `psp_detector_1250mhz` it gave SIGNOFF FAIL with 29 passed: only the planted view-check fault
   failed, because that entry's list of files to copy named the 1.175 GHz block's views. Every
   own check of the grade passed (run release-1.2).
-- Commit 032e2cd names the grade's own files; the grade's faults check then passed 7 of 7 on the
-  same layout. The grade's whole sign-off has not yet passed at any commit: at 032e2cd only its
-  faults check has run.
+- Commit 032e2cd names the grade's own files. In the same clone, `make
+  signoff-psp_detector_1250mhz RECORD=1` at that commit then gave SIGNOFF PASS for the grade
+  (30 passed, faults 7 of 7), and every own check passed (run release-1.2).
 
 The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
 README come from the runs that the table and the lists name, on commits up to 032e2cd; the
@@ -65,8 +65,8 @@ Closed:
   sign-off holds it so; a pin moved by one track fails that entry (run grades-1). Its limits hold
   the die's width and height.
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
-  with extracted parasitics, with an empty pending list: SIGNOFF PASS for the 1.175 GHz block, and
-  every check but the one planted fault above for the grade (run release-1.2).
+  with extracted parasitics, with an empty pending list: SIGNOFF PASS for both grades (run
+  release-1.2, the grade at 032e2cd).
   Paths through the macros rest on their typical-only timing views, and one set of RC rules
   serves both corners, as the sign-off notes.
 - No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
@@ -111,8 +111,7 @@ Closed:
 - The own checks on each grade's final netlist, database and GDS: slack, floorplan, scan shift,
   four-state reset, SLVT share, clock report, scan enable, wire ends beside the macros' rails,
   view check and macro power, all passing on both grades (run release-1.2). Each sign-off plants a
-  fault for seven of them, and each fails on it (faults 7 of 7 for the 1.175 GHz block in run
-  release-1.2, and for the grade at 032e2cd).
+  fault for seven of them, and each fails on it (faults 7 of 7 in both grades, run release-1.2).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -134,13 +133,15 @@ Open:
 
 - Release 1.2 is not cut. Its condition is one `make signoff` on a clean clone that gives SIGNOFF
   PASS for both grades with every own check passing. The clean clone of 2ad7508 came one
-  configuration entry short (above), and the command has not yet run on a clean clone of 032e2cd.
-  That takes about 4.2 hours on this machine (run release-1.2). The release notes are written
-  for it (`doc/release-1.2.rst`) and say what is still to run.
+  configuration entry short (above), and the grade passed at 032e2cd in that same clone, but the
+  one command has not yet run on a clean clone of 032e2cd or later. It takes about 4.2 hours on
+  this machine (run release-1.2). The release notes are written (`doc/release-1.2.rst`) and say
+  what is still to run.
 - `make signoff` signs the two grades off one after the other, not side by side as asked: the
   two sign-offs together exceeded the machine's 47 GB, and the kernel killed them (run
-  grades-signoff-1). It builds both layouts and views side by side. The release run took
-  251 minutes in all, 115 and 117 of them for the two sign-offs with their own checks (run release-1.2).
+  grades-signoff-1), and one sign-off alone took the machine to 28.1 GB (run release-1.2). It
+  builds both layouts and views side by side. The release run took
+  251 minutes in all, 121 and 117 of them for the two sign-offs with their own checks (run release-1.2).
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
   mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, in both release runs 1.1 and 1.2). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
