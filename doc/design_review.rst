@@ -237,7 +237,8 @@ failures against the budgets, at the limits and across mode changes. S1 comes fr
      - Budget worked out at about 550 ps in the specification (Loop pipeline, Budget at 800 ps), with the
        port and macro paths.
      - Placed WNS -44.0 ps at 800 ps, closed by the repairs (run grades-1), sign-off setup +17.5 ps (run
-       grades-signoff-1) and +30.7 ps on the layout with clock port buffers (run release-1.2). In that
+       grades-signoff-1) and +30.7 ps on the layout with clock port buffers (runs release-1.2 and
+       release-1.2b). In that
        layout's view check ``dec_ready`` has +40.6 ps and ``smp_valid`` +77.3 ps of setup slack within
        their budgets at the slow corner (flat; run clock-ports-1).
    * - G3
@@ -251,15 +252,16 @@ failures against the budgets, at the limits and across mode changes. S1 comes fr
      - minor
      - One full-size flow already took CI 30 to 40 minutes, and a second was not planned.
      - Both grades' flows and checks run side by side in CI, on 8 and 7 threads.
-     - Both grades' CI in 40.9 minutes, beside a whole sign-off (run ci-2), and in 46.0 minutes on commit
-       b8a0dbb, beside the release run (run ci-3).
+     - Both grades' CI in 40.9 minutes, beside a whole sign-off (run ci-2), in 46.0 minutes on commit
+       b8a0dbb, beside the release run (run ci-3), and in 43.2 minutes on the release commit f3e5690, beside
+       the release run (run ci-4).
    * - G5
      - minor
      - Pin compatibility rested on the die area alone, which a wrong outline or reordered pins would pass.
      - Goals on the die's width and height in the grade's limits, and the grade's built abstract held to
        ``views/psp_detector.lef`` by a ``[[rebuilt]]`` entry.
      - The abstracts were equal byte for byte, and a pin moved by one track failed the entry (run grades-1);
-       the grade's ``rebuilt`` check 10 of 10 in runs grades-signoff-1 and release-1.2.
+       the grade's ``rebuilt`` check 10 of 10 in runs grades-signoff-1, release-1.2 and release-1.2b.
    * - S1
      - major
      - No mode timed ``scan_en``: both test modes held it constant, so its tree to the SE pins of 22,195 scan
@@ -270,8 +272,8 @@ failures against the budgets, at the limits and across mode changes. S1 comes fr
      - Release 1.1 layout: 22,196 pins timed, worst hold +19.6 ps (fast), setup +1,645.9 ps (run
        scan-enable-1). 1.25 GHz grade: every SE pin timed, hold +16.2 ps at the fast corner (``make scan-enable``),
        and the crossings that shift mode now opens listed (crossings 19 of 19, run grades-signoff-1). Both
-       grades' sign-offs time these paths in run release-1.2, where ``make scan-enable`` gives hold +22.3 ps
-       and +20.0 ps.
+       grades' sign-offs time these paths in runs release-1.2 and release-1.2b, where ``make scan-enable``
+       gives hold +22.3 ps and +20.0 ps.
    * - M1
      - minor
      - The clock report printed a clk setup skew of 281.1 ps beside a sink spread of 44.5 ps, with no pins

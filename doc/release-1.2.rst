@@ -1,10 +1,8 @@
-Release 1.2 (not cut yet)
-=========================
+Release 1.2
+===========
 
-These are the notes of release 1.2 as far as its release run has gone. Both grades have SIGNOFF PASS with
-every own check passing, but the release is not cut: its condition, one ``make signoff`` on a clean clone
-that gives SIGNOFF PASS for both grades with every own check passing, has not yet been met in one command
-(below and run release-1.2).
+Release 1.2 is cut from commit f3e5690: ``make signoff RECORD=1`` on a clean clone of that commit gave SIGNOFF
+PASS for both grades, with every own check of each grade passing (run release-1.2b).
 
 Release 1.2 of ``psp_detector`` adds the speed grade ``psp_detector_1250mhz`` at 1.25 GHz (800 ps,
 937.5 MBd) beside the 1.175 GHz block of release 1.1, from the same frozen RTL at ``NUM_SURVIVORS`` = 8, the
@@ -14,14 +12,11 @@ byte-identical to ``views/psp_detector.lef``. The 1.175 GHz block's layout is re
 The grade's layout has one setting of its own, a buffer at each clock pin ahead of its clock tree
 (:doc:`floorplan`).
 
-The figures below come from ``make signoff RECORD=1`` on a clean clone of commit 2ad7508, and for the grade
-from its sign-off at 032e2cd in the same clone (run release-1.2).
-It synthesized both grades, built both layouts to the GDS side by side (8 and 7 threads) and wrote their
-views, then ran the whole sign-off and every own check of the 1.175 GHz block, and then those of the grade.
-The two sign-offs run one after the other because side by side they exceeded the machine's 47 GB (run
-grades-signoff-1). The pending list is empty. The grade's sign-off failed one planted fault, whose entry
-named the wrong files; commit 032e2cd corrects the entry, and the grade's sign-off ran again at that commit
-in the same clone.
+That one command synthesized both grades, built both layouts to the GDS side by side (8 and 7 threads) and
+wrote their views, then ran the whole sign-off and every own check of the 1.175 GHz block on 8 threads, and
+then those of the grade on 7 threads, 248 minutes in all. The two sign-offs run one after the other because
+side by side they exceeded the machine's 47 GB (runs grades-signoff-1 and release-1.2b). The pending list is
+empty.
 
 Sign-off verdicts
 -----------------
@@ -31,42 +26,25 @@ Sign-off verdicts
    psp_detector
    PASS  lock, rebuilt (9 of 9), design (14 of 14), size, placement (4 of 4), structure (7 of 7),
          grid (7 of 7), crossings (19 of 19), lvs (7 of 7), equiv (6 of 6), coverage, bench (17 of 17),
-         rtl (7 of 7), power (5 of 5), parasitics, electrical (25 of 25), slack (84 of 84),
-         corners (17 of 17), macros (11 of 11), gatesim (24 of 24), drc (3 of 3), ir (2 of 2), mutants,
-         routing (6 of 6), exceptions, clocks (44 of 44), constrained (33 of 33), sdc (40 of 40), goals,
-         faults (7 of 7)
+         rtl (7 of 7), power (5 of 5), macros (11 of 11), parasitics, electrical (25 of 25), gatesim (24 of 24),
+         slack (84 of 84), corners (17 of 17), ir (2 of 2), drc (3 of 3), routing (6 of 6), mutants,
+         exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40), goals, faults (7 of 7)
    N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
    SIGNOFF PASS psp_detector: 30 passed; not applicable: frozen, antenna, levels, record
 
-   psp_detector_1250mhz, at 2ad7508
+   psp_detector_1250mhz
    PASS  lock, rebuilt (10 of 10), size, placement (4 of 4), design (14 of 14), structure (7 of 7),
-         grid (7 of 7), bench (17 of 17), equiv (6 of 6), rtl (7 of 7), coverage, crossings (19 of 19),
-         lvs (7 of 7), macros (11 of 11), power (5 of 5), parasitics, electrical (25 of 25),
-         slack (84 of 84), corners (17 of 17), gatesim (24 of 24), ir (2 of 2), drc (3 of 3),
+         grid (7 of 7), crossings (19 of 19), lvs (7 of 7), equiv (6 of 6), bench (17 of 17),
+         macros (11 of 11), coverage, rtl (7 of 7), electrical (25 of 25), parasitics, slack (84 of 84),
+         corners (17 of 17), power (5 of 5), gatesim (24 of 24), drc (3 of 3), ir (2 of 2),
          routing (6 of 6), mutants, exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40),
-         goals (6 of 6)
-   ERROR faults       6 of 7 items passed
-         error fast_model_as_slow: the command fails without the fault
-   N/A   frozen, antenna, levels, record
-   SIGNOFF FAIL psp_detector_1250mhz (not signed off): 29 passed; failed: faults
-
-   psp_detector_1250mhz, at 032e2cd, in the same clone
-   PASS  lock, rebuilt (10 of 10), size, placement (4 of 4), design (14 of 14), structure (7 of 7),
-         grid (7 of 7), bench (17 of 17), equiv (6 of 6), rtl (7 of 7), coverage, crossings (19 of 19),
-         lvs (7 of 7), macros (11 of 11), power (5 of 5), parasitics, electrical (25 of 25),
-         slack (84 of 84), corners (17 of 17), gatesim (24 of 24), ir (2 of 2), drc (3 of 3),
-         mutants, routing (6 of 6), exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40),
          goals (6 of 6), faults (7 of 7)
    N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
    SIGNOFF PASS psp_detector_1250mhz: 30 passed; not applicable: frozen, antenna, levels, record
 
-Every own check of both grades passed, at both commits. The grade's failed fault at 2ad7508 was a fault in
-the sign-off configuration: its entry named the 1.175 GHz block's view files, so the view check on the
-sign-off's clean copy found no netlist. Commit 032e2cd names the grade's files, and the grade's whole
-sign-off then passed in the same clone, on the layout and views it had built (run release-1.2).
-
-The record check wrote each grade's figures to ``runs/signoff.csv`` (the 1.175 GHz block's equal those of
-run grades-signoff-1) and compared none. The sign-off's notes say what its checks leave out (crossings by
+Every own check of both grades passed. The record check wrote each grade's figures to ``runs/signoff.csv``,
+and they equal the committed ones, which the earlier release run of 2ad7508 and the grade's sign-off at
+032e2cd had written (run release-1.2). The sign-off's notes say what its checks leave out (crossings by
 structure only, equivalence with the scan inputs at 0, LVS by tracing with the macros as their LEF pins, a
 sample of DRC windows, power from a zero-delay run); the README lists them with the closed items.
 
@@ -250,8 +228,8 @@ The release run's files have these SHA-256 checksums:
      - ``4409d2a477727f7c37914b60d6308a4018e97cf53fd968dd5da93c7c1a87058a``
 
 The 1.175 GHz files keep the checksums of release 1.1. The grade's GDS and DEF were the same in the working
-checkout (run clock-ports-1), in CI's clean clone (run ci-3) and in the release run, and its SPEF files the
-same in the working checkout and the release run.
+checkout (run clock-ports-1), in CI's clean clones (runs ci-3 and ci-4) and in both release runs, and its SPEF
+files the same in the working checkout and both release runs (release-1.2 and release-1.2b).
 
 Known limits
 ------------

@@ -378,3 +378,23 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged
      - 114,965 and 115,189 standard cells
      - 17,748 and 17,693 (sign-off cell area)
+   * - ci-4
+     - f3e5690 (clean clone)
+     - ``.ci/run`` with both grades side by side: exit 0 in 43.2 minutes, beside a whole sign-off
+     - +30.5 and +15.1 (flow)
+     - -
+     - +6.2 and +7.3 (flow)
+     - -
+     - -
+     - -
+     - -
+   * - release-1.2b
+     - f3e5690 (clean clone, both grades)
+     - ``make signoff RECORD=1``: SIGNOFF PASS for both grades (30 passed each, faults 7 of 7 each), every own check of both passes, 248 minutes; release 1.2 cut
+     - +37.2 and +30.7
+     - 0
+     - +5.8 and +2.6
+     - 0
+     - 0 judged
+     - 114,965 and 115,189 standard cells
+     - 17,748 and 17,693 (sign-off cell area)

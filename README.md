@@ -13,40 +13,34 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 
 | Target | Limit 1.175 GHz | psp_detector | Limit 1.25 GHz | psp_detector_1250mhz | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | PASS, 30 passed (at 032e2cd) | release-1.2 |
-| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2 |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2 |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2 |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | PASS, 30 passed | release-1.2b |
+| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2b |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2b |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2b |
 | Placed WNS before the tree | about 5% of the period | -16.5 ps (1.9%) | about 5% of the period | -44.0 ps (5.5%) | placement-4; grades-1 |
-| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.2 |
-| Power at the workload | - | 199.41 mW | - | 211.09 mW | release-1.2 |
-| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.2 |
-| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.03% of 115,189 cells | release-1.2 |
-| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.2 |
-| Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2 |
-| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2 (`make scan-enable`) |
-| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2 |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | 29 of 30 (survivor 26), control 20 of 20 | release-1.2 |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.2b |
+| Power at the workload | - | 199.41 mW | - | 211.09 mW | release-1.2b |
+| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.2b |
+| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.03% of 115,189 cells | release-1.2b |
+| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.2b |
+| Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2b |
+| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2b (`make scan-enable`) |
+| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2b |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | 29 of 30 (survivor 26), control 20 of 20 | release-1.2b |
 
 ## Status
 
-Release 1.1 of the 1.175 GHz grade is **signed off** (run release-1.1). Both grades of release
-1.2 now have SIGNOFF PASS with every own check passing, but release 1.2 is **not cut yet**: it
-waits for the two sign-offs to pass from one `make signoff` on one clean clone.
-
-- `make signoff RECORD=1` on a clean clone of commit 2ad7508 rebuilt both layouts (the 1.175 GHz
-  block's GDS, DEF and both SPEF files with release 1.1's checksums) and gave SIGNOFF PASS for
-  `psp_detector` (30 passed, faults 7 of 7) with every own check passing. For
-  `psp_detector_1250mhz` it gave SIGNOFF FAIL with 29 passed: only the planted view-check fault
-  failed, because that entry's list of files to copy named the 1.175 GHz block's views. Every
-  own check of the grade passed (run release-1.2).
-- Commit 032e2cd names the grade's own files. In the same clone, `make
-  signoff-psp_detector_1250mhz RECORD=1` at that commit then gave SIGNOFF PASS for the grade
-  (30 passed, faults 7 of 7), and every own check passed (run release-1.2).
+Release 1.2 is **signed off** for both grades and cut from commit f3e5690: `make signoff
+RECORD=1` on a clean clone of that commit rebuilt both layouts (the 1.175 GHz block's GDS, DEF
+and both SPEF files with release 1.1's checksums) and gave SIGNOFF PASS for `psp_detector` and
+for `psp_detector_1250mhz` (30 passed each, faults 7 of 7 each), with every own check of each
+grade passing, in 248 minutes (run release-1.2b). The release notes are `doc/release-1.2.rst`.
+Release 1.1 of the 1.175 GHz grade stays signed off (run release-1.1), and its layout is
+unchanged.
 
 The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
-README come from the runs that the table and the lists name, on commits up to 032e2cd; the
-commits after it add run records and documents only.
+README come from the runs that the table and the lists name, on commits up to f3e5690, the
+release commit; the commits after it add run records and documents only.
 
 Closed:
 
@@ -66,7 +60,7 @@ Closed:
   the die's width and height.
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
   with extracted parasitics, with an empty pending list: SIGNOFF PASS for both grades (run
-  release-1.2, the grade at 032e2cd).
+  release-1.2b).
   Paths through the macros rest on their typical-only timing views, and one set of RC rules
   serves both corners, as the sign-off notes.
 - No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
@@ -106,12 +100,12 @@ Closed:
   22,195 scan flops and of the BIST clock gate, with no exception. The sign-off's slack lists of
   the release layout gave worst setup +1,645.9 ps (slow) and worst hold +19.6 ps (fast) on these
   paths (run scan-enable-1); `make scan-enable`, on the views' parasitics, gives the figures of
-  the table in both grades (run release-1.2). The shift period that the test notes ask between
+  the table in both grades (run release-1.2b). The shift period that the test notes ask between
   the last shift edge and the first capture pulse rests on it.
 - The own checks on each grade's final netlist, database and GDS: slack, floorplan, scan shift,
   four-state reset, SLVT share, clock report, scan enable, wire ends beside the macros' rails,
-  view check and macro power, all passing on both grades (run release-1.2). Each sign-off plants a
-  fault for seven of them, and each fails on it (faults 7 of 7 in both grades, run release-1.2).
+  view check and macro power, all passing on both grades (run release-1.2b). Each sign-off plants
+  a fault for seven of them, and each fails on it (faults 7 of 7 in both grades, run release-1.2b).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -124,26 +118,23 @@ Closed:
   (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed from the first reset pass
   sixteen random starts (`runs/bench-checks-1.rst`).
 - CI (`.ci/run`) refreshes the package lists before it installs a missing package, and builds
-  and checks both grades side by side: exit 0 in 46.0 minutes beside a whole sign-off (run ci-3).
+  and checks both grades side by side: exit 0 in 43.2 minutes on a clean clone of the release
+  commit, beside a whole sign-off (run ci-4; 46.0 minutes in run ci-3).
 - The clock report's clk setup skew (281.1 ps, 258.3 ps in the grade) is the BIST clock gate's
   enable check, from `u_mbist.busy` to the gate's own clock pin, not a skew between registers
   (`doc/floorplan.rst`, Clocking).
 
 Open:
 
-- Release 1.2 is not cut. Its condition is one `make signoff` on a clean clone that gives SIGNOFF
-  PASS for both grades with every own check passing. The clean clone of 2ad7508 came one
-  configuration entry short (above), and the grade passed at 032e2cd in that same clone, but the
-  one command has not yet run on a clean clone of 032e2cd or later. It takes about 4.2 hours on
-  this machine (run release-1.2). The release notes are written (`doc/release-1.2.rst`) and say
-  what is still to run.
 - `make signoff` signs the two grades off one after the other, not side by side as asked: the
   two sign-offs together exceeded the machine's 47 GB, and the kernel killed them (run
-  grades-signoff-1), and one sign-off alone took the machine to 28.1 GB (run release-1.2). It
-  builds both layouts and views side by side. The release run took
-  251 minutes in all, 121 and 117 of them for the two sign-offs with their own checks (run release-1.2).
+  grades-signoff-1). One sign-off alone took the machine to 28.2 GB, 10.5 GB of it in the
+  sign-off command's own process and 8.8 GB in one of its routing tile runs, so two need more
+  than 21 GB before any tool runs (run release-1.2b). It builds both layouts and views side by
+  side. The release run took 248 minutes in all, 114 and 123 of them for the two sign-offs with
+  their own checks (run release-1.2b).
 - Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
-  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, in both release runs 1.1 and 1.2). The sign-off sets aside a mutant that shows only when a clock
+  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, in release runs 1.1, 1.2 and 1.2b). The sign-off sets aside a mutant that shows only when a clock
   gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
   in time on this design. No output can show the mutant: every flop on the BIST clock is
   reloaded by a run before a macro pin or the MBIST result reads it, and in the RTL `scan_en`
