@@ -347,6 +347,7 @@ slack:
 	python3 scripts/check_slack.py $(BUILD_DIR)/reports/slack.txt signoff/pending $(GRADE)
 
 check-floorplan: $(BUILD_DIR)/5_place.odb
+	@mkdir -p $(BUILD_DIR)/reports
 	$(call pnr_command,scripts/check_floorplan.tcl,$(BUILD_DIR)/reports/check_floorplan.log) > /dev/null \
 	  || { grep -E '^(PASS|FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|floorplan)' $(BUILD_DIR)/reports/check_floorplan.log
@@ -501,7 +502,15 @@ cut-clock-net:
 	  || { tail -5 $(DATABASE).cut.log; exit 1; }
 	@grep '^cut ' $(DATABASE).cut.log
 
-.PHONY: cut-clock-net
+# The floorplan check's planted fault: one input buffer mirrored in a copy of the placed database.
+mirror-macro: THREADS := $(CHECK_THREADS)
+mirror-macro:
+	@test -n "$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
+	@DATABASE=$(DATABASE) $(call pnr_command,tests/faults/mirror_macro.tcl,$(DATABASE).mirror.log) > /dev/null \
+	  || { tail -5 $(DATABASE).mirror.log; exit 1; }
+	@grep '^mirrored ' $(DATABASE).mirror.log
+
+.PHONY: cut-clock-net mirror-macro
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:

@@ -224,3 +224,21 @@ patch = "tests/faults/scan_enable_held.patch"
 command = "make scan-enable GRADE=psp_detector_1250mhz"
 says = "FAIL scan-enable: an enable pin is not found or not timed from scan_en"
 needs = ["build/psp_detector_1250mhz/final.odb", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_slow.spef", "build/psp_detector_1250mhz/views/psp_detector_1250mhz_fast.spef"]
+
+# The finished layout checked against a clk period 100 ps shorter than the one it was built for: the slack
+# check must fail on setup, since no row of signoff/pending excuses it.
+[[fault]]
+name = "slack_period_cut"
+build = "python3 tests/faults/cut_period.py design_1250mhz.json"
+command = "make slack GRADE=psp_detector_1250mhz"
+says = "FAIL flow_slack_setup_func_psp_detector_1250mhz"
+needs = ["build/psp_detector_1250mhz/9_finish.odb"]
+
+# Input buffer 3 mirrored in place in the placed database: the floorplan check must find its pins facing away
+# from the core. The placed database is taken as it is, not remade from the earlier stages.
+[[fault]]
+name = "floorplan_mirrored_buffer"
+build = "make mirror-macro GRADE=psp_detector_1250mhz DATABASE=build/psp_detector_1250mhz/5_place.odb"
+command = "make -o build/psp_detector_1250mhz/5_place.odb check-floorplan GRADE=psp_detector_1250mhz"
+says = "FAIL macro_orientation"
+needs = ["build/psp_detector_1250mhz/5_place.odb"]
