@@ -237,3 +237,5 @@ Known limits
 The README's open list applies to this release: mutant 26, which no port shows, the four-state setting of the
 survivor units, what the timing models cannot carry, the static-only drop analysis, the macro power check
 without a planted fault, and the two sign-offs running one after the other rather than side by side.
+After the release, commit 6787e49 adds planted faults for the slack and floorplan checks to both
+configurations; they were caught on the release layouts (run faults-3).

@@ -398,3 +398,13 @@ did not produce. The record of each run is the .rst file of its name.
      - 0 judged
      - 114,965 and 115,189 standard cells
      - 17,748 and 17,693 (sign-off cell area)
+   * - faults-3
+     - 6787e49 (the release layouts)
+     - sign-off faults alone: 9 of 9 in both grades, with the new slack and floorplan entries
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

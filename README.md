@@ -40,7 +40,9 @@ unchanged.
 
 The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
 README come from the runs that the table and the lists name, on commits up to f3e5690, the
-release commit; the commits after it add run records and documents only.
+release commit, and from run faults-3 at 6787e49, which adds two planted faults to the sign-off
+configurations and changes no layout; the other commits after f3e5690 add run records and
+documents only.
 
 Closed:
 
@@ -105,7 +107,10 @@ Closed:
 - The own checks on each grade's final netlist, database and GDS: slack, floorplan, scan shift,
   four-state reset, SLVT share, clock report, scan enable, wire ends beside the macros' rails,
   view check and macro power, all passing on both grades (run release-1.2b). Each sign-off plants
-  a fault for seven of them, and each fails on it (faults 7 of 7 in both grades, run release-1.2b).
+  a fault for nine of them, all but macro power, and each fails on it: seven in the release run
+  (faults 7 of 7 in both grades, run release-1.2b), and since commit 6787e49 the slack and
+  floorplan checks' too, with a clk period cut by 100 ps and an input buffer mirrored (faults 9 of
+  9 in both grades on the release layouts, run faults-3).
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
