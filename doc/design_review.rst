@@ -253,8 +253,8 @@ failures against the budgets, at the limits and across mode changes. S1 comes fr
      - One full-size flow already took CI 30 to 40 minutes, and a second was not planned.
      - Both grades' flows and checks run side by side in CI, on 8 and 7 threads.
      - Both grades' CI in 40.9 minutes, beside a whole sign-off (run ci-2), in 46.0 minutes on commit
-       b8a0dbb, beside the release run (run ci-3), and in 43.2 minutes on the release commit f3e5690, beside
-       the release run (run ci-4).
+       b8a0dbb, beside the release run (run ci-3), in 43.2 minutes on the release commit f3e5690, beside
+       the release run (run ci-4), and in 33.2 minutes alone on 3ea06cd (run ci-5).
    * - G5
      - minor
      - Pin compatibility rested on the die area alone, which a wrong outline or reordered pins would pass.

@@ -408,3 +408,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - ci-5
+     - 3ea06cd (clean clone)
+     - ``.ci/run`` with both grades side by side: exit 0 in 33.2 minutes, alone
+     - +30.5 and +15.1 (flow)
+     - -
+     - +6.2 and +7.3 (flow)
+     - -
+     - -
+     - -
+     - -

@@ -40,9 +40,9 @@ unchanged.
 
 The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
 README come from the runs that the table and the lists name, on commits up to f3e5690, the
-release commit, and from run faults-3 at 6787e49, which adds two planted faults to the sign-off
-configurations and changes no layout; the other commits after f3e5690 add run records and
-documents only.
+release commit, and from runs faults-3 at 6787e49 and ci-5 at 3ea06cd. Commit 6787e49 adds two
+planted faults to the sign-off configurations, with their scripts and a make target, and changes
+no layout; the other commits after f3e5690 add run records and documents only.
 
 Closed:
 
@@ -123,8 +123,8 @@ Closed:
   (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed from the first reset pass
   sixteen random starts (`runs/bench-checks-1.rst`).
 - CI (`.ci/run`) refreshes the package lists before it installs a missing package, and builds
-  and checks both grades side by side: exit 0 in 43.2 minutes on a clean clone of the release
-  commit, beside a whole sign-off (run ci-4; 46.0 minutes in run ci-3).
+  and checks both grades side by side: exit 0 in 33.2 minutes alone on a clean clone of 3ea06cd
+  (run ci-5), and in 43.2 minutes on the release commit beside a whole sign-off (run ci-4).
 - The clock report's clk setup skew (281.1 ps, 258.3 ps in the grade) is the BIST clock gate's
   enable check, from `u_mbist.busy` to the gate's own clock pin, not a skew between registers
   (`doc/floorplan.rst`, Clocking).
