@@ -164,8 +164,8 @@ decided. The first decision on ``dec_data`` is for stream sample L, and every la
 follows in stream order with no gap. Stream samples are counted from the first sample taken
 after the run bit was applied.
 
-The source must average at most B / (L + B + T) samples per cycle, which is three samples per
-four cycles at the default sizes. Faster input is held off by ``smp_ready``.
+The source must average at most B / max(L + B + T, 421) samples per cycle, which is three samples
+per four cycles at the default sizes. Faster input is held off by ``smp_ready``.
 
 Control ring
 ------------
@@ -192,8 +192,8 @@ The ring carries 16-bit words. A packet is two words on consecutive cycles with
 A node forwards every packet one ring_clk cycle later. A write or read with a hop count above
 zero is forwarded with the hop count less one. A write or read with a hop count of zero is
 for this node: the node performs it and forwards the packet as a response, with the same hop
-count and address. The response's data word is the written value for a write and the
-register's value for a read. Responses and reserved packets pass unchanged. A word on
+count and address. The response's data word is the data word as received for a write and
+the register's value for a read. Responses and reserved packets pass unchanged. A word on
 ``ring_in_*`` while ``ring_rst_n`` holds the ring node in reset is dropped, and
 ``ring_out_valid`` is low.
 
@@ -275,9 +275,11 @@ read-only register, is ignored (the response still echoes the data word).
 Tap defaults are h0 = 40, h1 = 13, h2 = -8, h3 = 3, h4 = -1, h5 = h6 = 0, all real
 (0x0028, 0x000D, 0x00F8, 0x0003, 0x00FF, 0, 0).
 
-The counters count in the clk domain, are 32 bits wide, wrap, and are cleared by ``rst_n``.
+The counters count in the clk domain, are 32 bits wide and wrap. They are cleared by ``rst_n``
+alone, and kept through an MBIST run.
 They are read from a snapshot: the registers at 0x20 to 0x27 show the values at the last
-completed snapshot request, all taken in one clk cycle.
+completed snapshot request, copied in one clk cycle. ``IDLE`` counts up to the cycle before the
+others.
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -290,7 +292,7 @@ completed snapshot request, all taken in one clk cycle.
      - apply in progress
    * - 1
      - run bit of this apply
-     - run bit of the last apply
+     - run bit of the last apply that was neither refused nor ignored
    * - 2
      - snapshot: copy the counters from the clk side
      - snapshot in progress
@@ -329,8 +331,8 @@ Requests that meet
   and starts when the reset ends. An apply or snapshot in progress when the ring side sees a
   reset of the clk domain ends with the aborted bit set. Its effect is lost, since the reset
   restores the defaults.
-- A read of the counter registers while a snapshot is in progress returns the whole of the
-  previous snapshot or the whole of the new one, never a mix.
+- Each read of a counter register returns its register from the previous or the new snapshot.
+  Read a pair or a set after ``CONTROL`` bit 2 has cleared.
 - An apply that reaches the clk side while MBIST runs is taken. A first apply with the run bit
   then starts the detector when the run ends.
 - An apply written while one is in progress is ignored whatever its sizes, with no error and
@@ -352,6 +354,7 @@ high in Shift-IR and Shift-DR. ``tdo`` shows the least significant bit of the se
 register.
 
 The instruction register has 4 bits and captures 0001. Test-Logic-Reset selects IDCODE.
+Test-Logic-Reset reached by ``tms`` keeps the TAP's view of MBIST.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +367,8 @@ The instruction register has 4 bits and captures 0001. Test-Logic-Reset selects 
      - 32 bits, 0x15053001: version 1, part 0x5053, manufacturer field 0 (set at chip level)
    * - 1000
      - ``MBIST_CTRL``
-     - 1 bit. Capture-DR loads the busy bit. Update-DR with 1 starts a run
+     - 1 bit. Capture-DR loads the busy bit. Update-DR with 1 starts a run: busy is set at
+       Update-DR, and the run starts after one more rising tck edge
    * - 1001
      - ``MBIST_STATUS``
      - 23 bits, read only, captured in Capture-DR
@@ -380,7 +384,7 @@ The instruction register has 4 bits and captures 0001. Test-Logic-Reset selects 
    * - [0]
      - busy
    * - [1]
-     - done: the last run ended
+     - done: the last run started has ended (a start clears it)
    * - [2]
      - fail: the last run found a fault
    * - [3]
@@ -392,10 +396,10 @@ The instruction register has 4 bits and captures 0001. Test-Logic-Reset selects 
    * - [22:17]
      - its data bit
 
-Macros are numbered 0 to 11 for the input buffers of slots 0 to 11, and 12 + 3 b + i for
-macro i of path-memory bank b (at eight survivors). The first fault is the one found by the
-earliest read; among reads in one cycle, the lowest macro number, then the lowest bit. The
-macro, address and bit fields are zero when fail is clear.
+Macros are numbered 0 to 11 for the input buffers of slots 0 to 11, and 12 + n b + i for macro
+i of path-memory bank b, with n path-memory macros per bank (:doc:`specification`, Sizes). The
+first fault is the one found by the earliest read; among reads in one cycle, the lowest macro
+number, then the lowest bit. The macro, address and bit fields are zero when fail is clear.
 
 A run takes 2,568 clk cycles from start to done. A start while busy is ignored. A run that a
 reset of the clk domain ends reads busy 0, done 1, aborted 1 and fail 0 with the fields at 0.
@@ -431,18 +435,19 @@ Each reset asserts asynchronously at its port and is released in its own domain.
      - 10 ns
      - Puts the TAP in Test-Logic-Reset with IDCODE selected, with or without tck running,
        and clears the TAP's view of MBIST to idle. A run in progress in the clk domain goes on
-       to its end. ``tms`` must be high while ``trst_n`` rises.
+       to its end, and its result is then shown. A start while that run goes on is answered by
+       its result. ``tms`` must be high while ``trst_n`` rises.
 
 ``rst_n`` must stay low long enough for the ring side (four ring_clk cycles) and the TAP
 (three tck cycles) to see it, hence 64 ns. ``ring_rst_n`` covers three ring_clk cycles of the
 reset synchronizer and one more for the handshake registers.
 
-A reset takes effect at the third rising edge of its clock after the port falls, and ends
-at the fifth rising edge after the port rises. From the edge at which it takes effect, its
-ports are idle: ``smp_ready`` and ``dec_valid`` low for ``rst_n``, ``ring_out_valid`` low for
-``ring_rst_n``, ``tdo_en`` low for ``trst_n`` (at once). A beat taken before that edge is lost
-with the rest of the state. Ports change only just after a rising edge of their clock, never
-at the moment a reset is asserted.
+A reset takes effect at the third rising edge of its clock after the port falls. For ``rst_n``
+and ``ring_rst_n``, the fifth rising edge after the port rises is the first ordinary edge.
+From the edge at which it takes effect, its ports are idle: ``smp_ready`` and ``dec_valid``
+low for ``rst_n``, ``ring_out_valid`` low for ``ring_rst_n``, ``tdo_en`` low for ``trst_n``
+(at once). A beat taken before that edge is lost with the rest of the state. Ports change only
+just after a rising edge of their clock, never at the moment a reset is asserted.
 
 The first cycle after a reset ends is an ordinary cycle. For ``rst_n``, ``smp_ready`` stays
 low until an apply with the run bit set has reached the clk side. For ``ring_rst_n``, a packet

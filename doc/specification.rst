@@ -66,16 +66,18 @@ buffer, over samples that the trellis has already read. The decision output drai
 rows of the oldest window, in stream order, to ``dec_*``.
 
 At the default sizes 384 decisions come from 512 steps, that is 3 decisions per 4 cycles or
-881.25 MBd at 1.175 GHz, whatever M is. The source must average at most B/W samples per cycle
-(three per four cycles by default), because a bubble is never made up.
+881.25 MBd at 1.175 GHz, whatever M is. The source must average at most
+B / max(L + B + T, 421) samples per cycle (three per four cycles by default), because a bubble
+is never made up.
 
 Operating range
 ---------------
 
-The detector is specified for Es/N0 from 7 dB to 12 dB and a carrier frequency offset of up
-to 0.1 degree per symbol. The peak workload is full-rate input at 7 dB and 0.1 degree per
-symbol. The reference model holds every window seam in one quadrant there (model/README.rst);
-at 5 dB the loop with power-of-two gains slips inside a window's body.
+The detector is specified for Es/N0 from 7 dB to 12 dB and a carrier frequency offset of either
+sign up to 0.1 degree per symbol. The peak workload is full-rate input at 7 dB and 0.1 degree
+per symbol. At +0.1 degree per symbol the reference model holds every window seam in one
+quadrant (model/README.rst). At -0.1 each window locks one quadrant from its predecessor, and the
+seam alignment joins them. At 5 dB the loop with power-of-two gains slips inside a window's body.
 
 Arithmetic
 ----------
@@ -169,7 +171,8 @@ Window start
   average over windows, because the frequency of one survivor 32 steps into its window
   still carries the pull-in and the noise of the loop, and 351 steps of projection with it
   would scatter the start phase around the circle. A window never starts before its
-  predecessor in the stream has done step 32. This makes every decision a function of the
+  predecessor in the stream has done step 32 and the start projection has finished, so
+  windows start at least 421 clk cycles apart. This makes every decision a function of the
   input samples alone, whatever the stalls and bursts on ``smp_*`` and ``dec_*``.
 
 Bubbles

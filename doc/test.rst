@@ -173,7 +173,8 @@ to end, and while a run lasts the clk datapath is held in reset.
    * - ``IDCODE`` (0010)
      - 32 bits, 0x15053001: version 1, part 0x5053, manufacturer field 0, set at chip level
    * - ``MBIST_CTRL`` (1000)
-     - 1 bit. Capture-DR loads busy, Update-DR with 1 starts a run
+     - 1 bit. Capture-DR loads busy, Update-DR with 1 starts a run: busy is set at Update-DR, and the
+       run starts after one more rising ``tck`` edge
    * - ``MBIST_STATUS`` (1001)
      - 23 bits, read only, captured in Capture-DR
    * - ``BYPASS`` (1111 and every other code)
@@ -187,14 +188,14 @@ to end, and while a run lasts the clk datapath is held in reset.
    * - [0]
      - busy
    * - [1]
-     - done: the last run ended
+     - done: the last run started has ended (a start clears it)
    * - [2]
      - fail: the last run found a fault
    * - [3]
      - aborted: a reset of the clk domain ended the last run
    * - [8:4]
-     - first failing macro: 0 to 11 for the input buffers of slots 0 to 11, 12 + 3 b + i for macro i of
-       path-memory bank b
+     - first failing macro: 0 to 11 for the input buffers of slots 0 to 11, 12 + n b + i for macro i of
+       path-memory bank b, with n path-memory macros per bank (:doc:`specification`, Sizes)
    * - [16:9]
      - its row address
    * - [22:17]
@@ -207,8 +208,8 @@ Registers shift least significant bit first, ``tms`` and ``tdi`` are applied for
    cycles with ``tms`` high, then ``tms`` low to reach Run-Test/Idle.
 #. Load ``MBIST_CTRL``: ``tms`` 1, 1, 0, 0 to Shift-IR, shift 0, 0, 0, 1 with ``tms`` high on the last bit,
    then ``tms`` 1, 0 through Update-IR to Run-Test/Idle. ``tdo`` shows the captured 1, 0, 0, 0.
-#. Start: ``tms`` 1, 0, 0 to Shift-DR, shift a single 1 with ``tms`` high, then ``tms`` 1, 0. The run starts
-   at Update-DR.
+#. Start: ``tms`` 1, 0, 0 to Shift-DR, shift a single 1 with ``tms`` high, then ``tms`` 1, 0. Busy is set at
+   Update-DR, and the run starts after one more rising ``tck`` edge.
 #. Load ``MBIST_STATUS`` (shift 1, 0, 0, 1) as in step 2.
 #. Poll: scan the 23-bit register (``tms`` 1, 0, 0, 22 bits with ``tms`` low and the last with ``tms``
    high, then 1, 0) until busy is 0 and done is 1. Each scan captures the status anew.

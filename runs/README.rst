@@ -418,3 +418,13 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - model-offset-sign-1
+     - e3902b3 (reference model, scratch script)
+     - reference model at -0.1 and +0.1 degree per symbol, 7 dB and no noise: every seam joined after alignment at both signs, one quadrant per window at -0.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
