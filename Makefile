@@ -331,19 +331,23 @@ signoff-grade: views
 .PHONY: views signoff-grade
 
 # OWN CHECKS
-# Slack of the last layout stage in each mode (setup at the slow corner, hold at the fast one), held against
-# signoff/pending; the floorplan and scan targets of the placed design.
-SLACK_STAGE = $(basename $(notdir $(lastword $(wildcard $(BUILD_DIR)/[2-9]_*.odb))))
+# Slack of the latest layout in each mode (setup at the slow corner, hold at the fast one), held against
+# signoff/pending: the final database once the flow has written it, else the last stage's. Clocks are
+# propagated once the trees are built, and routed wires are extracted (flow/settings.tcl, TIMING OF A LAYOUT).
+# The floorplan and scan targets of the placed design.
+SLACK_LAYOUT = $(lastword $(wildcard $(BUILD_DIR)/[2-9]_*.odb) $(wildcard $(BUILD_DIR)/final.odb))
 
 slack:
-	@test -n "$(SLACK_STAGE)" || { echo "no layout database yet: run make place first"; exit 1; }
+	@test -n "$(SLACK_LAYOUT)" || { echo "no layout database yet: run make place first"; exit 1; }
 	@mkdir -p $(BUILD_DIR)/reports
 	@rm -f $(BUILD_DIR)/reports/slack.txt
 	@for mode in $(MODES); do \
-	  STAGE=$(SLACK_STAGE) MODE=$$mode REPORT=$(BUILD_DIR)/reports/slack.txt \
+	  LAYOUT=$(SLACK_LAYOUT) MODE=$$mode REPORT=$(BUILD_DIR)/reports/slack.txt \
 	    $(call pnr_command,scripts/stage_slack.tcl,$(BUILD_DIR)/reports/slack_$$mode.log) > /dev/null || exit 1; \
+	  grep -h -E '^\S+ read with|timed on' $(BUILD_DIR)/reports/slack_$$mode.log \
+	    || { echo "FAIL slack: $(BUILD_DIR)/reports/slack_$$mode.log does not say how clocks and wires were timed"; exit 1; }; \
 	done
-	@echo "slack of $(SLACK_STAGE):"
+	@echo "slack of $(notdir $(SLACK_LAYOUT)):"
 	python3 scripts/check_slack.py $(BUILD_DIR)/reports/slack.txt signoff/pending $(GRADE)
 
 check-floorplan: $(BUILD_DIR)/5_place.odb
@@ -493,24 +497,23 @@ view-check:
 .PHONY: scan-sim four-state slvt-share clock-report scan-enable macro-spacing macro-power view-check
 
 # FAULTS
-# The sign-off's fault entries damage built files in its own copy of the project. This one cuts a clock net in
-# the database that DATABASE names, and runs on no database by default.
-cut-clock-net: THREADS := $(CHECK_THREADS)
-cut-clock-net:
-	@test -n "$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
-	@DATABASE=$(DATABASE) $(call pnr_command,tests/faults/cut_clock_net.tcl,$(DATABASE).cut.log) > /dev/null \
-	  || { tail -5 $(DATABASE).cut.log; exit 1; }
-	@grep '^cut ' $(DATABASE).cut.log
+# The sign-off's fault entries damage built files in its own copy of the project. These damage the database
+# that DATABASE names, and run on no database by default: a clock net cut, one input buffer mirrored in the
+# placed database, and one delay cell ahead of the clock pin of the flop with the least hold slack.
+define damage_target
+$(1): THREADS := $$(CHECK_THREADS)
+$(1):
+	@test -n "$$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
+	@DATABASE=$$(DATABASE) $$(call pnr_command,tests/faults/$(2).tcl,$$(DATABASE).$(2).log) > /dev/null \
+	  || { tail -5 $$(DATABASE).$(2).log; exit 1; }
+	@grep '^$(3) ' $$(DATABASE).$(2).log
+endef
 
-# The floorplan check's planted fault: one input buffer mirrored in a copy of the placed database.
-mirror-macro: THREADS := $(CHECK_THREADS)
-mirror-macro:
-	@test -n "$(DATABASE)" || { echo "DATABASE must name the database to damage"; exit 1; }
-	@DATABASE=$(DATABASE) $(call pnr_command,tests/faults/mirror_macro.tcl,$(DATABASE).mirror.log) > /dev/null \
-	  || { tail -5 $(DATABASE).mirror.log; exit 1; }
-	@grep '^mirrored ' $(DATABASE).mirror.log
+$(eval $(call damage_target,cut-clock-net,cut_clock_net,cut))
+$(eval $(call damage_target,mirror-macro,mirror_macro,mirrored))
+$(eval $(call damage_target,delay-clock-pin,delay_clock_pin,delayed))
 
-.PHONY: cut-clock-net mirror-macro
+.PHONY: cut-clock-net mirror-macro delay-clock-pin
 
 # FUNCTION CHECKS OF THE SIGN-OFF
 function:

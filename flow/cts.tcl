@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_stage 5_place.odb
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 set_parasitics
 set_dont_use $dont_use_cells
 
@@ -156,8 +156,7 @@ estimate_parasitics -placement
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the mean clock arrival at the registers, so the SDC is read again now that the
 # tree gives real arrivals.
-set ::clock_tree_built 1
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 
 puts "TIMING after the tree, before repair"
 report_wns -max

@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_stage 7_route.odb
-set ::clock_tree_built 1
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 set_parasitics
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]

@@ -6,7 +6,7 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_libraries
 read_verilog $netlist_file
 link_design $design_top
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 
 # AREA
 set site [[[ord::get_db] findLib asap7sc7p5t_28_R_1x_220121a] findSite asap7sc7p5t]

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] unit_regions.tcl]
 
 read_stage 4_scan.odb
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 set_parasitics
 set_dont_use $dont_use_cells
 set_timing_derate -early 0.95
@@ -18,7 +18,7 @@ remove_unit_regions
 # SCAN CHAINS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 # The lockup latches exist only now, so their exceptions are read again.
-read_sdc $sdc_file
+read_mode_sdc $sdc_file
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that its load and drive are the cell's and not the

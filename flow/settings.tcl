@@ -144,6 +144,52 @@ proc set_parasitics {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# TIMING OF A LAYOUT
+# The mode SDCs propagate the clocks only with clock_tree_built set to 1, so every script reads them through
+# read_mode_sdc, which takes the setting from the database: its trees are built once no clock port's net
+# reaches a register, clock gate or macro directly. Partly built trees are an error, not a guess.
+set clock_ports {clk ring_clk tck}
+
+proc clock_trees_built {} {
+  set built {}
+  foreach port $::clock_ports {
+    set direct 0
+    foreach iterm [[[[block] findBTerm $port] getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master getType] eq "BLOCK"} { set direct 1 }
+    }
+    lappend built [expr {!$direct}]
+  }
+  if {[llength [lsort -unique $built]] != 1} {
+    error "clock trees of $::clock_ports built in part only: $built"
+  }
+  return [lindex $built 0]
+}
+
+proc read_mode_sdc {sdc} {
+  set ::clock_tree_built [clock_trees_built]
+  read_sdc $sdc
+  puts "[file tail $sdc] read with [expr {$::clock_tree_built ? {propagated} : {ideal}}] clocks"
+}
+
+proc routed_wires {} {
+  foreach net [[block] getNets] {
+    if {[$net getWire] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
+# A routed database is timed on its extracted wires, any other on wires estimated from the placement.
+proc time_wires {} {
+  set_parasitics
+  if {[routed_wires]} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+    return "extracted wires"
+  }
+  estimate_parasitics -placement
+  return "wires estimated from the placement"
+}
+
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def

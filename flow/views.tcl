@@ -59,13 +59,12 @@ if {[info exists ::env(CORNER)]} {
 
   # The model is written from the functional constraints without the input driving cells, which it would
   # otherwise count into every arc from an input, the clock's too.
-  set ::clock_tree_built 1
   set sdc_text ""
   foreach line [split [inline_sdc $repo_dir/constraints/psp_detector.func.sdc] \n] {
     if {![string match *set_driving_cell* $line]} { append sdc_text $line\n }
   }
   write_text $views_dir/model_$corner.sdc $sdc_text
-  read_sdc $views_dir/model_$corner.sdc
+  read_mode_sdc $views_dir/model_$corner.sdc
 
   write_timing_model -library_name ${grade}_$corner $views_dir/${grade}_$corner.lib
   restamp $views_dir/${grade}_$corner.lib "/* %s */"
@@ -99,8 +98,7 @@ read_spef -corner fast $views_dir/${grade}_fast.spef
 
 set sdc_text [inline_sdc $repo_dir/constraints/psp_detector.$mode.sdc]
 write_text $views_dir/flat_$mode.sdc $sdc_text
-set ::clock_tree_built 1
-read_sdc $views_dir/flat_$mode.sdc
+read_mode_sdc $views_dir/flat_$mode.sdc
 
 set tree {# The flow sources the mode's SDC again once the tree is built, with clock_tree_built set to 1.
 if {![info exists ::clock_tree_built]} {

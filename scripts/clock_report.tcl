@@ -73,8 +73,7 @@ if {[info exists ::env(CLOCK_MODE)]} {
   foreach lib $libs { read_liberty $lib }
   read_design $layout_file
   set sdc $repo_dir/constraints/psp_detector.$mode.sdc
-  set ::clock_tree_built 1
-  read_sdc $sdc
+  read_mode_sdc $sdc
   set_parasitics
   if {[file exists $::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
@@ -161,13 +160,7 @@ file mkdir $work_dir
 set spef_file $work_dir/clock.spef
 read_libraries
 read_design $layout_file
-set routed 0
-foreach net [[block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [routed_wires]
 set lines {}
 set failed 0
 

@@ -7,8 +7,7 @@ set report_file $::env(REPORT)
 
 read_libraries
 read_design $layout
-set ::clock_tree_built 1
-read_sdc $sdc
+read_mode_sdc $sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $spef_dir/${grade}_$corner.spef
 }

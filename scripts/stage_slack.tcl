@@ -1,17 +1,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set stage $::env(STAGE)
+set layout $::env(LAYOUT)
 set mode $::env(MODE)
 
-read_stage $stage.odb
-read_sdc $repo_dir/constraints/psp_detector.$mode.sdc
-set_parasitics
-if {[llength [[block] getNets]] > 0 && [[lindex [[block] getNets] 0] getWire] ne "NULL"} {
-  puts "parasitics estimated from the routed wires"
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+read_libraries
+read_design $layout
+read_mode_sdc $repo_dir/constraints/psp_detector.$mode.sdc
+puts "[file tail $layout] timed on [time_wires]"
 
 # SLACK
 # Setup at the slow corner and hold at the fast corner, in picoseconds.

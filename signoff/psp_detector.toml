@@ -224,7 +224,16 @@ name = "slack_period_cut"
 build = "python3 tests/faults/cut_period.py design.json"
 command = "make slack GRADE=psp_detector"
 says = "FAIL flow_slack_setup_func_psp_detector"
-needs = ["build/psp_detector/9_finish.odb"]
+needs = ["build/psp_detector/final.odb"]
+
+# One delay cell ahead of the capture clock pin of the clk register pair with the least hold slack in the
+# finished layout. Only a check that propagates the clocks sees the later capture edge, and it must fail on hold.
+[[fault]]
+name = "slack_capture_clock_delayed"
+build = "make delay-clock-pin GRADE=psp_detector DATABASE=build/psp_detector/final.odb"
+command = "make slack GRADE=psp_detector"
+says = "FAIL flow_slack_hold_func_psp_detector"
+needs = ["build/psp_detector/final.odb"]
 
 # Input buffer 3 mirrored in place in the placed database: the floorplan check must find its pins facing away
 # from the core. The placed database is taken as it is, not remade from the earlier stages.
