@@ -98,9 +98,10 @@ set_false_path -setup -to [get_ports scan_out*]
 
 
 # RESETS
-# rst_n reaches the asynchronous clears of its reset synchronizer and, through the test-mode bypass that
-# synthesis merges into the reset logic beyond the reach of case analysis, the synchronous resets of the clk
-# domain. It is asynchronous in functional use, so all of it is bounded by one clk period rather than timed.
+# With test_mode held at 0, rst_n reaches only the asynchronous clears of the first two stages of its reset
+# synchronizer, since the test bypass behind them is one kit cell that synthesis cannot merge. rst_n is
+# asynchronous in functional use, so its paths to those clears are bounded by one clk period rather than
+# timed.
 set_max_delay 851 -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clocks it reaches.
 set_false_path -hold -from [get_ports rst_n]
