@@ -3,7 +3,9 @@ Runs
 
 One line for each layout or synthesis run that decided something. Slack is setup at the slow
 corner in func mode with 5% derates, hold at the fast corner; a dash is a figure that the run
-did not produce. The record of each run is the .rst file of its name.
+did not produce. Flow figures marked ideal clocks come from the slack check before run
+flow-slack-1, which timed the last stage database with ideal clocks and wires estimated from the
+global routes. The record of each run is the .rst file of its name.
 
 .. list-table::
    :header-rows: 1
@@ -331,9 +333,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - ci-2
      - cba4636 (clean clone)
      - ``.ci/run`` with both grades side by side: exit 0 in 40.9 minutes
-     - +30.5 and +4.8 (flow)
+     - +30.5 and +4.8 (flow check, ideal clocks)
      - -
-     - +6.2 and +9.2 (flow)
+     - +6.2 and +9.2 (flow check, ideal clocks)
      - -
      - -
      - -
@@ -351,9 +353,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - clock-ports-1
      - 0895245 (both grades)
      - 1.25 GHz grade to views with a buffer at each clock pin; view check passes (-2.55 ps); 1.175 GHz block rebuilt byte-identical to release 1.1
-     - +15.1 (flow, 800 ps)
+     - +15.1 (flow check, ideal clocks, 800 ps)
      - 0
-     - +7.3 (flow)
+     - +7.3 (flow check, ideal clocks)
      - 0
      - 0 router
      - 115,189 standard cells
@@ -361,9 +363,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - ci-3
      - b8a0dbb (clean clone)
      - ``.ci/run`` with both grades side by side: exit 0 in 46.0 minutes, beside a whole sign-off
-     - +30.5 and +15.1 (flow)
+     - +30.5 and +15.1 (flow check, ideal clocks)
      - -
-     - +6.2 and +7.3 (flow)
+     - +6.2 and +7.3 (flow check, ideal clocks)
      - -
      - -
      - -
@@ -381,9 +383,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - ci-4
      - f3e5690 (clean clone)
      - ``.ci/run`` with both grades side by side: exit 0 in 43.2 minutes, beside a whole sign-off
-     - +30.5 and +15.1 (flow)
+     - +30.5 and +15.1 (flow check, ideal clocks)
      - -
-     - +6.2 and +7.3 (flow)
+     - +6.2 and +7.3 (flow check, ideal clocks)
      - -
      - -
      - -
@@ -411,9 +413,9 @@ did not produce. The record of each run is the .rst file of its name.
    * - ci-5
      - 3ea06cd (clean clone)
      - ``.ci/run`` with both grades side by side: exit 0 in 33.2 minutes, alone
-     - +30.5 and +15.1 (flow)
+     - +30.5 and +15.1 (flow check, ideal clocks)
      - -
-     - +6.2 and +7.3 (flow)
+     - +6.2 and +7.3 (flow check, ideal clocks)
      - -
      - -
      - -
@@ -424,6 +426,16 @@ did not produce. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+     - -
+     - -
+     - -
+     - -
+   * - flow-slack-1
+     - 4f69ec2 and fe5a088 (flow rebuilt from synthesis, layouts equal to release 1.2's)
+     - slack check on the final database with propagated clocks and extracted wires, all four modes; a delay cell planted ahead of a capture clock pin fails it on hold (-63.1 and -61.1)
+     - +29.4 and +21.7 (flow check)
+     - -
+     - +6.0 and +0.9 (flow check)
      - -
      - -
      - -

@@ -30,7 +30,7 @@ netlist and GDS.
    * - Floorplan check
      - 15 of 15
      - 15 of 15
-   * - Flow slack, func setup and hold
+   * - Flow slack, func setup and hold (ideal clocks, wires estimated from global routes)
      - +30.5 ps, +6.2 ps
      - +4.8 ps, +9.2 ps
    * - Equivalence of the finished netlist

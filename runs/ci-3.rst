@@ -24,7 +24,7 @@ minutes that CI allows.
    * - Floorplan check
      - 15 of 15
      - 15 of 15
-   * - Flow slack, func setup and hold
+   * - Flow slack, func setup and hold (ideal clocks, wires estimated from global routes)
      - +30.5 ps, +6.2 ps
      - +15.1 ps, +7.3 ps
    * - Equivalence of the finished netlist

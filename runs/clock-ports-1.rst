@@ -47,7 +47,7 @@ The 1.25 GHz grade
    * - Router violations; antenna violations
      - 0; 0
      - 0; 0
-   * - Finished layout, ``make slack`` func: setup, hold
+   * - Finished layout, ``make slack`` func (ideal clocks): setup, hold
      - +4.8 ps, +6.8 ps
      - +15.1 ps, +7.3 ps
    * - Standard cells; SLVT share

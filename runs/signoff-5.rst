@@ -23,7 +23,8 @@ Layout
    * - Cells after the ECO stage
      - 25,606 um2, 66% of the core
    * - Routed and extracted timing in the flow
-     - ``ECO nothing to mend``; ``make slack`` on the finished database: setup +30.5 ps, hold +6.2 ps in
+     - ``ECO nothing to mend``; ``make slack`` on the finished database, with ideal clocks and wires estimated from
+       the global routes: setup +30.5 ps, hold +6.2 ps in
        func, capture and mbist, shift setup +353.9 ps
    * - Router violations
      - 0

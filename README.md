@@ -111,6 +111,14 @@ Closed:
   (faults 7 of 7 in both grades, run release-1.2b), and since commit 6787e49 the slack and
   floorplan checks' too, with a clk period cut by 100 ps and an input buffer mirrored (faults 9 of
   9 in both grades on the release layouts, run faults-3).
+- The slack check (`make slack`) times the finished layout of each grade in all four modes with
+  propagated clocks and extracted wires, as the flow's stages after the clock tree do: every
+  script reads its mode SDC through one procedure that takes the clock tree's state from the
+  database (`flow/settings.tcl`, TIMING OF A LAYOUT). On the release layouts it gives setup +29.4
+  ps and hold +6.0 ps in the 1.175 GHz block and +21.7 ps and +0.9 ps in the grade (run
+  flow-slack-1), where the ideal clocks of the earlier check had shown +30.5 and +6.2, and +15.1
+  and +7.3 (run ci-5). One delay cell planted ahead of a capture clock pin makes it fail on hold
+  (-63.1 ps and -61.1 ps), which the earlier check passed.
 - SLVT share explained: the setup repair on global routes sizes all cells at no price for
   leakage, and took 9,516 cells to SLVT in run signoff-5 against 1,857 in run signoff-4, after
   the shared bump array had moved the M8 and M9 straps by 0.5 um and so changed the congestion
@@ -157,6 +165,12 @@ Open:
   bound and derate them (`doc/views.rst`). In the sign-off `rst_n`, `ring_rst_n` and `trst_n`
   are timed by `set_max_delay` alone, with no port budget.
 - The drop is static; neither dynamic drop nor the macros' own grids are analysed.
+- At -0.1 degree per symbol the reference model's windows each lock one quadrant from their
+  predecessor, and only the seam alignment joins them, where at +0.1 every seam keeps one
+  quadrant (run model-offset-sign-1). Decisions and SER are those of +0.1; the cause of the
+  one-quadrant step was not analysed. The interface and test notes' sentences on the 421-cycle
+  window spacing, resets, snapshots and MBIST starts rest on bench probes that no test of the
+  repository holds.
 - `make macro-power` has no planted fault in the sign-off's configuration; it was seen to fail by
   hand on a report with one input buffer at 2.0 mW. An entry was tried, but the sign-off's copy of
   the project lacked the report, which lies in a sign-off run's output folder (`runs/faults-2.rst`).
@@ -170,9 +184,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs, for each grade in a make of its own and the two side by side, the sign-off command's
-lock, design, bench and mutant checks, the flow at full size from RTL to GDS, the sign-off's early check on the placed design, the floorplan and scan check, the
-slack of the finished layout in each mode against the grade's own rows in `signoff/pending`, equivalence of the finished
-netlist with the RTL, and the own checks: scan shift through every chain, flop by flop against
+lock, design, bench and mutant checks, the flow at full size from RTL to GDS, the sign-off's early
+check on the placed design, the floorplan and scan check, the slack of the finished layout
+(`final.odb`) in each mode, with propagated clocks and extracted wires, against the grade's own
+rows in `signoff/pending`, equivalence of the finished netlist with the RTL, and the own checks: scan shift through every chain, flop by flop against
 the scan description (`make scan-sim`), the four-state reset check (`make four-state`), the SLVT
 share (`make slvt-share`), the clock report (`make clock-report`) and the wire ends beside the
 macros' rails (`make macro-spacing`). `make` alone builds both grades' layouts to the GDS from
