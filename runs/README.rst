@@ -440,3 +440,13 @@ global routes. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - ci-6
+     - 94c8d58 (clean clone)
+     - ``.ci/run`` with both grades side by side: exit 0 in 31.6 minutes, beside a whole sign-off; slack check on propagated clocks and extracted wires
+     - +29.4 and +21.7 (flow check)
+     - -
+     - +6.0 and +0.9 (flow check)
+     - -
+     - -
+     - -
+     - -

@@ -131,8 +131,9 @@ Closed:
   (`runs/mbist-timeout-1.rst`), and the two RTL assertions armed from the first reset pass
   sixteen random starts (`runs/bench-checks-1.rst`).
 - CI (`.ci/run`) refreshes the package lists before it installs a missing package, and builds
-  and checks both grades side by side: exit 0 in 33.2 minutes alone on a clean clone of 3ea06cd
-  (run ci-5), and in 43.2 minutes on the release commit beside a whole sign-off (run ci-4).
+  and checks both grades side by side: exit 0 in 31.6 minutes on a clean clone of 94c8d58, with
+  the slack check on propagated clocks and extracted wires, beside a whole sign-off (run ci-6), and
+  in 33.2 minutes alone on a clean clone of 3ea06cd (run ci-5).
 - The clock report's clk setup skew (281.1 ps, 258.3 ps in the grade) is the BIST clock gate's
   enable check, from `u_mbist.busy` to the gate's own clock pin, not a skew between registers
   (`doc/floorplan.rst`, Clocking).
