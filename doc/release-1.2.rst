@@ -1,8 +1,11 @@
 Release 1.2
 ===========
 
-Release 1.2 is cut from commit f3e5690: ``make signoff RECORD=1`` on a clean clone of that commit gave SIGNOFF
-PASS for both grades, with every own check of each grade passing (run release-1.2b).
+Release 1.2 is cut from commit fe5a088: ``make signoff RECORD=1`` on a clean clone of that commit gave SIGNOFF
+PASS for both grades, with every own check of each grade passing (run release-1.2c). The layouts are those of
+the first cut from f3e5690 (run release-1.2b), byte for byte. The later commit times the finished layout in
+the project's slack check with propagated clocks and extracted wires, plants a fault that only propagated
+clocks show, and gives the true reason of the rst_n bound in the constraints and the hand-off SDCs.
 
 Release 1.2 of ``psp_detector`` adds the speed grade ``psp_detector_1250mhz`` at 1.25 GHz (800 ps,
 937.5 MBd) beside the 1.175 GHz block of release 1.1, from the same frozen RTL at ``NUM_SURVIVORS`` = 8, the
@@ -14,7 +17,7 @@ The grade's layout has one setting of its own, a buffer at each clock pin ahead 
 
 That one command synthesized both grades, built both layouts to the GDS side by side (8 and 7 threads) and
 wrote their views, then ran the whole sign-off and every own check of the 1.175 GHz block on 8 threads, and
-then those of the grade on 7 threads, 248 minutes in all. The two sign-offs run one after the other because
+then those of the grade on 7 threads, 198 minutes in all. The two sign-offs run one after the other because
 side by side they exceeded the machine's 47 GB (runs grades-signoff-1 and release-1.2b). The pending list is
 empty.
 
@@ -28,7 +31,7 @@ Sign-off verdicts
          grid (7 of 7), crossings (19 of 19), lvs (7 of 7), equiv (6 of 6), coverage, bench (17 of 17),
          rtl (7 of 7), power (5 of 5), macros (11 of 11), parasitics, electrical (25 of 25), gatesim (24 of 24),
          slack (84 of 84), corners (17 of 17), ir (2 of 2), drc (3 of 3), routing (6 of 6), mutants,
-         exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40), goals, faults (7 of 7)
+         exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40), goals, faults (10 of 10)
    N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
    SIGNOFF PASS psp_detector: 30 passed; not applicable: frozen, antenna, levels, record
 
@@ -38,13 +41,13 @@ Sign-off verdicts
          macros (11 of 11), coverage, rtl (7 of 7), electrical (25 of 25), parasitics, slack (84 of 84),
          corners (17 of 17), power (5 of 5), gatesim (24 of 24), drc (3 of 3), ir (2 of 2),
          routing (6 of 6), mutants, exceptions, constrained (33 of 33), clocks (44 of 44), sdc (40 of 40),
-         goals (6 of 6), faults (7 of 7)
+         goals (6 of 6), faults (10 of 10)
    N/A   frozen, antenna, levels, record (16 figures were written to runs/signoff.csv, not compared)
    SIGNOFF PASS psp_detector_1250mhz: 30 passed; not applicable: frozen, antenna, levels, record
 
 Every own check of both grades passed. The record check wrote each grade's figures to ``runs/signoff.csv``,
 and they equal the committed ones, which the earlier release run of 2ad7508 and the grade's sign-off at
-032e2cd had written (run release-1.2). The sign-off's notes say what its checks leave out (crossings by
+032e2cd had written (run release-1.2), and which runs release-1.2b and release-1.2c wrote again. The sign-off's notes say what its checks leave out (crossings by
 structure only, equivalence with the scan inputs at 0, LVS by tracing with the macros as their LEF pins, a
 sample of DRC windows, power from a zero-delay run); the README lists them with the closed items.
 
@@ -108,7 +111,7 @@ Targets of ``psp_detector`` (1.175 GHz)
      - ``make scan-enable``; sign-off slack
    * - Mutants
      - 85% of 30, 70% of 20 control
-     - 29 of 30 caught, one more proved equivalent, control 20 of 20; survivor 26
+     - 30 of 30 caught, 26 and 27 proved equivalent, control 20 of 20
      - sign-off mutants
    * - Port slacks through the views
      - within 5 ps of the flat layout
@@ -179,7 +182,7 @@ Targets of ``psp_detector_1250mhz`` (1.25 GHz)
      - ``make scan-enable``; sign-off slack
    * - Mutants
      - 85% of 30, 70% of 20 control
-     - 29 of 30 caught, one more proved equivalent, control 20 of 20; survivor 26
+     - 30 of 30 caught, 26 and 27 proved equivalent, control 20 of 20
      - sign-off mutants
    * - Port slacks through the views
      - within 5 ps of the flat layout
@@ -228,14 +231,14 @@ The release run's files have these SHA-256 checksums:
      - ``4409d2a477727f7c37914b60d6308a4018e97cf53fd968dd5da93c7c1a87058a``
 
 The 1.175 GHz files keep the checksums of release 1.1. The grade's GDS and DEF were the same in the working
-checkout (run clock-ports-1), in CI's clean clones (runs ci-3 and ci-4) and in both release runs, and its SPEF
-files the same in the working checkout and both release runs (release-1.2 and release-1.2b).
+checkout (run clock-ports-1), in CI's clean clones (runs ci-3 to ci-6) and in the three release runs, and its
+SPEF files the same in the working checkout and the three release runs (release-1.2, release-1.2b and
+release-1.2c).
 
 Known limits
 ------------
 
-The README's open list applies to this release: mutant 26, which no port shows, the four-state setting of the
-survivor units, what the timing models cannot carry, the static-only drop analysis, the macro power check
-without a planted fault, and the two sign-offs running one after the other rather than side by side.
-After the release, commit 6787e49 adds planted faults for the slack and floorplan checks to both
-configurations; they were caught on the release layouts (run faults-3).
+The README's open list applies to this release: mutant 26, which no port shows and which the sign-off
+proved equivalent only in run release-1.2c, the four-state setting of the survivor units, what the timing
+models cannot carry, the static-only drop analysis, the macro power check without a planted fault, and the
+two sign-offs running one after the other rather than side by side.

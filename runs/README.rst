@@ -450,3 +450,13 @@ global routes. The record of each run is the .rst file of its name.
      - -
      - -
      - -
+   * - release-1.2c
+     - fe5a088 (clean clone, both grades)
+     - ``make signoff RECORD=1``: SIGNOFF PASS for both grades (30 passed each, faults 10 of 10 each, mutants 30 of 30 with 26 proved equivalent), every own check of both passes, 198 minutes; layouts equal release 1.2's; release 1.2 cut again
+     - +37.2 and +30.7
+     - 0
+     - +5.8 and +2.6
+     - 0
+     - 0 judged
+     - 114,965 and 115,189 standard cells
+     - 17,748 and 17,693 (sign-off cell area)

@@ -13,36 +13,38 @@ memory BIST over its 24 SRAM macros and a JTAG TAP. It is hardened flat in ASAP7
 
 | Target | Limit 1.175 GHz | psp_detector | Limit 1.25 GHz | psp_detector_1250mhz | Runs |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | PASS, 30 passed | release-1.2b |
-| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2b |
-| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2b |
-| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2b |
+| Sign-off | SIGNOFF PASS | PASS, 30 passed | SIGNOFF PASS | PASS, 30 passed | release-1.2c |
+| Throughput | at least 881 MBd | 881.32 MBd | at least 937 MBd | 937.50 MBd | release-1.2c |
+| Setup, four modes, slow corner, 5% OCV | slack at least 0 | +37.2 ps | slack at least 0 | +30.7 ps | release-1.2c |
+| Hold, four modes, fast corner | slack at least 0 | +5.8 ps | slack at least 0 | +2.6 ps | release-1.2c |
 | Placed WNS before the tree | about 5% of the period | -16.5 ps (1.9%) | about 5% of the period | -44.0 ps (5.5%) | placement-4; grades-1 |
-| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.2b |
-| Power at the workload | - | 199.41 mW | - | 211.09 mW | release-1.2b |
-| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.2b |
-| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.03% of 115,189 cells | release-1.2b |
-| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.2b |
-| Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2b |
-| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2b (`make scan-enable`) |
-| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2b |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30 (survivor 26), control 20 of 20 | the same | 29 of 30 (survivor 26), control 20 of 20 | release-1.2b |
+| Static drop at workload power | at most 2.4% | VDD 1.98%, VSS 1.87% | at most 2.4% | VDD 2.04%, VSS 2.00% | release-1.2c |
+| Power at the workload | - | 199.41 mW | - | 211.09 mW | release-1.2c |
+| Die | at most 40,602 um2 | 253.58 x 160.11 um, 40,601 um2 | the 1.175 GHz outline | the same, abstract byte-identical | release-1.2c |
+| SLVT share | at most 25% | 13.05% of 114,965 cells | at most 25% | 8.03% of 115,189 cells | release-1.2c |
+| Router DRC, kit DRC, LVS | none beyond a stock block's | none | the same | none | release-1.2c |
+| Scan chains | 16 within 2% | 1,387 to 1,388 flops, 5 lockup latches | 16 within 2% | 1,387 to 1,388 flops, 4 lockup latches | release-1.2c |
+| `scan_en` to every SE pin, shift mode | slack at least 0 | hold +22.3 ps, setup +1,596.1 ps | slack at least 0 | hold +20.0 ps, setup +1,345.1 ps | release-1.2c (`make scan-enable`) |
+| Port slacks through the views | within 5 ps of flat | 4.07 ps | within 5 ps of flat | 2.55 ps | release-1.2c |
+| Mutants | 85% of 30, 70% of 20 control | 30 of 30 (26 and 27 proved equivalent), control 20 of 20 | the same | 30 of 30 (26 and 27 proved equivalent), control 20 of 20 | release-1.2c |
 
 ## Status
 
-Release 1.2 is **signed off** for both grades and cut from commit f3e5690: `make signoff
-RECORD=1` on a clean clone of that commit rebuilt both layouts (the 1.175 GHz block's GDS, DEF
-and both SPEF files with release 1.1's checksums) and gave SIGNOFF PASS for `psp_detector` and
-for `psp_detector_1250mhz` (30 passed each, faults 7 of 7 each), with every own check of each
-grade passing, in 248 minutes (run release-1.2b). The release notes are `doc/release-1.2.rst`.
+Release 1.2 is **signed off** for both grades and cut from commit fe5a088: `make signoff
+RECORD=1` on a clean clone of that commit rebuilt both layouts from synthesis, with the GDS, DEF
+and SPEF files of the earlier release 1.2 runs (the 1.175 GHz block's with release 1.1's
+checksums), and gave SIGNOFF PASS for `psp_detector` and for `psp_detector_1250mhz` (30 passed
+each, faults 10 of 10 each), with every own check of each grade passing, in 198 minutes (run
+release-1.2c). That commit times the finished layout in the slack check with propagated clocks
+and extracted wires and gives the true reason of the rst_n bound; it changes no layout. The
+release notes are `doc/release-1.2.rst`.
 Release 1.1 of the 1.175 GHz grade stays signed off (run release-1.1), and its layout is
 unchanged.
 
 The RTL is **frozen** at `NUM_SURVIVORS` = 8 with the outline it fixed. The figures in this
-README come from the runs that the table and the lists name, on commits up to f3e5690, the
-release commit, and from runs faults-3 at 6787e49 and ci-5 at 3ea06cd. Commit 6787e49 adds two
-planted faults to the sign-off configurations, with their scripts and a make target, and changes
-no layout; the other commits after f3e5690 add run records and documents only.
+README come from the runs that the table and the lists name, on commits up to fe5a088, the
+release commit, and from run ci-6 at 94c8d58. The commits after fe5a088 add run records and
+documents only.
 
 Closed:
 
@@ -62,7 +64,7 @@ Closed:
   the die's width and height.
 - The whole sign-off in all four modes (func, shift, capture, mbist) at the slow and fast corners
   with extracted parasitics, with an empty pending list: SIGNOFF PASS for both grades (run
-  release-1.2b).
+  release-1.2c).
   Paths through the macros rest on their typical-only timing views, and one set of RC rules
   serves both corners, as the sign-off notes.
 - No pin over the slew or capacitance limit (electrical 25 of 25); neither the Liberty nor the SDC
@@ -102,15 +104,14 @@ Closed:
   22,195 scan flops and of the BIST clock gate, with no exception. The sign-off's slack lists of
   the release layout gave worst setup +1,645.9 ps (slow) and worst hold +19.6 ps (fast) on these
   paths (run scan-enable-1); `make scan-enable`, on the views' parasitics, gives the figures of
-  the table in both grades (run release-1.2b). The shift period that the test notes ask between
+  the table in both grades (run release-1.2c). The shift period that the test notes ask between
   the last shift edge and the first capture pulse rests on it.
 - The own checks on each grade's final netlist, database and GDS: slack, floorplan, scan shift,
   four-state reset, SLVT share, clock report, scan enable, wire ends beside the macros' rails,
-  view check and macro power, all passing on both grades (run release-1.2b). Each sign-off plants
-  a fault for nine of them, all but macro power, and each fails on it: seven in the release run
-  (faults 7 of 7 in both grades, run release-1.2b), and since commit 6787e49 the slack and
-  floorplan checks' too, with a clk period cut by 100 ps and an input buffer mirrored (faults 9 of
-  9 in both grades on the release layouts, run faults-3).
+  view check and macro power, all passing on both grades (run release-1.2c). Each sign-off plants
+  a fault for nine of them, all but macro power, and each fails on it: faults 10 of 10 in both
+  grades (run release-1.2c), with two for the slack check (a clk period cut by 100 ps, and a delay
+  cell ahead of a capture clock pin).
 - The slack check (`make slack`) times the finished layout of each grade in all four modes with
   propagated clocks and extracted wires, as the flow's stages after the clock tree do: every
   script reads its mode SDC through one procedure that takes the clock tree's state from the
@@ -145,12 +146,14 @@ Open:
   grades-signoff-1). One sign-off alone took the machine to 28.2 GB, 10.5 GB of it in the
   sign-off command's own process and 8.8 GB in one of its routing tile runs, so two need more
   than 21 GB before any tool runs (run release-1.2b). It builds both layouts and views side by
-  side. The release run took 248 minutes in all, 114 and 123 of them for the two sign-offs with
-  their own checks (run release-1.2b).
-- Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survives its
-  mutant check (29 of 30 caught, one more proved equivalent, control 20 of 20, in release runs 1.1, 1.2 and 1.2b). The sign-off sets aside a mutant that shows only when a clock
-  gate's test pin rises, where `[[inserted]]` holds that pin at 0, but its analysis gave no answer
-  in time on this design. No output can show the mutant: every flop on the BIST clock is
+  side. The last release run took 198 minutes in all, 89 and 98 of them for the two sign-offs
+  with their own checks (run release-1.2c).
+- Mutant 26 of the sign-off's draw, the BIST clock gate's test enable held at 0, survived its
+  mutant check in release runs 1.1, 1.2 and 1.2b (29 of 30 caught, one more proved equivalent),
+  where the sign-off's analysis of it gave no answer in time. In run release-1.2c the same
+  analysis proved it equivalent in both grades (30 of 30 caught, 26 and 27 proved equivalent,
+  control 20 of 20). It stays listed until the proof is seen to end in time in more than one run.
+  No output can show the mutant: every flop on the BIST clock is
   reloaded by a run before a macro pin or the MBIST result reads it, and in the RTL `scan_en`
   drives nothing but the gate. Two detectors side by side, one of them mutated, gave equal
   outputs over 1.39 million clk cycles of MBIST runs, cut runs and scan-enable phases
